@@ -1,0 +1,366 @@
+Kopje-VXP interface
+===================
+
+Kopje-VXP takes a tile-ordered point stream on a 64-bit AXI4-Stream slave port and returns one dense
+16 x 16 x 8 voxel tile per input tile on a 256-bit AXI4-Stream master port. A register port on its own
+clock holds the tile configuration and the counters. This page gives everything that is seen at the
+pins, so that you can verify the block from it.
+
+Clocks and resets
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk``
+     - in
+     - Core clock, 1.02 GHz (0.9804 ns) in revision A and 1.0625 GHz (0.9412 ns) in revision B.
+       Both streams are synchronous to it.
+   * - ``reg_clk``
+     - in
+     - Register port clock, 50 MHz, asynchronous to ``clk``.
+   * - ``rst_n``
+     - in
+     - Core reset, active low, asynchronous assertion. It is synchronized to ``clk`` inside the block.
+   * - ``reg_rst_n``
+     - in
+     - Register port reset, active low, asynchronous assertion. It is synchronized to ``reg_clk``
+       inside the block.
+
+Both resets must be asserted together at power-up and held for at least two cycles of each clock.
+In scan shift (``scan_en`` high) both clocks run at 100 MHz. A reset of both domains must follow every
+scan session.
+
+Point stream
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``pt_tvalid``
+     - 1
+     - in
+     - Beat valid.
+   * - ``pt_tready``
+     - 1
+     - out
+     - Beat accepted on a rising ``clk`` edge with both ``pt_tvalid`` and ``pt_tready`` high.
+   * - ``pt_tdata``
+     - 64
+     - in
+     - Point: x in [15:0], y in [31:16], z in [47:32], intensity in [55:48]. Bits [63:56] are not read.
+   * - ``pt_tlast``
+     - 1
+     - in
+     - Last beat of a tile.
+
+Coordinates and tile origins are 16-bit two's complement values, so a tile may span the sensor's
+origin. Each tile is a sequence of beats ending with ``pt_tlast``. A tile may have any number of beats
+from one upwards. Beats whose point falls outside the tile are dropped and counted, and a dropped beat
+that carries ``pt_tlast`` still ends the tile.
+
+``pt_tready`` can be low for many cycles. It is low while the core is in reset, for 256 cycles after
+the core leaves reset while the SRAMs are cleared, until the register side has seen the core reset,
+and at the first beat of a tile while no configuration is available (see Configuration). It is never
+high in a cycle in which the synchronized core reset is asserted, so no beat is accepted on the edge
+at which ``rst_n`` falls.
+
+Voxel stream
+------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``vx_tvalid``
+     - 1
+     - out
+     - Beat valid.
+   * - ``vx_tready``
+     - 1
+     - in
+     - Beat taken on a rising ``clk`` edge with both high.
+   * - ``vx_tdata``
+     - 256
+     - out
+     - Four slots of 64 bits, slot k in [64k+63:64k].
+   * - ``vx_tuser``
+     - 4
+     - out
+     - Slot mask. Bit k is set when slot k holds a point.
+   * - ``vx_tlast``
+     - 1
+     - out
+     - Set on beat 2047 of every tile.
+
+Every output tile has exactly 2,048 beats. Beat k carries the voxel whose Morton key is k, empty
+voxels included. The tiles leave in the order in which they arrived. Once ``vx_tvalid`` is high, the
+beat and its data are held until taken, except at a core reset, which drops ``vx_tvalid`` at once.
+
+Each slot has the following format. An empty slot is all zero and its mask bit is clear.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - [6:0]
+     - Local x, the point's position inside its voxel in units of 1/128 of the voxel
+   * - [13:7]
+     - Local y
+   * - [20:14]
+     - Local z
+   * - [28:21]
+     - Intensity
+   * - [36:29]
+     - x offset from the voxel mean, two's complement
+   * - [44:37]
+     - y offset from the voxel mean
+   * - [52:45]
+     - z offset from the voxel mean
+   * - [63:53]
+     - Zero
+
+The points of a voxel fill its slots in arrival order, from slot 0 upwards. A voxel holds four points
+at most, and the mask is therefore one of 0000, 0001, 0011, 0111 and 1111. A fifth or later point to
+a voxel is dropped and counted in that bank's overflow count.
+
+For a voxel with n points, the mean on each axis is ``floor((sum + floor(n / 2)) / n)``, where sum is
+the total of the n local coordinates on that axis, so the mean is rounded to the nearest integer with
+halves rounded up. Each offset is the local coordinate minus that mean, from -127 to 127.
+
+Quantization
+------------
+
+For each axis the block computes the relative position ``rel = p - origin`` as a 17-bit signed value
+from the two's complement point coordinate ``p`` and tile origin. With the axis's voxel shift s
+(0 to 12), a point is in the tile when ``0 <= rel < 16 << s`` on x and y and ``0 <= rel < 8 << s`` on
+z, on all three axes. The voxel index on an axis is ``rel >> s``, 4 bits on x and y and 3 bits on z.
+The local coordinate is the remainder ``rel mod 2^s`` scaled to 7 bits, ``(rel mod 2^s) * 128 >> s``,
+so a shift below 7 fills the low bits with zeros and a shift above 7 drops the low bits. With shift 0
+the local coordinate is 0.
+
+The Morton key interleaves the voxel indices from the least significant bit: key bits 0 to 10 are
+x0, y0, z0, x1, y1, z1, x2, y2, z2, x3 and y3.
+
+Register port
+-------------
+
+The register port uses a four-phase request and acknowledge handshake on ``reg_clk``. The host
+raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The block raises ``reg_ack``,
+with ``reg_rdata`` valid on a read, at least one cycle later. The host then drops ``reg_req``, and the
+block drops ``reg_ack`` in the next cycle. The host must hold its outputs stable while ``reg_req`` is
+high and must not raise ``reg_req`` again until ``reg_ack`` is low. ``reg_rdata`` is zero while
+``reg_ack`` is low and on every write.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``reg_req``
+     - 1
+     - in
+     - Access request.
+   * - ``reg_we``
+     - 1
+     - in
+     - Write when high, read when low.
+   * - ``reg_addr``
+     - 6
+     - in
+     - Register address, one 32-bit register per address.
+   * - ``reg_wdata``
+     - 32
+     - in
+     - Write data.
+   * - ``reg_ack``
+     - 1
+     - out
+     - Access done. Never high while ``reg_rst_n`` is asserted.
+   * - ``reg_rdata``
+     - 32
+     - out
+     - Read data, valid while ``reg_ack`` is high.
+
+Registers
+~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Address
+     - Name
+     - Access
+     - Reset
+     - Description
+   * - 0x00
+     - ``ID``
+     - RO
+     - 0x56585001
+     - Block identifier.
+   * - 0x01
+     - ``ORIGIN_X``
+     - RW
+     - 0
+     - [15:0] tile origin on x, two's complement.
+   * - 0x02
+     - ``ORIGIN_Y``
+     - RW
+     - 0
+     - [15:0] tile origin on y.
+   * - 0x03
+     - ``ORIGIN_Z``
+     - RW
+     - 0
+     - [15:0] tile origin on z.
+   * - 0x04
+     - ``SHIFT``
+     - RW
+     - 0
+     - [3:0] voxel shift on x, [7:4] on y, [11:8] on z. A field written above 12 is stored as 12.
+   * - 0x05
+     - ``MODE``
+     - RW
+     - 0
+     - [0] static mode when set, per-tile mode when clear.
+   * - 0x06
+     - ``COMMIT``
+     - WO
+     - 0
+     - A write with bit 0 set sends the configuration (origins, shifts and mode) to the core.
+       Reads return zero.
+   * - 0x07
+     - ``STATUS``
+     - RO, bit 8 W1C
+     - 0
+     - [2:0] configuration queue level, [3] commit crossing, [4] core reset in progress,
+       [5] snapshot valid, [8] core reset seen.
+   * - 0x08
+     - ``TILES``
+     - RO
+     - 0
+     - Tiles started since the last core reset.
+   * - 0x09
+     - ``DROPS``
+     - RO
+     - 0
+     - Points dropped as out of range since the last core reset.
+   * - 0x0A to 0x0D
+     - ``OVERFLOW0`` to ``OVERFLOW3``
+     - RO
+     - 0
+     - Points dropped by bank 0 to 3 because their voxel was full, since the last core reset.
+
+Other addresses read as zero, and writes to them and to read-only registers are acknowledged and
+ignored. The counters are 32 bits wide and wrap.
+
+Counter snapshots
+~~~~~~~~~~~~~~~~~
+
+The core sends a snapshot of its counters and its queue level to the register side continuously, a
+new one about every 100 ns. ``TILES``, ``DROPS``, ``OVERFLOW0`` to ``OVERFLOW3`` and ``STATUS[2:0]``
+return the latest snapshot, so a read of a counter while it counts returns a value that is at most
+one snapshot old. The counters of one snapshot are taken in the same ``clk`` cycle. A read of
+``TILES``, ``DROPS`` or an overflow count waits (``reg_ack`` stays low) until the register side holds
+a valid snapshot, which it loses at every reset of either domain. ``STATUS`` never waits.
+
+``STATUS[3]`` is set from the write to ``COMMIT`` until the configuration has entered the core's queue.
+``STATUS[4]`` is set while the register side is realigning after a core reset. ``STATUS[8]`` is set when
+the register side sees a core reset and is cleared by writing 1 to it.
+
+Configuration
+-------------
+
+A commit sends the values of ``ORIGIN_X``, ``ORIGIN_Y``, ``ORIGIN_Z``, ``SHIFT`` and ``MODE`` at the time
+of the write into a queue of four entries on the core side. Writes to these registers after a commit
+do not change it. The write to ``COMMIT`` is acknowledged when its values are taken for crossing. If a
+previous commit is still crossing, the acknowledge waits until that one has entered the queue. The
+core does not take a commit from the crossing while its queue is full, so a commit to a full queue
+waits, with ``STATUS[3]`` set, until the next tile takes an entry. No commit is ever lost except at a
+reset (below).
+
+At the first beat of every tile the core takes the oldest queued entry, which then applies to that
+whole tile. If the queue is empty, a tile uses the configuration of the previous tile when that
+configuration was committed in static mode (``MODE[0]`` set), and otherwise the first beat waits with
+``pt_tready`` low until a commit arrives. So in per-tile mode the n-th commit applies to the n-th tile,
+and in static mode a configuration stays in force until the next commit. The mode travels with each
+commit and is not read from ``MODE`` at any other time.
+
+Each tile's configuration is kept with its points inside the block, so later commits never change a
+tile that has started.
+
+Resets
+------
+
+The first beat accepted after a core reset starts a new tile. If the core was reset in the middle of
+a tile, the source must drop the rest of that tile before it sends again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Outcome
+   * - ``rst_n`` alone
+     - The tiles in flight are lost. ``vx_tvalid`` and ``pt_tready`` fall at once. The configuration
+       queue, the current configuration and the counters are cleared, and every SRAM is written with
+       zeros. The register file keeps its values. The register side sees the reset, sets
+       ``STATUS[4]`` and ``STATUS[8]``, drops any commit that is still crossing and, if the last
+       commit was in static mode, sends that commit again. ``pt_tready`` stays low until the SRAMs are
+       clear and the register side has acknowledged the reset.
+   * - ``reg_rst_n`` alone
+     - The register file returns to its reset values, a commit that is still crossing is lost unless
+       the core has already queued it, and the snapshot is invalidated. The core keeps its queue, its
+       current configuration and its counters, and both streams go on. ``reg_ack`` is low during
+       the reset. A ``reg_req`` that is high when the reset ends starts a new access.
+   * - both
+     - Both of the above.
+   * - commit meets ``rst_n``
+     - The commit is lost, whether it was queued or still crossing, except for the static resend.
+   * - commit meets ``reg_rst_n``
+     - The commit is kept if the core had taken it into the queue, and lost otherwise. Read
+       ``STATUS[2:0]`` to see which.
+
+Between its reset and the register side's acknowledge, the core holds both crossings idle, so that
+neither side acts on a stale request. This holds for a core reset of any length, including one
+shorter than a ``reg_clk`` cycle.
+
+Scan
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Width
+     - Direction
+     - Description
+   * - ``scan_en``
+     - 1
+     - in
+     - Scan shift when high. Tie low in functional operation.
+   * - ``scan_in``
+     - 16
+     - in
+     - Chain inputs.
+   * - ``scan_out``
+     - 16
+     - out
+     - Chain outputs.
+
+The chains are 0 and 1 in bank 0, 2 and 3 in bank 1, 4 and 5 in bank 2, 6 and 7 in bank 3, 8 to 11
+in the key-and-sort partition, 12 to 14 on ``clk`` in the top and 15 on ``reg_clk``. While
+``scan_en`` is high the SRAMs are disabled and every clock gate passes its clock. The four reset
+synchronizer flip-flops are not on a chain.

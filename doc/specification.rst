@@ -1,0 +1,384 @@
+Kopje-VXP specification
+=======================
+
+Kopje-VXP is the Morton-order voxel packer of an automotive lidar perception SoC. It quantizes a
+tile-ordered point stream into 11-bit Morton keys, sorts each batch of points by key, fills four bank
+partitions of SRAM by read-modify-write, and drains the banks into a dense 16 x 16 x 8 voxel tile, one
+voxel per cycle. The block is built in ASAP7 as a hierarchy of four bank partitions, one key-and-sort
+partition and a top. Revision A runs at 1.02 GHz and revision B, made by timing ECO on revision A's
+routed database, at 1.0625 GHz.
+
+What is seen at the pins and registers is specified in the Kopje-VXP interface document. This document
+is the plan behind it: units, partition interfaces, clocking, floorplan and the sizes and margins that
+follow from them.
+
+Data flow
+---------
+
+A point enters through the top's input register and crosses into the key-and-sort partition
+(``u_keysort``). The quantizer subtracts the tile origin, range-checks and shifts each coordinate and
+forms the Morton key and the 29-bit point record. The batch unit collects up to ``SORT_W`` points of
+one tile, the bitonic network sorts their tags by (key, arrival index), and the serializer sends the
+records out one per cycle in that order. The distributor sends each point to the bank given by key
+bits [1:0], over one bus broadcast to all four banks.
+
+Each bank (``u_bank0`` to ``u_bank3``) fills one of its two buffers while the other drains. The fill
+engine reads the voxel word, inserts the record and writes the word back. The drain reads the 512
+words of the other buffer in address order, computes the offsets from each voxel's mean, pads the
+empty slots and writes zero back, so that the buffer is empty for its next fill. The top merges the
+four drains in two levels onto the voxel stream, so that beat k comes from bank k mod 4.
+
+Internal formats
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Width
+     - Content
+   * - point record
+     - 29
+     - [6:0] local x, [13:7] local y, [20:14] local z, [28:21] intensity
+   * - Morton key
+     - 11
+     - [1:0] bank, [10:2] bank address
+   * - bank address
+     - 9
+     - [8] SRAM of the buffer, [7:0] word
+   * - voxel word
+     - 128
+     - slot k in [29k+28:29k] for k = 0 to 3, [118:116] count (0 to 4), [119] overflow flag,
+       [127:120] zero
+   * - configuration
+     - 61
+     - [47:0] origin (x in [15:0], y in [31:16], z in [47:32]), [59:48] shifts (x in [51:48], y in
+       [55:52], z in [59:56]), [60] static mode
+   * - distribution beat
+     - 39
+     - [28:0] record, [37:29] bank address, [38] end of tile
+   * - drain beat
+     - 212 + 4
+     - four 53-bit slots (the low 53 bits of the output slot) and the slot mask
+
+The drain beat leaves out the 11 zero bits of each output slot, and the top adds them at the voxel
+pins. This saves 44 wires of each drain bus across the top band.
+
+Hierarchy and units
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Units
+   * - top
+     - ``kopje_vxp``
+     - 1
+     - ``vxp_rst_sync``, ``vxp_regport``, ``vxp_cdc``, ``vxp_in_reg``, ``vxp_seq``, ``vxp_merge``,
+       ``vxp_count``
+   * - key-and-sort partition
+     - ``vxp_keysort``
+     - ``u_keysort``
+     - ``vxp_quant``, ``vxp_morton``, ``vxp_batch``, ``vxp_bitonic``, ``vxp_serial``, ``vxp_dist``
+   * - bank partition
+     - ``vxp_bank``
+     - ``u_bank0`` to ``u_bank3``
+     - ``vxp_bank_fifo``, ``vxp_rmw``, ``vxp_drain``, ``vxp_bank_ctl``, four ``vxp_sram``
+       (``u_sram_a0``, ``u_sram_a1``, ``u_sram_b0``, ``u_sram_b1``)
+
+SRAMs, clock gates and synchronizers stand behind the wrappers ``vxp_sram``, ``vxp_clock_gate``,
+``vxp_sync`` and ``vxp_rst_sync``. The SRAM is the kit's ``fakeram_256x128``. Its project simulation
+model replaces the word on a write, because the kit's model ORs the new data into it.
+
+Top units
+~~~~~~~~~
+
+``vxp_in_reg`` is a two-entry skid register at the point pins, so that ``pt_tready`` comes from a
+register. It sends beats into the key-and-sort partition while it holds a credit, and holds the first
+beat of a tile until ``vxp_seq`` has a configuration for it.
+
+``vxp_seq`` holds the four-entry configuration queue and the current configuration. When the first
+beat of a tile leaves ``vxp_in_reg``, it takes the oldest entry (or reuses a static current
+configuration) and drives it on ``cfg_*`` in the same cycle as ``in_valid``. It counts started tiles,
+and it swaps all four banks together when every bank reports ``seq_ready``. After a swap it ignores
+``seq_ready`` for six cycles, which covers the registered round trip to the banks.
+
+``vxp_regport`` decodes the register port and holds the register file. ``vxp_cdc`` holds both
+handshakes (configuration into the core, counter snapshot out of it) and the reset notices.
+``vxp_count`` counts drops, overflows per bank and started tiles. ``vxp_merge`` holds merge level one
+(banks 0 and 1, banks 2 and 3), merge level two and the two-entry output skid register at the voxel
+pins, and counts beats for ``vx_tlast``.
+
+Key-and-sort units
+~~~~~~~~~~~~~~~~~~
+
+The receive FIFO holds eight points, and a configuration FIFO of the same depth holds the
+configuration of every tile whose first point is in the receive FIFO. A configuration is popped when
+the first point of its tile leaves the receive FIFO for ``vxp_quant``, so each tile is quantized with
+its own configuration however the tiles queue inside the partition. The first point after reset, and
+every point after one with ``in_last``, starts a tile.
+
+``vxp_quant`` and ``vxp_morton`` form the key and the record as the interface document states, and
+report a dropped point on ``cnt_drop``. A dropped point with ``in_last`` still ends the tile.
+
+``vxp_batch`` writes each in-range point's record into the filling record buffer at its arrival index
+and closes the batch when it holds ``SORT_W`` points or the tile ends. A batch never spans two tiles,
+and a tile that ends with a dropped point may close an empty batch that only carries the end of the
+tile. There are three record buffers: one filling, one in the network and one being serialized.
+
+``vxp_bitonic`` sorts the tags of one batch. A tag is the key, the arrival index and a valid bit
+(16 bits at ``SORT_W`` = 16), and invalid tags sort last. The network has a register rank after every
+two compare-exchange stages and holds one batch at a time. The 29-bit records never enter it.
+
+``vxp_serial`` reads the records by the sorted indices, one per cycle, and follows the last point of
+a tile with an end-of-tile token. ``vxp_dist`` keeps a credit count for each bank, sends a point when
+its bank has a credit, and sends the end-of-tile token to all four banks at once when every bank has
+a credit.
+
+``SORT_W`` is the partition's sizing parameter, 8 or 16, set by the first synthesis count (see
+Sizes). Throughput is one point per cycle at either width.
+
+Bank units
+~~~~~~~~~~
+
+``vxp_bank_fifo`` holds 16 distribution beats. ``vxp_rmw`` fills the current fill buffer. It keeps the
+word of the last voxel it touched in a held-word register with its address and a valid bit. A point
+to the held voxel is inserted in the next cycle with no bubble. This loop (address compare, slot
+select, count increment and insert) is one cycle and is not pipelined. A point to another voxel costs
+two cycles: in the first the held word moves to the write-back register and the new word is read, and
+in the second the write-back register is written and the point is inserted into the new word. A read
+therefore never meets a pending write-back, and the plan's write-back bypass is not needed. The
+end-of-tile token writes the held word back, clears the valid bit and then reports fill done, so no
+word of one tile is left for the next.
+
+``vxp_drain`` reads addresses 0 to 511 of the drain buffer, computes the offsets, pads, writes zero
+back and pushes each voxel into a four-beat output queue. It sends a beat while it holds a credit from
+merge level one. ``vxp_bank_ctl`` keeps the buffer state. After every reset it writes zero into all
+four SRAMs in parallel (256 cycles) and then raises ``seq_cleared``. It raises ``seq_ready`` when the
+fill buffer has seen its end of tile and the drain is idle, and swaps the buffers at ``seq_swap``.
+
+Each SRAM wrapper holds chip enable low while ``scan_en`` is high, and gates the macro's clock with
+its chip enable.
+
+Partition interfaces
+--------------------
+
+Every functional port of a partition is registered inside the partition, and every top net between
+partitions starts and ends at a top register. The clock, ``scan_en``, ``scan_in`` and ``scan_out`` are
+exempt. Because a ready signal would arrive several cycles late, every link uses credits. The sender
+starts with as many credits as the receiver has buffer entries, spends one per beat, and gets one back
+for each one-cycle pulse on the ready port, which the receiver sends when it frees an entry.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Link
+     - Ports
+     - Credits
+     - Round trip (cycles)
+   * - top to key-and-sort
+     - ``in_valid``, ``in_data[55:0]``, ``in_last``, ``in_ready``, ``cfg_valid``, ``cfg_origin[47:0]``,
+       ``cfg_shift[11:0]``
+     - 8
+     - 5
+   * - key-and-sort to each bank
+     - ``dist_valid``, ``dist_data[38:0]``, ``dist_ready``
+     - 16 per bank
+     - 7
+   * - each bank to merge level one
+     - ``drn_valid``, ``drn_data[211:0]``, ``drn_mask[3:0]``, ``drn_ready``
+     - 2 per bank
+     - 6
+
+The first link needs one beat per cycle, so its credits must exceed its round trip. A bank drains one
+beat every four cycles, so two credits cover a round trip of up to eight cycles. The bank FIFO's 16
+entries cover the distribution round trip and hold the next tile's points during a swap.
+
+The key-and-sort partition reports each dropped point as a pulse on ``cnt_drop``, and each bank each
+overflow as a pulse on ``cnt_overflow``. ``seq_swap`` is a one-cycle pulse from the top. ``seq_ready``
+and ``seq_cleared`` are levels. ``seq_ready`` falls in the cycle after a bank registers ``seq_swap``
+and stays low at least until that bank has drained a tile.
+
+The partitions take ``rst_n`` as a synchronous reset. The top registers its synchronized core reset
+once more before each partition, and each partition registers it again and fans it out through a
+small register tree.
+
+Throughput
+----------
+
+A tile drains in 2,048 cycles, one voxel per cycle, while the other buffer fills at one point per
+cycle spread over the banks. Each drain runs up to four beats ahead into its output queue, so the
+16 beats held in the queues cover the few cycles of a swap, and the steady-state tile period is the
+drain time plus at most 1%: 2,068 cycles. The workload run of the testbench prints it as
+``FIGURE tile_cycles``.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - func
+     - shift
+   * - ``clk``
+     - 0.9804 ns (revision A), 0.9412 ns (revision B)
+     - 10 ns
+   * - ``reg_clk``
+     - 20 ns, asynchronous to ``clk``
+     - 10 ns
+
+The modes are func (``scan_en`` low) and shift (``scan_en`` high). Each reset passes a two-flop
+synchronizer with asynchronous assertion and synchronous release. These four flip-flops are the only
+ones with an asynchronous reset, and they are not on a scan chain. Every other register has a
+synchronous reset or none. A clock gate in front of registers with a synchronous reset has the reset
+ORed into its enable.
+
+The output of the core reset synchronizer is ANDed into ``pt_tready`` and ``vx_tvalid``, and that of
+the register reset synchronizer into ``reg_ack``, so no transfer completes on the edge at which a
+reset asserts.
+
+Crossings
+~~~~~~~~~
+
+Each crossing passes a two-flop synchronizer (``vxp_sync``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From
+     - To
+     - Scheme
+   * - commit request toggle
+     - ``reg_clk``
+     - ``clk``
+     - synchronizer
+   * - commit acknowledge toggle
+     - ``clk``
+     - ``reg_clk``
+     - synchronizer
+   * - commit payload (61 bits)
+     - ``reg_clk``
+     - ``clk``
+     - qualified by the request toggle
+   * - snapshot request toggle
+     - ``clk``
+     - ``reg_clk``
+     - synchronizer
+   * - snapshot acknowledge toggle
+     - ``reg_clk``
+     - ``clk``
+     - synchronizer
+   * - snapshot payload
+     - ``clk``
+     - ``reg_clk``
+     - qualified by the request toggle
+   * - core reset notice
+     - ``clk``
+     - ``reg_clk``
+     - synchronizer
+   * - register reset notice
+     - ``reg_clk``
+     - ``clk``
+     - synchronizer
+
+A source register holds each payload unchanged while its request toggle differs from the
+synchronized acknowledge, and the receiver reads the payload only in the cycle in which it sees the
+toggle change.
+
+Reset notices
+~~~~~~~~~~~~~
+
+A reset of one domain alone must realign both handshakes, however short it is. Each domain therefore
+remembers its own reset in a notice register. After its reset, a domain raises its notice and holds
+it until the synchronized acknowledge from the other domain is high, then lowers it and waits until
+the acknowledge is low again. The other domain's acknowledge register simply follows the synchronized
+notice. A domain holds both handshakes idle, with its toggles at zero, while its own notice sequence
+runs or while it acknowledges the other domain's notice, so both sides leave the hold with their
+toggles at zero. The core also holds ``pt_tready`` low until its own notice sequence has ended.
+
+A request that the register side launches just after it leaves the hold is seen by the core once the
+core leaves its hold, because the core only compares toggles and never clears its request
+synchronizer. When the register side first acknowledges a core notice, it drops a commit that is
+still crossing and, if its last committed payload was static, loads that payload again, which makes
+the static resend.
+
+Floorplan
+---------
+
+The die is a rectangle about 2:1 with the long side north. The top band along the north edge holds
+the register port and crossings at the west end, then merge level one for banks 0 and 1, the input
+register, merge level two with the output register, and merge level one for banks 2 and 3. Below it
+the partitions stand in one row, from west to east bank 0, bank 1, the key-and-sort partition, bank 2
+and bank 3, with plain channels of 6 um between them (12 um at most).
+
+The point pins stand over the key-and-sort partition and the voxel pins beside them, in the stream
+switch's order (``flow/stream_pins.txt``). Clocks, resets, the register port and the scan pins are on
+the west edge. Every partition pin is on the north edge, on M5.
+
+A bank holds its four SRAMs (16.72 x 84 um, pins on M4 along one side) in two columns of two, flush
+with the bank's west and east edges. The west column is mirrored so that both columns face a logic
+column in the middle, which holds the fill loop at mid-height beside all four macros. The
+key-and-sort partition has the quantizer and record buffers at its north end, the network below them
+with the lanes stacked down the column so that each exchange runs north and south, and the serializer
+and distributor back at the north end.
+
+The top routes its horizontal wires in the top band on M4 and M6, and crosses a partition only on M7,
+which runs north and south. With the two-level merge no vertical cut of the band carries more than
+about 410 signals (one 216-bit pair stream, the 39-bit distribution bus with its valids and credits,
+the configuration and control), against about 770 usable M4 and M6 tracks in a 35 um band.
+
+Power grid
+~~~~~~~~~~
+
+Partitions have M1 and M2 rails with M5 and M6 straps. M5 crosses the SRAMs to reach their M4 supply
+pins, and the partition's supply pins are on M6. The top adds M7 straps. The 3% static drop is shared
+between the levels, 1.5% for each partition and 1.5% for the top, at the SS corner. Each SRAM counts
+with 2.5 mW added to its Liberty figure. At the top each partition counts with the power of its own
+sign-off run, SRAMs included.
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - corners
+     - SS 0.63 V 100 C for setup, SS and FF for hold, 5% derates early and late on cells and nets
+   * - SRAM
+     - typical view only, so 10% derate; clock to output 218 ps, setup and hold 50 ps
+   * - uncertainty
+     - setup 29.4 ps (3% of the period), hold 8 ps
+   * - point port
+     - input delay 40% of the period, ``pt_tready`` output delay 40%
+   * - voxel port
+     - output delay 45% of the period, ``vx_tready`` input delay 45%
+   * - register port
+     - 50% of 20 ns, input and output
+   * - scan ports
+     - 50% of 10 ns in shift
+
+Port delays count from the mean clock arrival at the registers, and the first and last register of
+every top port stands next to its pin. Logic between registers is sized for revision B's 941 ps,
+because the ECO takes about 40 ps from every path and may change at most 4% of the instances. The
+flow therefore aims about 40 ps inside the revision A period on the fill loop, the sort network and
+the top's hops, while the sign-off constraints keep the specification's period. LVT is the base
+threshold, and SLVT is used only on critical paths, well under the 35% cap.
+
+The SRAM clock pins take a branch of the bank's tree about 40 ps ahead of its registers. The read
+path has the slack, and the early clock covers most of the 50 ps hold at the SRAM inputs. Partitions
+keep at least 6 ps of hold margin inside, because flat timing across the hierarchy reads a few
+picoseconds worse than a partition alone.
+
+Sizes
+-----
+
+The requirements estimate 19,000 cells for a bank, 23,000 for the key-and-sort partition and 10,000
+for the top's own logic, 52,000 unique and 109,000 placed. The first synthesis of every level sets
+``SORT_W`` and the planned sizes, recorded in the runs table.
