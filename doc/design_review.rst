@@ -1,0 +1,145 @@
+Kopje-VXP design review
+=======================
+
+The plan was reviewed against the requirements by working concrete cases through it. Each fault
+below was shown with a failing case and is fixed in the specification. The last column names the
+testbench run (``+test=NAME``) or the layout run that covers it. Where that run does not pass yet,
+the fault stands in the pending list of the sign-off configuration.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The SRAMs start with any contents. A first point to a voxel that reads count 7 with the
+       overflow flag set is dropped, and a core reset in mid-tile leaves old words that reappear two
+       tiles later. Scan shift writes the SRAMs, and a gated clock keeps a synchronous reset away.
+     - serious
+     - Every core reset clears all four SRAMs of each bank in parallel (256 cycles) and holds
+       ``pt_tready`` low until then. The SRAM wrapper holds chip enable low in shift. The reset is
+       ORed into every clock gate's enable.
+     - ``core_reset``, and gate-level runs from random and all-ones starts (sign-off gate
+       simulation)
+   * - R2
+     - The last point of a tile in a bank goes to address 511 and stays in the held word. The drain
+       reads a zero word, and the held word is merged into the next tile.
+     - serious
+     - The end-of-tile token writes the held word back and clears its valid bit before the bank
+       reports fill done.
+     - ``merge`` (keys 2044 to 2047 last in one tile and first in the next)
+   * - R3
+     - With registered handshakes a ready arrives three cycles late, so points are lost into a full
+       FIFO, and the drain's round trip limits a tile to 3,072 cycles.
+     - serious
+     - Credits on every partition link, equal to the receiver's buffer depth, and a four-beat drain
+       queue.
+     - ``workload`` (``FIGURE tile_cycles``), ``stalls`` (a swap held while the next tile streams in)
+   * - R4
+     - A commit made while the first beat of the previous tile is still held applies to the wrong
+       tile, and two commits during a long stall collapse into one.
+     - serious
+     - A four-entry configuration queue in the core. Each tile takes the next entry at its first
+       beat, and the entry travels with the tile.
+     - ``stalls`` (commits under back-pressure with different origins, a commit to a full queue)
+   * - R5
+     - A reset of one domain alone leaves the handshake toggles misaligned, so the other side acts on
+       a stale request or ignores a new one, with outcomes that depend on how many commits came before.
+     - serious
+     - Reset notices in both directions, with both handshakes held idle and realigned until each
+       notice is acknowledged. The interface document states the outcome of each reset alone.
+     - ``core_reset``, ``reg_reset`` (odd and even commit counts, access in the first cycle after
+       each reset)
+   * - R6
+     - Registering ``scan_en`` at the partition ports puts those registers on the chains, so the
+       partitions stop shifting.
+     - serious
+     - The clock, ``scan_en``, ``scan_in`` and ``scan_out`` are exempt from the register rule, and
+       ``scan_en`` reaches the partitions through a buffer tree.
+     - Scan shift simulation through every chain (layout run, not built yet)
+   * - R7
+     - A reset that falls just before a clock edge lets one beat in and one beat out, because ready
+       and valid come from registers that clear only at that edge.
+     - moderate
+     - The synchronizer output, which asserts at once, is ANDed into ``pt_tready``, ``vx_tvalid`` and
+       ``reg_ack``.
+     - ``reset_edge``
+   * - R8
+     - A full-width sort network carries 45-bit entries, and its widest exchange crosses the sort
+       column with 720 wires against at most 569 usable tracks.
+     - serious
+     - The network sorts 16-bit tags only. Records wait in a record buffer and are read by index, so
+       the widest exchange has 256 wires.
+     - Global route of the key-and-sort partition with no overflow (layout run, not built yet)
+   * - R9
+     - The SRAM's Liberty charges each clock edge whatever the chip enable, about 2.9 mW per SRAM,
+       above the 2.5 mW that the drop split assumed.
+     - moderate
+     - The SRAM wrapper gates each macro's clock with its chip enable. The drop is analysed at SS with
+       2.5 mW added to each SRAM.
+     - Sign-off drop analysis at both partition levels and at the top (layout run, not built yet)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - After one commit both toggles are 1. A 10 ns core reset between two ``reg_clk`` edges is never
+       sampled on the register side, so the core sees the old request again and queues the old
+       configuration, and every later commit lands one tile late.
+     - serious
+     - The core remembers its reset in a notice register and holds it until the register side has
+       acknowledged it, so a reset of any length is seen. Both sides realign while the notice runs,
+       and ``pt_tready`` stays low until it ends.
+     - ``short_reset`` (10 ns and 30 ns core resets after one commit)
+   * - S2
+     - A short tile waits behind a stalled swap with its last points in the key-and-sort receive
+       FIFO. The next tile's first point reaches the top, which changes the configuration, and the old
+       points are quantized with the new origin and dropped.
+     - serious
+     - The configuration travels with the first point of its tile into a configuration FIFO beside
+       the receive FIFO, and is taken when that point enters the quantizer.
+     - ``stalls`` (tiles with different origins queued behind a held swap)
+   * - S3
+     - The top's drop analysis has no stated power for the partitions that its straps feed, so every
+       level can pass 1.5% while the sum exceeds 3%.
+     - serious
+     - At the top each partition counts with the power of its own sign-off run, SRAMs included,
+       which is the sign-off's rule for a hardened block. The total is to be compared with the sum
+       of the levels at the first top-level drop analysis.
+     - Top-level sign-off drop analysis (layout run, not built yet)
+   * - S4
+     - After a core reset in mid-tile, the rest of the interrupted tile is taken as a new tile with the
+       next tile's configuration, and every later tile is off by one.
+     - moderate
+     - The interface document states that the first beat accepted after a core reset starts a tile,
+       and that the source drops the rest of an interrupted tile first.
+     - ``core_reset``
+   * - S5
+     - The mode bit has no crossing, so a register reset alone can stop a static stream or make a
+       per-tile stream ignore its queue.
+     - serious
+     - The mode travels in each commit's payload and is stored with that entry, so a register reset
+       alone changes nothing in the core.
+     - ``static``, ``reg_reset``
+   * - S6
+     - Whether coordinates and origins are signed is open, so a tile that spans zero loses the points
+       on one side when the source and the block disagree.
+     - moderate
+     - Coordinates and origins are two's complement, as the interface document states.
+     - ``range`` (points on both sides of 0x0000 and 0x8000)
