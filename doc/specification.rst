@@ -285,6 +285,14 @@ Each crossing passes a two-flop synchronizer (``vxp_sync``).
      - ``reg_clk``
      - ``clk``
      - synchronizer
+   * - core reset acknowledge
+     - ``reg_clk``
+     - ``clk``
+     - synchronizer
+   * - register reset acknowledge
+     - ``clk``
+     - ``reg_clk``
+     - synchronizer
 
 A source register holds each payload unchanged while its request toggle differs from the
 synchronized acknowledge, and the receiver reads the payload only in the cycle in which it sees the
