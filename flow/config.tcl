@@ -1,0 +1,249 @@
+# Layout settings and common procedures
+
+set level $::env(LEVEL)
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "$root_dir/build"}]
+set build_dir [file join $build_root $level]
+set platform_dir $::env(PLATFORM_DIR)
+set func_sdc $root_dir/constraints/$level.func.sdc
+
+# technology and cells
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set vt_tags {L SL}
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set tie_low_master TIELOx1_ASAP7_75t_L
+set sram_master fakeram_256x128
+set macro_lefs [list $platform_dir/lef/$sram_master.lef]
+set macro_libs [list $platform_dir/lib/NLDM/$sram_master.lib]
+
+# corners: SS for setup, FF for hold
+set corners {ss ff}
+set corner_files(ss) SS
+set corner_files(ff) FF
+
+# placement and repair
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* ICG*}
+set min_routing_layer M2
+set min_clock_layer M4
+set tap_distance 25
+
+# scan
+set scan_enable_port scan_en
+set scan_exceptions {*rst_sync*}
+set unconstrained_waived {}
+
+# partitions
+set partition_height 168.48
+set partitions {vxp_bank vxp_keysort}
+set block_lefs {}
+set block_view_folders {}
+
+source $flow_dir/$level.tcl
+
+# Read the technology, the cells and the macros, with the Liberty of each corner named.
+proc read_cells {corner_list} {
+  global tech_lef vt_tags platform_dir macro_lefs macro_libs corner_files block_lefs block_view_folders
+  read_lef $tech_lef
+  foreach tag $vt_tags {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
+  }
+  foreach lef [concat $macro_lefs $block_lefs] {
+    read_lef $lef
+  }
+
+  if {[llength $corner_list] > 1} {
+    define_corners {*}$corner_list
+  }
+  foreach corner $corner_list {
+    set option [expr {[llength $corner_list] > 1 ? [list -corner $corner] : {}}]
+    set pvt $corner_files($corner)
+    foreach tag $vt_tags {
+      set vt [string map {L LVT SL SLVT R RVT} $tag]
+      foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+        read_liberty {*}$option $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_$date.lib.gz
+      }
+      read_liberty {*}$option $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+    }
+    # The top's constraints drive its inputs from an RVT buffer, which is barred from the layout.
+    read_liberty {*}$option $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${pvt}_nldm_220122.lib.gz
+    foreach lib $macro_libs {
+      read_liberty {*}$option $lib
+    }
+    foreach folder $block_view_folders {
+      read_liberty {*}$option $folder/$corner.lib
+    }
+  }
+}
+
+# Read an SDC and stop if any of its object queries matched nothing.
+proc read_constraints {sdc} {
+  set ::clock_tree_built 0
+  utl::teeStringBegin
+  set failed [catch {read_sdc $sdc} message]
+  set log [utl::teeStringEnd]
+  if {$failed} {
+    error "flow stop: $sdc could not be read: $message"
+  }
+  set unmatched [regexp -all -line {^.*(not found|there is no clock|no objects? match).*$} $log]
+  if {$unmatched > 0} {
+    error "flow stop: $unmatched queries in $sdc match nothing"
+  }
+  puts "constraints: $sdc read, every query matched"
+}
+
+# Stop on endpoints that no constraint reaches, but for those the level's settings list.
+proc check_endpoints {} {
+  global unconstrained_waived
+  utl::teeStringBegin
+  check_setup -unconstrained_endpoints -verbose
+  set log [utl::teeStringEnd]
+  set failing {}
+  set waived {}
+  set listing 0
+  foreach line [split $log \n] {
+    if {[regexp {unconstrained endpoint} $line]} {
+      set listing 1
+    } elseif {$listing && [regexp {^\s+(\S+)$} $line -> endpoint]} {
+      set match 0
+      foreach pattern $unconstrained_waived {
+        if {[string match $pattern $endpoint]} {
+          set match 1
+        }
+      }
+      if {$match} {
+        lappend waived $endpoint
+      } else {
+        lappend failing $endpoint
+      }
+    } else {
+      set listing 0
+    }
+  }
+  if {[llength $waived] > 0} {
+    puts "constraints: [llength $waived] unconstrained endpoints waived by the settings: $waived"
+  }
+  if {[llength $failing] > 0} {
+    error "flow stop: [llength $failing] unconstrained endpoints, such as [lindex $failing 0]"
+  }
+  puts "constraints: every other endpoint is constrained"
+}
+
+# Read the constraints for timing with wire estimates.
+proc setup_timing {sdc} {
+  global platform_dir dont_use
+  read_constraints $sdc
+  source $platform_dir/setRC.tcl
+  set_dont_use $dont_use
+}
+
+# Stop on a macro that is unplaced, movable, outside the die, off the grid or overlapping another.
+proc check_macros {} {
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set tech [[$block getDb] getTech]
+  set grid [expr {[$tech hasManufacturingGrid] ? [$tech getManufacturingGrid] : 1}]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
+  foreach inst $macros {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ni {FIRM LOCKED COVER}} {
+      error "flow stop: macro $name is [$inst getPlacementStatus], not fixed"
+    }
+    set box [$inst getBBox]
+    if {[$box xMin] < [$die xMin] || [$box yMin] < [$die yMin] ||
+        [$box xMax] > [$die xMax] || [$box yMax] > [$die yMax]} {
+      error "flow stop: macro $name lies outside the die"
+    }
+    lassign [$inst getOrigin] x y
+    if {$x % $grid || $y % $grid} {
+      error "flow stop: macro $name is off the manufacturing grid at $x $y"
+    }
+  }
+  foreach first $macros {
+    set a [$first getBBox]
+    foreach second $macros {
+      if {$first == $second || [$first getName] > [$second getName]} {
+        continue
+      }
+      set b [$second getBBox]
+      if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] &&
+          [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+        error "flow stop: macros [$first getName] and [$second getName] overlap"
+      }
+    }
+  }
+  puts "macros: [llength $macros] placed, fixed, inside the die and apart"
+}
+
+# Stop on a supply pin without a net, and check each grid.
+proc check_supplies {args} {
+  set block [ord::get_db_block]
+  set open 0
+  foreach inst [$block getInsts] {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
+        incr open
+        if {$open <= 10} {
+          puts "unconnected supply pin [$inst getName]/[[$iterm getMTerm] getName]"
+        }
+      }
+    }
+  }
+  if {$open > 0} {
+    error "flow stop: $open supply pins are unconnected"
+  }
+  foreach net {VDD VSS} {
+    if {[catch {check_power_grid -net $net {*}$args} message]} {
+      error "flow stop: grid of $net fails: $message"
+    }
+  }
+  puts "supplies: every supply pin connected, VDD and VSS grids pass"
+}
+
+# Write the database and the DEF of a stage.
+proc save_stage {stage} {
+  global build_dir
+  set folder $build_dir/$stage
+  file mkdir $folder
+  write_db $folder/$stage.odb
+  write_def $folder/$stage.def
+  puts "saved $folder/$stage.odb"
+}
+
+# Load the database of an earlier stage.
+proc load_stage {stage corner_list} {
+  global build_dir
+  read_cells $corner_list
+  read_db $build_dir/$stage/$stage.odb
+}
+
+# Report cells, area and utilization of the core.
+proc report_size {} {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set dbu [$block getDbUnitsPerMicron]
+  set std_area 0.0
+  set macro_area 0.0
+  set count 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+      set macro_area [expr {$macro_area + $area}]
+    } elseif {![string match *TAPCELL* [$master getName]]} {
+      set std_area [expr {$std_area + $area}]
+      incr count
+    }
+  }
+  set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+  set utilization [expr {100.0 * ($std_area + $macro_area) / $core_area}]
+  puts [format "size: %d cells, cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilization %.1f%%" \
+    $count $std_area $macro_area $core_area $utilization]
+  return [list $count $std_area $macro_area $core_area $utilization]
+}

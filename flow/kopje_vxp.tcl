@@ -1,0 +1,33 @@
+# Top settings
+
+# partition abstracts
+foreach partition $partitions {
+  lappend block_lefs $build_root/$partition/abstract/$partition.lef
+  lappend block_view_folders $build_root/$partition/abstract
+}
+
+# The partition views carry no arc to scan_out until their chains are stitched.
+set unconstrained_waived {scan_out*}
+
+# floorplan
+set macro_layout partition_row
+set row_middle vxp_keysort
+set channel_width 6.0
+set band_height 35.1
+set macro_halo {1.0 1.0}
+set stream_pin_file $flow_dir/stream_pins.txt
+set stream_pin_pitch 0.192
+set pin_layer M5
+set side_pin_layer M4
+set max_routing_layer M7
+
+# Drop the rows of the channels, which carry wires only.
+set row_min_width [expr {$channel_width + 1.0}]
+
+# grid
+set supply_pin_layer M7
+set strap_pitch 5.4
+set top_strap_pitch 10.8
+
+# placement
+set place_density 0.60
