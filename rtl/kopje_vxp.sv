@@ -236,26 +236,81 @@ module kopje_vxp (
   end
 
   // bank partitions
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
-    vxp_bank u_bank (
-      .clk          (clk),
-      .rst_n        (bank_rst_n[bank]),
-      .dist_valid   (dist_valid_q[bank]),
-      .dist_data    (dist_data_q),
-      .dist_ready   (dist_ready[bank]),
-      .drn_valid    (drn_valid[bank]),
-      .drn_data     (drn_data[bank]),
-      .drn_mask     (drn_mask[bank]),
-      .drn_ready    (drn_ready[bank]),
-      .seq_swap     (seq_swap[bank]),
-      .seq_ready    (seq_ready[bank]),
-      .seq_cleared  (seq_cleared[bank]),
-      .cnt_overflow (cnt_overflow[bank]),
-      .scan_en      (scan_en),
-      .scan_in      (scan_in[2*bank +: 2]),
-      .scan_out     (scan_out[2*bank +: 2])
-    );
-  end
+  vxp_bank u_bank0 (
+    .clk          (clk),
+    .rst_n        (bank_rst_n[0]),
+    .dist_valid   (dist_valid_q[0]),
+    .dist_data    (dist_data_q),
+    .dist_ready   (dist_ready[0]),
+    .drn_valid    (drn_valid[0]),
+    .drn_data     (drn_data[0]),
+    .drn_mask     (drn_mask[0]),
+    .drn_ready    (drn_ready[0]),
+    .seq_swap     (seq_swap[0]),
+    .seq_ready    (seq_ready[0]),
+    .seq_cleared  (seq_cleared[0]),
+    .cnt_overflow (cnt_overflow[0]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[1:0]),
+    .scan_out     (scan_out[1:0])
+  );
+
+  vxp_bank u_bank1 (
+    .clk          (clk),
+    .rst_n        (bank_rst_n[1]),
+    .dist_valid   (dist_valid_q[1]),
+    .dist_data    (dist_data_q),
+    .dist_ready   (dist_ready[1]),
+    .drn_valid    (drn_valid[1]),
+    .drn_data     (drn_data[1]),
+    .drn_mask     (drn_mask[1]),
+    .drn_ready    (drn_ready[1]),
+    .seq_swap     (seq_swap[1]),
+    .seq_ready    (seq_ready[1]),
+    .seq_cleared  (seq_cleared[1]),
+    .cnt_overflow (cnt_overflow[1]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[3:2]),
+    .scan_out     (scan_out[3:2])
+  );
+
+  vxp_bank u_bank2 (
+    .clk          (clk),
+    .rst_n        (bank_rst_n[2]),
+    .dist_valid   (dist_valid_q[2]),
+    .dist_data    (dist_data_q),
+    .dist_ready   (dist_ready[2]),
+    .drn_valid    (drn_valid[2]),
+    .drn_data     (drn_data[2]),
+    .drn_mask     (drn_mask[2]),
+    .drn_ready    (drn_ready[2]),
+    .seq_swap     (seq_swap[2]),
+    .seq_ready    (seq_ready[2]),
+    .seq_cleared  (seq_cleared[2]),
+    .cnt_overflow (cnt_overflow[2]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[5:4]),
+    .scan_out     (scan_out[5:4])
+  );
+
+  vxp_bank u_bank3 (
+    .clk          (clk),
+    .rst_n        (bank_rst_n[3]),
+    .dist_valid   (dist_valid_q[3]),
+    .dist_data    (dist_data_q),
+    .dist_ready   (dist_ready[3]),
+    .drn_valid    (drn_valid[3]),
+    .drn_data     (drn_data[3]),
+    .drn_mask     (drn_mask[3]),
+    .drn_ready    (drn_ready[3]),
+    .seq_swap     (seq_swap[3]),
+    .seq_ready    (seq_ready[3]),
+    .seq_cleared  (seq_cleared[3]),
+    .cnt_overflow (cnt_overflow[3]),
+    .scan_en      (scan_en),
+    .scan_in      (scan_in[7:6]),
+    .scan_out     (scan_out[7:6])
+  );
 
   // merge and voxel output
   vxp_merge u_merge (
