@@ -362,7 +362,7 @@ Timing
    * - SRAM
      - typical view only, so 10% derate; clock to output 218 ps, setup and hold 50 ps
    * - uncertainty
-     - setup 29.4 ps (3% of the period), hold 8 ps
+     - setup 29.5 ps (3% of the period, rounded up), hold 8 ps
    * - point port
      - input delay 40% of the period, ``pt_tready`` output delay 40%
    * - voxel port
