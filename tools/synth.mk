@@ -1,0 +1,56 @@
+# Synthesis and equivalence targets
+
+SYNTH_THREADS ?= 4
+SYNTH_LEVELS := kopje_vxp vxp_bank vxp_keysort
+RTL_SOURCES := $(wildcard rtl/*.sv)
+ASAP7_LIB_DIR ?= $(or $(PLATFORM_DIR),$(FLOW_HOME)/platforms/asap7)/lib/NLDM
+
+# build the netlist of each level
+build/%/synth/netlist.v: tools/synth.tcl constraints/%.func.sdc $(RTL_SOURCES)
+	THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl $* $(@D)
+
+.PHONY: synth $(addprefix synth-,$(SYNTH_LEVELS))
+synth: $(addprefix synth-,$(SYNTH_LEVELS))
+synth-kopje_vxp: build/kopje_vxp/synth/netlist.v
+synth-vxp_bank: build/vxp_bank/synth/netlist.v
+
+# The key-and-sort partition at another batch width is built beside the sign-off netlist, for the
+# cell count alone: make synth-vxp_keysort SORT_W=8
+SORT_W ?=
+ifeq ($(SORT_W),)
+synth-vxp_keysort: build/vxp_keysort/synth/netlist.v
+else
+synth-vxp_keysort: build/vxp_keysort/synth-sort$(SORT_W)/netlist.v
+endif
+
+build/vxp_keysort/synth-sort%/netlist.v: tools/synth.tcl constraints/vxp_keysort.func.sdc $(RTL_SOURCES)
+	THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl vxp_keysort $(@D) SORT_W=$*
+
+# Equivalence of a bank netlist with the RTL. The checker refuses paths through links and inputs
+# in its own folder, so it runs in the real folder with its inputs in in/.
+EQUIV_NETLIST ?= build/vxp_bank/synth/netlist.v
+EQUIV_HINTS ?= build/vxp_bank/synth/stages
+EQUIV_DIR ?= build/vxp_bank/equiv
+EQUIV_LIBS := SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120 \
+	INVBUF_LVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120 AO_SLVT_SS_nldm_211120 \
+	OA_SLVT_SS_nldm_211120 INVBUF_SLVT_SS_nldm_220122
+
+.PHONY: equiv-vxp_bank
+equiv-vxp_bank: $(EQUIV_NETLIST)
+	rm -rf $(EQUIV_DIR)
+	mkdir -p $(EQUIV_DIR)/in/lib $(EQUIV_DIR)/in/stages
+	@echo "equiv: libraries"
+	for name in $(EQUIV_LIBS); do gzip -dc $(ASAP7_LIB_DIR)/asap7sc7p5t_$$name.lib.gz > $(EQUIV_DIR)/in/lib/$$name.lib; done
+	cp $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_DIR)/in/lib/SEQ_LVT_SS_nldm_220123.lib
+	cp $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib $(EQUIV_DIR)/in/lib/SEQ_SLVT_SS_nldm_220123.lib
+	cp $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(EQUIV_DIR)/in/lib/
+	@echo "equiv: reference from the RTL"
+	$(SYNTH) ref --top vxp_bank --lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		--lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib --remove-port scan_out \
+		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v \
+		rtl/vxp_pkg.sv $(filter-out rtl/vxp_pkg.sv,$(RTL_SOURCES))
+	@echo "equiv: netlist $(EQUIV_NETLIST) without its chain outputs"
+	python3 tools/strip_ports.py --top vxp_bank --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	if [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS)/. $(EQUIV_DIR)/in/stages/; fi
+	@echo "equiv: proving"
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config $(CURDIR)/tools/equiv_vxp_bank.yaml
