@@ -30,16 +30,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.9804, "target_ns": 0.9804},
-    {"port": "reg_clk", "period_ns": 20.0, "target_ns": 20.0}
+    {
+      "port": "clk",
+      "period_ns": 0.9804,
+      "target_ns": 0.9804
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "reg_rst_n", "active": "low", "sync": false}],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
   "bench": {
     "top": "kopje_vxp_tb",
-    "files": ["tb/kopje_vxp_tb.sv"],
+    "files": [
+      "tb/kopje_vxp_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -51,14 +73,30 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=short_reset",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=static +period_ns=1.37"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vxp_model.py",
-  "macros": ["fakeram_256x128", "vxp_bank", "vxp_keysort"],
+  "macros": [
+    "fakeram_256x128",
+    "vxp_bank",
+    "vxp_keysort"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/kopje_vxp.tcl", "sdc": ["constraints/kopje_vxp.func.sdc"]},
-  "goal": {"figure": "bench_tile_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/kopje_vxp.tcl",
+    "sdc": [
+      "constraints/kopje_vxp.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tile_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -11,8 +11,18 @@
     "rtl/vxp_sram.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.9804, "target_ns": 0.9804}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9804,
+      "target_ns": 0.9804
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "kopje_vxp_tb",
     "instance": "dut.u_bank0",
@@ -38,7 +48,9 @@
       "tb/kopje_vxp_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -50,14 +62,28 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=short_reset",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=static +period_ns=1.37"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vxp_model.py",
-  "macros": ["fakeram_256x128"],
+  "macros": [
+    "fakeram_256x128"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/vxp_bank.tcl", "sdc": ["constraints/vxp_bank.func.sdc"]},
-  "goal": {"figure": "macro_area_um2", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vxp_bank.tcl",
+    "sdc": [
+      "constraints/vxp_bank.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "macro_area_um2",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -13,8 +13,18 @@
     "rtl/vxp_serial.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 0.9804, "target_ns": 0.9804}],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.9804,
+      "target_ns": 0.9804
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "kopje_vxp_tb",
     "instance": "dut.u_keysort",
@@ -38,7 +48,9 @@
       "tb/kopje_vxp_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
       "+test=workload",
@@ -50,14 +62,26 @@
       "+test=core_reset",
       "+test=reg_reset",
       "+test=short_reset",
-      "+test=reset_edge"
+      "+test=reset_edge",
+      "+test=static +period_ns=1.37"
     ]
   },
   "spec": "doc/specification.rst",
   "model": "model/vxp_model.py",
   "macros": [],
   "platform": "asap7",
-  "flow": {"config": "flow/vxp_keysort.tcl", "sdc": ["constraints/vxp_keysort.func.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/vxp_keysort.tcl",
+    "sdc": [
+      "constraints/vxp_keysort.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
