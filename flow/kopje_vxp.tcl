@@ -6,8 +6,9 @@ foreach partition $partitions {
   lappend block_view_folders $build_root/$partition/abstract
 }
 
-# The partition views carry no arc to scan_out until their chains are stitched.
-set unconstrained_waived {scan_out*}
+# The routed partition views check their scan inputs against clk, while the top bounds the paths
+# from its scan ports by a path delay alone, which the endpoint check does not count.
+set unconstrained_waived {u_*/scan_in*}
 
 # floorplan
 set macro_layout partition_row

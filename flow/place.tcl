@@ -10,6 +10,7 @@ set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clo
 # Place globally
 global_placement -timing_driven -density $place_density
 check_macros
+source $flow_dir/stitch.tcl
 
 # Repair slew, load and fanout
 estimate_parasitics -placement
