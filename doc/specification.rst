@@ -148,9 +148,10 @@ Bank units
 word of the last voxel it touched in a held-word register with its address and a valid bit. A point
 to the held voxel is inserted in the next cycle with no bubble. This loop (address compare, slot
 select, count increment and insert) is one cycle and is not pipelined. A point to another voxel costs
-two cycles: in the first the held word moves to the write-back register and the new word is read, and
-in the second the write-back register is written and the point is inserted into the new word. A read
-therefore never meets a pending write-back, and the plan's write-back bypass is not needed. The
+two cycles. In the first the new word is read. In the second the held word is written back to its
+SRAM, and the point is inserted into the word just read, which becomes the held word. The held word
+does not change in between, so it needs no separate write-back register, and a read never meets a
+pending write-back, so the plan's write-back bypass is not needed. The
 end-of-tile token writes the held word back, clears the valid bit and then reports fill done, so no
 word of one tile is left for the next.
 
