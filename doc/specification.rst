@@ -389,5 +389,41 @@ Sizes
 -----
 
 The requirements estimate 19,000 cells for a bank, 23,000 for the key-and-sort partition and 10,000
-for the top's own logic, 52,000 unique and 109,000 placed. The first synthesis of every level sets
-``SORT_W`` and the planned sizes, recorded in the runs table.
+for the top's own logic, 52,000 unique and 109,000 placed. The first synthesis of every level, at the
+SS corner with LVT cells and the clock of revision A, counted far fewer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized
+     - Main contents
+   * - bank partition (each of four)
+     - 19,000
+     - 4,881
+     - input FIFO 1,191, fill engine 601, drain 2,372, control and SRAM ports 942
+   * - key-and-sort partition, ``SORT_W`` = 16
+     - 23,000
+     - 12,772
+     - three record buffers, the tag network and its ranks, FIFOs and quantizer
+   * - key-and-sort partition, ``SORT_W`` = 8
+     - 23,000
+     - 6,473
+     -
+   * - top's own logic
+     - 10,000
+     - 9,518
+     - two merge levels 4,719, crossings 976, counters 803, sequencer 630, register port 523
+   * - whole block, ``SORT_W`` = 16
+     - 109,000 placed
+     - 41,814
+     -
+
+``SORT_W`` is set to 16, the width that comes nearest the planned size. The planned size of the block
+is therefore about 50,000 placed cells (27,200 unique), which placement, scan and the clock trees
+raise by 10 to 20% over synthesis. The difference from the requirements' estimate comes from the
+plan itself: each bank keeps its voxel words in the SRAMs and holds only one word in flip-flops, and
+the sort network carries 16-bit tags instead of 45-bit entries. No unit of the plan is left out, and
+nothing is added to reach a size. The partitions' outlines follow from these counts (see the
+placement run record), so the die is smaller than the plan's 420 x 215 um.
