@@ -1,6 +1,10 @@
 # Kopje-VXP top level
-include = "signoff/kopje_vxp.limits.toml"
+include = ["signoff/kopje_vxp.limits.toml", "signoff/kopje_vxp.$views.toml"]
 design = "designs/kopje_vxp.json"
+
+# The partitions come as routed views, or as their RTL ports alone for a check before their layout.
+[vars]
+views = "layout"
 
 [files]
 synth = "build/kopje_vxp/synth/netlist.v"
@@ -19,18 +23,6 @@ sdc = ["constraints/kopje_vxp.shift.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 model = ["rtl/models/fakeram_256x128.sv"]
-
-[[macro]]
-name = "vxp_bank"
-lef = "build/vxp_bank/abstract/vxp_bank.lef"
-gds = "build/vxp_bank/final.gds"
-lib = { slow = "build/vxp_bank/abstract/ss.lib", typical = "build/vxp_bank/abstract/tt.lib", fast = "build/vxp_bank/abstract/ff.lib" }
-
-[[macro]]
-name = "vxp_keysort"
-lef = "build/vxp_keysort/abstract/vxp_keysort.lef"
-gds = "build/vxp_keysort/final.gds"
-lib = { slow = "build/vxp_keysort/abstract/ss.lib", typical = "build/vxp_keysort/abstract/tt.lib", fast = "build/vxp_keysort/abstract/ff.lib" }
 
 [[inserted]]
 hold = { scan_en = 0 }
