@@ -160,6 +160,8 @@ module vxp_merge
 
   assign vx_data = main_beat[DRN_W-1:0];
   assign vx_mask = main_beat[DRN_W +: SLOTS];
-  assign vx_last = main_beat[BEAT_W];
+  // Qualify the last flag with valid, because the output register has no reset and the flag
+  // must be known from reset on.
+  assign vx_last = main_beat[BEAT_W] & vx_valid;
 
 endmodule
