@@ -1,0 +1,214 @@
+# Flat timing across the hierarchy
+
+set ::env(LEVEL) kopje_vxp
+source [file join [file dirname [file dirname [file normalize [info script]]]] flow config.tcl]
+
+set check_dir [file normalize $::env(CHECK_DIR)]
+set mode $::env(MODE)
+set corner $::env(CORNER)
+set session ${mode}_$corner
+set reports $check_dir/flat/$session
+file mkdir $reports
+set levels [concat $partitions [list $level]]
+puts "flat: $mode mode at the [string toupper $corner] corner"
+
+# Read the stage of each level
+# Clocks are propagated only when every level has its tree.
+set propagated 1
+foreach name $levels {
+  set record_file $check_dir/$name/source.txt
+  if {![file exists $record_file]} {
+    error "flat: $record_file is missing, so the parasitics of $name were not written"
+  }
+  set record [open $record_file]
+  set text [read $record]
+  close $record
+  regexp -line {^stage (\S+)} $text -> stage($name)
+  regexp -line {^database (\S+)} $text -> database($name)
+  regexp -line {^parasitics (.*)$} $text -> method($name)
+  puts "flat: $name from its $stage($name) database, parasitics $method($name)"
+  if {$stage($name) ni {final route cts}} {
+    set propagated 0
+  }
+}
+puts "flat: clocks [expr {$propagated ? {propagated} : {ideal, because a level has no tree yet}}]"
+
+# Read the cells of the corner
+# Only Liberty is read, so that each partition links from its own netlist and not from its
+# timing view.
+set pvt $corner_files($corner)
+foreach tag $vt_tags {
+  set vt [string map {SL SLVT L LVT} $tag]
+  foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
+    read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_$date.lib.gz
+  }
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
+}
+read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${pvt}_nldm_220122.lib.gz
+foreach lib $macro_libs {
+  read_liberty $lib
+}
+
+# Link the top with the partitions' netlists
+foreach name $levels {
+  read_verilog $check_dir/$name/$name.v
+}
+if {![link_design $level]} {
+  error "flat: $level does not link"
+}
+
+# Read the parasitics, each partition's once for every instance
+read_spef $check_dir/$level/$level.spef
+set boundary {}
+set blocks {}
+foreach partition $partitions {
+  set instances [get_cells -quiet -filter "ref_name == $partition" *]
+  if {[llength $instances] == 0} {
+    error "flat: no instance of $partition in $level"
+  }
+  foreach instance $instances {
+    set path [get_full_name $instance]
+    read_spef -path $path $check_dir/$partition/$partition.spef
+    lappend blocks $path
+    lappend boundary {*}[get_pins -quiet $path/*]
+  }
+  puts "flat: parasitics of $partition read into [llength $instances] instances"
+}
+
+# Read the constraints
+read_constraints $root_dir/constraints/$level.$mode.sdc $propagated
+if {$propagated} {
+  set_propagated_clock [all_clocks]
+}
+
+# Derate the SRAMs
+# The top's constraints hold no SRAM, so the partitions' derate for the typical-only view is
+# repeated here.
+set srams [get_lib_cells -quiet */$sram_master]
+set_timing_derate -early -cell_delay 0.90 $srams
+set_timing_derate -late -cell_delay 1.10 $srams
+set_timing_derate -late -cell_check 1.10 $srams
+
+# Read the top's parasitics again
+# A load set after the parasitics is timed wrongly until they are read again.
+read_spef $check_dir/$level/$level.spef
+
+# Stop on timed drivers without parasitics
+# Unloaded outputs and constant nets carry none and do not count.
+with_output_to_variable text {report_parasitic_annotation -report_unannotated}
+set missing {}
+foreach line [split $text \n] {
+  if {![regexp {^\s+(\S+)$} $line -> name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    continue
+  }
+  if {[get_property $pin slack_max] eq "INF" && [get_property $pin slack_min] eq "INF"} {
+    continue
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {$net eq ""} {
+    continue
+  }
+  set loads [llength [get_ports -quiet -of_objects $net]]
+  foreach other [get_pins -quiet -of_objects $net] {
+    if {$other ne $pin && [get_property $other direction] eq "input"} {
+      incr loads
+    }
+  }
+  if {$loads > 0} {
+    lappend missing $name
+  }
+}
+if {[llength $missing] > 0} {
+  error "flat: [llength $missing] timed drivers have no parasitics, such as [lindex $missing 0]"
+}
+puts "flat: every timed driver has parasitics"
+
+# Report slack
+set figures [open $reports/figures.txt w]
+puts $figures "mode $mode"
+puts $figures "corner $corner"
+puts $figures "clocks [expr {$propagated ? {propagated} : {ideal}}]"
+foreach name $levels {
+  puts $figures "stage_$name $stage($name)"
+  puts $figures "database_$name $database($name)"
+}
+set setup_wns [sta::worst_slack -max]
+set setup_tns [sta::total_negative_slack -max]
+set hold_wns [sta::worst_slack -min]
+set hold_tns [sta::total_negative_slack -min]
+foreach {name value} [list setup_wns $setup_wns setup_tns $setup_tns hold_wns $hold_wns hold_tns $hold_tns] {
+  puts $figures [format "%s_ps %.2f" $name $value]
+}
+puts [format "flat: setup WNS %.1f ps, TNS %.1f ps" $setup_wns $setup_tns]
+puts [format "flat: hold WNS %.1f ps, TNS %.1f ps" $hold_wns $hold_tns]
+report_checks -path_delay max -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {cap slew fanout} -format full_clock_expanded > $reports/setup.rpt
+report_checks -path_delay min -group_path_count 10 -endpoint_path_count 1 -sort_by_slack \
+  -fields {cap slew fanout} -format full_clock_expanded > $reports/hold.rpt
+
+# Report the worst paths across the partitions' edges
+foreach {side check} {max setup min hold} {
+  set ends [find_timing_paths -path_delay $side -through $boundary -group_path_count 10 \
+    -endpoint_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    error "flat: no $check path crosses a partition's edge"
+  }
+  puts $figures [format "boundary_%s_wns_ps %.2f" $check [get_property [lindex $ends 0] slack]]
+  puts "flat: worst $check paths across a partition's edge"
+  foreach end [lrange $ends 0 4] {
+    puts [format "  %8.1f ps  %s -> %s" [get_property $end slack] \
+      [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+  }
+  report_checks -path_delay $side -through $boundary -group_path_count 10 -endpoint_path_count 1 \
+    -sort_by_slack -fields {cap slew fanout} -format full_clock_expanded > $reports/boundary_$check.rpt
+}
+
+# Report the clock latency at the registers of each level
+# Macros and clock gates are no sinks of the tree and are left out. An ideal clock has no
+# latency to report.
+report_clock_skew > $reports/skew.rpt
+report_clock_latency > $reports/latency.rpt
+foreach clock [expr {$propagated ? [all_clocks] : {}}] {
+  set clock_name [get_name $clock]
+  array unset latencies
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_property [get_property $pin instance] ref_name]
+    if {$cell eq $sram_master || [string match ICG* $cell]} {
+      continue
+    }
+    set early [get_property $pin arrival_min_rise]
+    set late [get_property $pin arrival_max_rise]
+    if {$early eq "INF" || $late eq "INF"} {
+      continue
+    }
+    set head [lindex [split [get_full_name $pin] /] 0]
+    set owner [expr {$head in $blocks ? $head : $level}]
+    lappend latencies($owner) [expr {($early + $late) / 2.0}]
+  }
+  foreach owner [lsort [array names latencies]] {
+    set values $latencies($owner)
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set low [tcl::mathfunc::min {*}$values]
+    set high [tcl::mathfunc::max {*}$values]
+    puts $figures [format "latency %s %s registers %d min_ps %.2f mean_ps %.2f max_ps %.2f" \
+      $clock_name $owner [llength $values] $low $mean $high]
+    puts [format "flat: %s at the %d registers of %s: %.1f to %.1f ps, mean %.1f ps" \
+      $clock_name [llength $values] $owner $low $high $mean]
+  }
+}
+foreach block [expr {$propagated ? $blocks : {}}] {
+  set pin [get_pins $block/clk]
+  puts $figures [format "clock_pin %s arrival_ps %.2f" $block \
+    [expr {([get_property $pin arrival_min_rise] + [get_property $pin arrival_max_rise]) / 2.0}]]
+}
+close $figures
+
+# Stop on a miss
+if {$setup_wns < 0 || $hold_wns < 0} {
+  error [format "flat: %s misses, setup WNS %.1f ps, hold WNS %.1f ps" $session $setup_wns $hold_wns]
+}
+puts "flat: $session meets setup and hold"
