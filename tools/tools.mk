@@ -5,7 +5,7 @@ PNR ?= laypnr
 SIM ?= poppy
 EQUIV ?= eqcheck
 
-THREADS ?= 8
+THREADS ?= 4
 
 # run a layout stage script in batch
 PNR_RUN = $(PNR) -no_init -no_splash -threads $(THREADS) -exit

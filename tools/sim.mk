@@ -1,0 +1,56 @@
+# Testbench runs in Poppy
+
+SIM ?= poppy
+SIM_THREADS ?= 1
+SIM_BUILD_THREADS ?= 4
+SEED ?= 1
+
+SIM_DIR := build/sim
+SIM_DESIGN := designs/kopje_vxp.json
+SIM_FILES := rtl/vxp_pkg.sv $(filter-out rtl/vxp_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
+	rtl/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/kopje_vxp_tb.sv
+
+# Run the bench with the plusargs given and name the run as the sign-off does (test=static,period_ns=1.37).
+# A run passes when Poppy exits 0 and the bench printed BENCH PASS and never BENCH FAIL.
+define SIM_ONE
+sim_one() { \
+	name=$$(echo "$$1" | sed -e 's/^ *+//' -e 's/ *$$//' -e 's/ +/,/g'); \
+	start=$$(date +%s); \
+	$(SIM) sim -f $(SIM_DIR)/files.f --top kopje_vxp_tb --timescale 1ns/1ps \
+		--threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) --cache $(SIM_DIR)/cache \
+		--seed $(SEED) +seed=$(SEED) $$1 > $(SIM_DIR)/$$name.log 2>&1; \
+	status=$$?; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ $$status -eq 0 ] && grep -q '^BENCH PASS' $(SIM_DIR)/$$name.log \
+			&& ! grep -q 'BENCH FAIL' $(SIM_DIR)/$$name.log; then \
+		echo "sim: $$name PASS ($${seconds} s)"; \
+	else \
+		echo "sim: $$name FAIL (exit $$status, $${seconds} s, see $(SIM_DIR)/$$name.log)"; \
+		grep -m 3 'ERROR' $(SIM_DIR)/$$name.log; \
+		return 1; \
+	fi; \
+}
+endef
+
+.PHONY: sim sim-all sim-files
+
+sim-files:
+	@mkdir -p $(SIM_DIR)
+	@printf '%s\n' $(SIM_FILES) > $(SIM_DIR)/files.f
+
+# one run, for example: make sim TEST=stalls SEED=3 ARGS=+period_ns=1.37
+sim: sim-files
+	@test -n "$(TEST)" || { echo "sim: give the run as TEST=NAME"; exit 2; }
+	@$(SIM_ONE); sim_one "+test=$(TEST) $(ARGS)"
+
+# every run of the design description, named as the sign-off names them
+sim-all: sim-files
+	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+		$(SIM_DESIGN) > $(SIM_DIR)/runs.txt
+	@$(SIM_ONE); failed=0; total=0; \
+	while read -r args; do \
+		total=$$((total + 1)); \
+		sim_one "$$args" || failed=$$((failed + 1)); \
+	done < $(SIM_DIR)/runs.txt; \
+	echo "sim: $$((total - failed)) passed, $$failed failed"; \
+	test $$failed -eq 0
