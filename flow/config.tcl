@@ -7,6 +7,7 @@ set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "$r
 set build_dir [file join $build_root $level]
 set platform_dir $::env(PLATFORM_DIR)
 set func_sdc $root_dir/constraints/$level.func.sdc
+set shift_sdc $root_dir/constraints/$level.shift.sdc
 
 # technology and cells
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
@@ -18,10 +19,11 @@ set sram_master fakeram_256x128
 set macro_lefs [list $platform_dir/lef/$sram_master.lef]
 set macro_libs [list $platform_dir/lib/NLDM/$sram_master.lib]
 
-# corners: SS for setup, FF for hold
+# corners: SS for setup, FF for hold, TT for the typical timing views
 set corners {ss ff}
 set corner_files(ss) SS
 set corner_files(ff) FF
+set corner_files(tt) TT
 
 # placement and repair
 set dont_use {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R DFFHQx4_* ICG*}
@@ -34,8 +36,35 @@ set scan_enable_port scan_en
 set scan_exceptions {*rst_sync*}
 set unconstrained_waived {}
 
+# clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_wire_layer M5
+set clock_gate_pattern ICG*
+set clock_gate_fanout 32
+set sram_clock_pin clk
+set sram_gate_cell ICGx8DC_ASAP7_75t_L
+set sram_branch_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+set sram_clock_lead 40.0
+
+# timing repair after the tree
+set setup_margin 10.0
+set hold_margin 10.0
+
+# routing and fill
+set routing_adjustment 0.25
+set pin_clearance 0.1
+set fill_cells {}
+foreach tag $vt_tags {
+  lappend fill_cells FILLERxp5_ASAP7_75t_$tag FILLER_ASAP7_75t_$tag
+}
+set extraction_rules $platform_dir/rcx_patterns.rules
+
 # partitions
+# Partition widths and channels are whole multiples of eight sites (0.432 um), so that every
+# partition lands on the top's M5 tracks.
 set partition_height 168.48
+set macro_step_sites 8
 set partitions {vxp_bank vxp_keysort}
 set block_lefs {}
 set block_view_folders {}
@@ -78,8 +107,9 @@ proc read_cells {corner_list} {
 }
 
 # Read an SDC and stop if any of its object queries matched nothing.
-proc read_constraints {sdc} {
-  set ::clock_tree_built 0
+# Behind a built tree the port budgets count from the mean clock arrival, and the clocks are propagated.
+proc read_constraints {sdc {tree_built 0}} {
+  set ::clock_tree_built $tree_built
   utl::teeStringBegin
   set failed [catch {read_sdc $sdc} message]
   set log [utl::teeStringEnd]
@@ -131,10 +161,12 @@ proc check_endpoints {} {
 }
 
 # Read the constraints for timing with wire estimates.
-proc setup_timing {sdc} {
-  global platform_dir dont_use
-  read_constraints $sdc
+# Clock wires are estimated on their own layer, since the platform's value is far above M5's.
+proc setup_timing {sdc {tree_built 0}} {
+  global platform_dir dont_use clock_wire_layer
+  read_constraints $sdc $tree_built
   source $platform_dir/setRC.tcl
+  set_wire_rc -clock -layer $clock_wire_layer
   set_dont_use $dont_use
 }
 
@@ -213,6 +245,7 @@ proc save_stage {stage} {
   file mkdir $folder
   write_db $folder/$stage.odb
   write_def $folder/$stage.def
+  write_verilog $folder/$stage.v
   puts "saved $folder/$stage.odb"
 }
 
@@ -236,7 +269,7 @@ proc report_size {} {
     set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
     if {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {![string match *TAPCELL* [$master getName]]} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER} && ![string match *TAPCELL* [$master getName]]} {
       set std_area [expr {$std_area + $area}]
       incr count
     }
@@ -246,4 +279,13 @@ proc report_size {} {
   puts [format "size: %d cells, cell area %.1f um2, macro area %.1f um2, core %.1f um2, utilization %.1f%%" \
     $count $std_area $macro_area $core_area $utilization]
   return [list $count $std_area $macro_area $core_area $utilization]
+}
+
+# Return the rising clock arrival at a pin, midway between early and late, in one scene.
+proc clock_arrival {pin scene {clock clk}} {
+  with_output_to_variable text [list report_arrival -scene $scene -digits 3 [get_pins $pin]]
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    error "flow stop: no arrival of $clock at $pin in $scene"
+  }
+  return [expr {($early + $late) / 2.0}]
 }

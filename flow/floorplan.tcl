@@ -44,7 +44,7 @@ proc master_size {inst} {
 }
 
 if {$macro_layout eq "partition_row"} {
-  set channel_width [expr {ceil($channel_width / $site_width - 1e-6) * $site_width}]
+  set channel_width [expr {ceil($channel_width / $site_width / $macro_step_sites - 1e-6) * $macro_step_sites * $site_width}]
   set row_width 0.0
   set row_top 0.0
   foreach inst $macros {
@@ -57,7 +57,7 @@ if {$macro_layout eq "partition_row"} {
 } else {
   set die_height $partition_height
   set core_area [expr {($std_area + $macro_area) / $utilization}]
-  set die_width [expr {ceil($core_area / $die_height / $site_width) * $site_width}]
+  set die_width [expr {ceil($core_area / $die_height / $site_width / $macro_step_sites) * $macro_step_sites * $site_width}]
 }
 puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" $die_width $die_height \
   [expr {$die_width / $die_height}]]
@@ -78,7 +78,7 @@ if {$macro_layout eq "sram_columns"} {
     lassign [master_size $inst] width height
     set column [expr {$index / $column_size}]
     set tier [expr {$index % $column_size}]
-    set y [expr {$tier * $height}]
+    set y [expr {$tier == 0 ? 0.0 : $die_height - ($column_size - $tier) * $height}]
     if {$column == 0} {
       place_macro -macro_name $name -location [list 0 $y] -orientation MY -exact
     } else {

@@ -13,8 +13,8 @@ set unconstrained_waived {u_*/scan_in*}
 # floorplan
 set macro_layout partition_row
 set row_middle vxp_keysort
-set channel_width 6.0
-set band_height 35.1
+set channel_width 11.6
+set band_height 24.0
 set macro_halo {1.0 1.0}
 set stream_pin_file $flow_dir/stream_pins.txt
 set stream_pin_pitch 0.192
