@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include tools/synth.mk
+-include tools/sim.mk
 -include flow/scan.mk
 
 SHELL := /bin/bash
@@ -183,3 +184,16 @@ signoff-vxp_keysort: gds-vxp_keysort signoff-vxp_bank
 
 signoff-kopje_vxp: gds-kopje_vxp signoff-vxp_keysort
 	signoff run signoff/kopje_vxp.toml -j $(SIGNOFF_JOBS) --out build/signoff/kopje_vxp
+
+# Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC.
+HANDOFF := build/handoff
+.PHONY: handoff
+handoff: all $(addprefix abstract-,$(LEVELS))
+	@for level in $(LEVELS); do \
+	  mkdir -p $(HANDOFF)/$$level; \
+	  cp build/$$level/final.gds build/$$level/final.v build/$$level/final.spef $(HANDOFF)/$$level/; \
+	  cp build/$$level/abstract/$$level.lef $(HANDOFF)/$$level/; \
+	  for corner in ss tt ff; do cp build/$$level/abstract/$$corner.lib $(HANDOFF)/$$level/$$level.$$corner.lib; done; \
+	  cp constraints/$$level.func.sdc constraints/$$level.shift.sdc $(HANDOFF)/$$level/; \
+	  echo "handoff: $$level"; \
+	done

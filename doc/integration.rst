@@ -42,5 +42,8 @@ while ``scan_en`` is high.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract, the Liberty views at SS and FF, the netlist,
-the SPEF and the SDC of each level under ``build/handoff/``.
+``make handoff`` builds the GDS, the LEF abstract, the Liberty views at SS, TT and FF, the netlist,
+the SPEF and the SDC of each level under ``build/handoff/``. The SRAM has no layout in the kit, so
+the GDS holds it as an empty cell that you replace with the memory's own layout. The SDC files
+source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port delays, which count
+from the mean clock arrival at the registers.
