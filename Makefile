@@ -172,18 +172,17 @@ ci:
 # Whole sign-off of every level, one at a time because a run needs up to 36 GB, then the
 # project's own checks. The top's run reads the partitions' verdicts, so they go first.
 SIGNOFF_JOBS ?= 4
+# --record renews runs/signoff.csv after a change that moves the figures
+SIGNOFF_FLAGS ?=
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: $(addprefix signoff-,$(LEVELS)) flush-final
-	$(MAKE) -k checks
+signoff: all flush-final
+	status=0; \
+	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	$(MAKE) -k checks || status=1; \
+	exit $$status
 
-signoff-vxp_bank: gds-vxp_bank
-	signoff run signoff/vxp_bank.toml -j $(SIGNOFF_JOBS) --out build/signoff/vxp_bank
-
-signoff-vxp_keysort: gds-vxp_keysort signoff-vxp_bank
-	signoff run signoff/vxp_keysort.toml -j $(SIGNOFF_JOBS) --out build/signoff/vxp_keysort
-
-signoff-kopje_vxp: gds-kopje_vxp signoff-vxp_keysort
-	signoff run signoff/kopje_vxp.toml -j $(SIGNOFF_JOBS) --out build/signoff/kopje_vxp
+$(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*
 
 # Hand-off views of every level: GDS, LEF, Liberty at each corner, netlist, SPEF and SDC.
 HANDOFF := build/handoff
