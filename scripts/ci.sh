@@ -41,16 +41,17 @@ for level in kopje_vxp vxp_bank vxp_keysort; do
   check "function-$level" signoff_check "signoff/$level.toml" "$out/$level.function" --only lock,design,bench,mutants
 done
 
-# synthesis and the bank through global placement
+# synthesis, and the partitions through global placement with their chains stitched
 check synthesis make synth
 check place-vxp_bank make ci-place
+check place-vxp_keysort make place-vxp_keysort
 
 # equivalence of the placed bank with the RTL
 check equiv-vxp_bank make equiv-vxp_bank EQUIV_NETLIST=build/vxp_bank/place/place.v EQUIV_DIR=build/ci/equiv
 
 # constraints and taps before routing
 check early-vxp_bank signoff_check signoff/vxp_bank.toml "$out/vxp_bank.early" --early build/vxp_bank/place/place.def
-check early-vxp_keysort signoff_check signoff/vxp_keysort.toml "$out/vxp_keysort.early" --early build/vxp_keysort/synth/netlist.v
+check early-vxp_keysort signoff_check signoff/vxp_keysort.toml "$out/vxp_keysort.early" --early build/vxp_keysort/place/place.def
 check early-kopje_vxp signoff_check signoff/kopje_vxp.toml "$out/kopje_vxp.early" -D views=early --early build/kopje_vxp/synth/netlist.v
 
 echo "ci: failed:${failures:- none}"
