@@ -44,7 +44,10 @@ done
 # synthesis, and the partitions through global placement with their chains stitched
 check synthesis make synth
 check place-vxp_bank make ci-place
-check place-vxp_keysort make place-vxp_keysort
+check place-vxp_keysort make place-vxp_keysort check-floorplan-vxp_keysort
+
+# scan shift through every chain of the placed partitions
+check flush make flush-vxp_bank flush-vxp_keysort
 
 # equivalence of the placed bank with the RTL
 check equiv-vxp_bank make equiv-vxp_bank EQUIV_NETLIST=build/vxp_bank/place/place.v EQUIV_DIR=build/ci/equiv
