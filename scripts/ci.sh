@@ -38,7 +38,7 @@ signoff_check() {
 # locked limits and the sources
 check lock signoff lock
 for level in kopje_vxp vxp_bank vxp_keysort; do
-  check "function-$level" signoff_check "signoff/$level.toml" "$out/$level.function" --only lock,design,bench,mutants
+  check "function-$level" signoff_check "signoff/$level.toml" "$out/$level.function" --only lock,design,bench,coverage,mutants
 done
 
 # synthesis, and the partitions through global placement with their chains stitched
