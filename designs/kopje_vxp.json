@@ -69,6 +69,7 @@
       "+test=range",
       "+test=partial",
       "+test=stalls",
+      "+test=backlog",
       "+test=static",
       "+test=core_reset",
       "+test=reg_reset",

@@ -299,6 +299,33 @@ def case_static(rng):
     return [(config, mixed_points(rng, config, rng.randint(50, 600), 0.1)) for config in configs]
 
 
+# Backlog
+
+def bank_points(rng, config, bank, count):
+    """Return points to distinct voxels of one bank."""
+    addresses = rng.sample(range(512), count)
+    return [point_in_voxel(rng, config, key_voxel(address << 2 | bank)) for address in addresses]
+
+
+def case_backlog(rng):
+    # Each tile spans 0x800 on x at shift 7 and starts 0x1000 after the one before, so a point
+    # quantized with another tile's configuration is dropped
+    configs = [Config(0x1000 * index, 0x0400, 0xFC00, 7, 6, 5) for index in range(16)]
+    tiles = []
+
+    # Tiles 0 and 1 fill both buffers, and tile 2 fills the FIFO of bank 0, so that its end of tile
+    # waits for a credit of that bank
+    tiles.append((configs[0], [random_point(rng, configs[0]) for _ in range(3)]))
+    tiles.append((configs[1], [random_point(rng, configs[1]) for _ in range(2)]))
+    tiles.append((configs[2], bank_points(rng, configs[2], 0, 16)))
+
+    # One-beat tiles that queue behind tile 2, then a longer tile
+    for config in configs[3:15]:
+        tiles.append((config, [random_point(rng, config)]))
+    tiles.append((configs[15], mixed_points(rng, configs[15], 300, 0.1)))
+    return tiles
+
+
 CASES = [
     ("workload", case_workload, 1),
     ("merge", case_merge, 2),
@@ -306,6 +333,7 @@ CASES = [
     ("partial", case_partial, 4),
     ("random", case_random, 5),
     ("static", case_static, 6),
+    ("backlog", case_backlog, 7),
 ]
 
 

@@ -30,6 +30,7 @@ module kopje_vxp_tb;
   localparam int MAX_TILES  = 16;
   localparam int MAX_BEATS  = 20000;
   localparam int TILE_BEATS = 2048;
+  localparam int TILE_PERIOD_LIMIT = 2068;
   localparam int MAX_VOXELS = MAX_TILES * TILE_BEATS;
 
   // timing
@@ -296,6 +297,14 @@ module kopje_vxp_tb;
     release_cycle = cycle;
     core_ready_seen = 1'b0;
     $display("[%0t] core reset released", $time);
+  endtask
+
+  // Send the case again from tile first. The checker expects tiles in the order they are sent, so
+  // a tile may come more than once.
+  task automatic restart_case(input int first);
+    src_next = tile_first_beat[first];
+    tile_base = first - tiles_in;
+    next_commit = first;
   endtask
 
   // ---------------------------------------------------------------------------------------------
@@ -663,6 +672,14 @@ module kopje_vxp_tb;
     while (src_next < beat) @(posedge clk);
   endtask
 
+  task automatic wait_source_stalled();
+    int last;
+    do begin
+      last = src_next;
+      wait_cycles(300);
+    end while (src_next != last);
+  endtask
+
   task automatic wait_output_done();
     while (!(src_next >= src_stop || src_next >= num_beats) || expected_tiles.size() > 0 || out_beat > 0)
       @(posedge clk);
@@ -749,6 +766,8 @@ module kopje_vxp_tb;
     end
     if (first_beat_cycle.size() < 3) fail("too few tiles for a steady-state figure");
     $display("FIGURE tile_cycles %0d", largest);
+    if (largest > TILE_PERIOD_LIMIT)
+      fail($sformatf("tile period %0d cycles, above %0d", largest, TILE_PERIOD_LIMIT));
     check_counters();
   endtask
 
@@ -784,6 +803,63 @@ module kopje_vxp_tb;
 
     commit_through(num_tiles - 1);
     wait_output_done();
+    check_counters();
+  endtask
+
+  // Send the whole case with the sink held until the source stops, then release it. One-beat
+  // tiles, each with its own origin, queue in the key-and-sort partition until its configuration
+  // FIFO is full.
+  task automatic backlog_round(input int committed = 0);
+    logic [31:0] started;
+    sink_hold = 1'b1;
+    restart_case(0);
+    next_commit = committed;
+    src_stop = MAX_BEATS;
+    commit_through(num_tiles - 1);
+    wait_source_stalled();
+    reg_read(REG_TILES, started);
+    $display("[%0t] %0d tiles started since the reset, releasing the sink", $time, started);
+    sink_hold = 1'b0;
+    wait_output_done();
+  endtask
+
+  // A full configuration FIFO shows an entry written out of turn only at its read pointer, so the
+  // second round comes four tiles after the first and fills the FIFO with the pointers elsewhere.
+  task automatic run_backlog();
+    localparam int RESET_TILES = 13;
+    localparam int SHIFT_TILES = 4;
+    logic [31:0] started;
+    logic [31:0] status;
+    load_case("backlog");
+
+    // reset with the swap held and a closed batch waiting for the network
+    sink_hold = 1'b1;
+    start_streams(0, 1, tile_first_beat[RESET_TILES]);
+    commit_through(RESET_TILES - 1);
+    wait_source_stalled();
+    reg_read(REG_TILES, started);
+    $display("[%0t] %0d tiles started behind the held swap, resetting the core", $time, started);
+    core_reset_assert();
+
+    // commit while rst_n is still low, once the register side has seen the reset
+    poll_status(ST_SEEN | ST_REALIGN, ST_SEEN | ST_REALIGN, "the core reset seen during the reset", status);
+    commit_config(tile_cfg(0), "tile 0, during the core reset");
+    reg_read(REG_STATUS, status);
+    if (!status[3]) fail($sformatf("STATUS %h: the commit made during the core reset is not crossing", status));
+    core_reset_release();
+    check_after_core_reset(1'b1, 1);
+
+    // first round
+    backlog_round(1);
+
+    // move the FIFO pointers on
+    restart_case(0);
+    src_stop = tile_first_beat[SHIFT_TILES];
+    commit_through(SHIFT_TILES - 1);
+    wait_output_done();
+
+    // second round
+    backlog_round();
     check_counters();
   endtask
 
@@ -964,9 +1040,11 @@ module kopje_vxp_tb;
     check_config_regs();
   endtask
 
-  // Core resets shorter than one reg_clk cycle and of one and a half, after an odd commit count
+  // Core resets shorter than one reg_clk cycle, of one and a half and of one clk cycle, after an
+  // odd commit count
   task automatic run_short_reset();
     logic [31:0] status;
+    real pulse_ns;
     load_case("random");
     start_streams(1, 1, 0);
 
@@ -981,6 +1059,16 @@ module kopje_vxp_tb;
     // 30 ns, over one reg_clk edge
     short_reset_after_commit(30.0);
     commit_through(2);
+    poll_status(ST_LEVEL | ST_CROSSING | ST_SNAPSHOT, ST_SNAPSHOT | 1, "exactly one entry", status);
+    src_stop = tile_first_beat[4];
+    commit_through(3);
+    wait_output_done();
+
+    // one clk period from 0.3 ns after an edge, covering exactly one clk edge
+    pulse_ns = period_ns;
+    void'($value$plusargs("pulse_ns=%f", pulse_ns));
+    short_reset_after_commit(pulse_ns);
+    commit_through(4);
     poll_status(ST_LEVEL | ST_CROSSING | ST_SNAPSHOT, ST_SNAPSHOT | 1, "exactly one entry", status);
     src_stop = MAX_BEATS;
     commit_through(num_tiles - 1);
@@ -1071,6 +1159,7 @@ module kopje_vxp_tb;
       "range":       run_case("range", 1, 1);
       "partial":     run_case("partial", 1, 1);
       "stalls":      run_stalls();
+      "backlog":     run_backlog();
       "static":      run_static();
       "core_reset":  run_core_reset();
       "reg_reset":   run_reg_reset();

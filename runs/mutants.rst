@@ -1,0 +1,261 @@
+Mutation and coverage closure
+=============================
+
+The testbench was measured at every level with the sign-off's coverage and mutation checks::
+
+    signoff run signoff/LEVEL.toml --only coverage,mutants -j 4 --out DIR
+
+Each level was run on its default draw and with ``--seed 2``, and the top and the key-and-sort
+partition also with ``--seed 1``. The bars are 90% of lines and of branches, 26 of 30 mutants drawn
+over all modules and 14 of 20 drawn in control logic. Every level passed before and after, and the
+work below answers the survivors. The bank partition was measured only once its RTL had settled,
+with the bench that already held the ``backlog`` run.
+
+Results
+-------
+
+Rows marked first come from the eleven runs of the first bench, the others from the twelve runs of
+the bench as it stands. The times are those of the two checks, which run side by side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Bench
+     - Lines
+     - Branches
+     - All
+     - Control
+     - Survivors
+     - Time (s)
+   * - ``vxp_keysort``
+     - default
+     - first
+     - 100%
+     - 100%
+     - 30 of 30
+     - 18 of 20
+     - 101, 109
+     - 74, 133
+   * - ``vxp_keysort``
+     - default
+     - now
+     - 100%
+     - 100%
+     - 30 of 30
+     - 19 of 20
+     - 109
+     - 85, 117
+   * - ``vxp_keysort``
+     - seed 2
+     - now
+     - 100%
+     - 100%
+     - 29 of 30
+     - 20 of 20
+     - 7
+     - 79, 101
+   * - ``vxp_keysort``
+     - seed 1
+     - now
+     - 100%
+     - 100%
+     - 27 of 30
+     - 20 of 20
+     - 14, 18, 22
+     - 98, 163
+   * - ``kopje_vxp``
+     - default
+     - first
+     - 99.85%
+     - 99.6%
+     - 28 of 30
+     - 18 of 20
+     - 1, 23, 100, 108
+     - 94, 292
+   * - ``kopje_vxp``
+     - default
+     - now
+     - 99.85%
+     - 99.6%
+     - 30 of 30
+     - 19 of 20
+     - 100
+     - 88, 198
+   * - ``kopje_vxp``
+     - seed 2
+     - now
+     - 99.85%
+     - 99.6%
+     - 28 of 30
+     - 20 of 20
+     - 12, 16
+     - 88, 232
+   * - ``kopje_vxp``
+     - seed 1
+     - now
+     - 99.85%
+     - 99.6%
+     - 28 of 30
+     - 19 of 20
+     - 22, 24, 96
+     - 104, 266
+   * - ``vxp_bank``
+     - default
+     - now
+     - 100%
+     - 100%
+     - 30 of 30
+     - 15 of 20
+     - 90, 91, 98, 103, 109
+     - 87, 153
+   * - ``vxp_bank``
+     - seed 2
+     - now
+     - 100%
+     - 100%
+     - 29 of 30
+     - 17 of 20
+     - 8, 90, 94, 95
+     - 87, 145
+
+The one line that no run reaches is the empty default of the register decoder
+(``rtl/vxp_regport.sv:135``), which every address already matches before it. All twelve runs take
+about 3.2 s in Verilator, and ``make sim-all`` passes them in the project simulator with seeds 1 to 3.
+
+Survivors answered
+------------------
+
+The key-and-sort partition's configuration FIFO lost an entry that was overwritten while it waited
+(default draw, keysort 101 and top 1, and top 103 of seed 2)::
+
+    survivor 101 (control): rtl/vxp_ks_fifo.sv:49: 'write_ptr[PTR_W-1:0] == PTR_W'(i)' stuck at 1,
+      in the logic of u_cfg_fifo.g_entry[2].u_cg.enable
+
+No run held more than one tile's configuration in that FIFO, because its tiles were long. The new
+``backlog`` run holds the sink from the start, so that one tile drains, the next waits for its swap
+and the third fills the FIFO of bank 0. One-beat tiles with origins 0x1000 apart then queue behind
+it until all eight FIFO entries wait, and a tile quantized with another tile's origin loses its
+point. A FIFO that is full shows a write out of turn only at its read pointer, so the case is sent
+twice, four tiles apart, and the FIFO fills once at read pointer 6 and once at 2.
+
+The distributor sent an end-of-tile token without a credit from every bank (top 108). Tile 2 of the
+``backlog`` case sends exactly 16 points to bank 0, so its token waits with credits 0, 16, 16 and 16
+and a token sent anyway overflows the bank's FIFO.
+
+The serializer that loads a batch only after an idle cycle (keysort 3 of seed 2) changes only the
+throughput. The ``workload`` run now fails when ``FIGURE tile_cycles`` exceeds the 2,068 cycles of
+the specification. The design gives 2,050 and the mutant 2,178.
+
+A register side that drops a commit made while the core is still in reset (top 2 of seed 1) is
+caught in ``backlog``. Its core reset is held until ``STATUS[8]`` is set, a commit is then made,
+and that commit must be crossing at once and queued after the reset.
+
+The core reset synchronizer whose first stage is never reset releases one edge early (top 23). The
+third pulse of ``short_reset`` lasts one ``clk`` period from 0.3 ns after an edge, so it covers
+exactly one edge and the synchronized reset lasts three edges. The mutant's reset lasts two, and
+``pt_tready`` rises one cycle after ``rst_n``, as in the fault below.
+
+Survivors left
+--------------
+
+The mutants below still survive. Each changes only timing that the interface leaves open, or logic
+whose effect another part of the design hides.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Mutant
+     - Why no run sees it
+   * - ``vxp_keysort``, default
+     - 109, ``batch_valid`` of ``vxp_batch`` not reset
+     - The network is reset in the same cycle and takes the stale batch in the second reset cycle,
+       so the valid bit falls before the reset ends. Every reset that the top gives a partition
+       lasts two cycles or more. ``backlog`` resets the core with exactly this batch waiting.
+   * - ``vxp_keysort``, seed 2
+     - 7, the clock of one record entry's gate inverted
+     - The entry is written half a cycle early with the same data, and read many cycles later.
+   * - ``vxp_keysort``, seed 1
+     - 14 and 22, a valid bit stuck in one compare of the network
+     - The batch unit fills slots from 0, so the valid tags stand in the lowest lanes. A model of
+       the network over 20,000 random batches of every count shows no batch that reaches the
+       faulty compare with an invalid tag first.
+   * - ``vxp_keysort``, seed 1
+     - 18, bit 3 of the fill count stuck after an increment
+     - Batches hold 8 points instead of 16, with the same order and the same throughput.
+   * - ``kopje_vxp``, default
+     - 100, the core's notice ends while the acknowledge is still high
+     - The core leaves its hold about three ``reg_clk`` cycles early. The register side is still
+       in its own hold, so no toggle moves, and ``pt_tready`` waits for the 256-cycle clear anyway.
+   * - ``vxp_bank``, default
+     - 90, every fill access to buffer A a write
+     - The read cycle writes the held word into the word that it reads, the read returns the old
+       contents, and that word is written back before it is used.
+   * - ``vxp_bank``, default
+     - 91 and 103, ``seq_ready`` and the registered swap not reset
+     - The top's sequencer stays in reset four cycles longer, so it neither reads ``seq_ready``
+       nor sends a swap in that time.
+   * - ``vxp_bank``, default
+     - 98, the drain idle one cycle early
+     - The swap that idle allows reaches the bank only after the registered round trip.
+   * - ``vxp_bank``, default
+     - 109, bit 2 of the clear address inverted
+     - The clear still visits all 256 words, in another order.
+   * - ``vxp_bank``, seed 2
+     - 8, the overflow flag of a word set on every insert
+     - The drop decision reads the count, and the drain never sends the flag.
+   * - ``vxp_bank``, seed 2
+     - 90, the drain's read and write-back to buffer A swapped
+     - The read becomes a write of zero that returns the old contents, which is what the write-back
+       does a cycle later.
+   * - ``vxp_bank``, seed 2
+     - 94, the drain idle one cycle early
+     - As 98 of the default draw.
+   * - ``vxp_bank``, seed 2
+     - 95, the credit return set by reset
+     - The top holds its own credit register in reset four cycles longer and drops the pulse.
+   * - ``kopje_vxp``, seed 2
+     - 12, the snapshot request toggled in every cycle outside the hold
+     - Both halves of the snapshot still load in the same cycle, so every copy is consistent and at
+       most one snapshot old. Only a real crossing with skew would show it.
+   * - ``kopje_vxp``, seed 2
+     - 16, bit 6 of bank 1's buffer B address inverted for the fill and the drain
+     - The words of that buffer are stored at other addresses and read back from them.
+   * - ``kopje_vxp``, seed 1
+     - 22, the first stage of the register reset synchronizer stuck at 1
+     - The register side leaves reset one ``reg_clk`` edge early. No run shows a difference, and a
+       register reset that covers exactly one ``reg_clk`` edge was not tried.
+   * - ``kopje_vxp``, seed 1
+     - 24, the swap hold counter reset to 2
+     - No bank is ready within two cycles of a reset, because each one clears its SRAMs first.
+   * - ``kopje_vxp``, seed 1
+     - 96, record entry 11 of buffer 0 written without a point
+     - The entry is written only while it is the next free slot, and the point that fills it
+       overwrites it.
+
+RTL fault found
+---------------
+
+A core reset shorter than one ``clk`` cycle, between two edges, lets ``pt_tready`` rise two cycles
+after ``rst_n`` rises, where the interface keeps it low for the whole clear. Run it with::
+
+    make sim TEST=short_reset ARGS=+pulse_ns=0.4
+
+which stops with::
+
+    [23704000] ERROR pt_tready high 2 cycles after the core reset
+
+The synchronizer then asserts its output for only two edges, and the input register's own reset,
+which comes from the top's four-stage release, takes effect one edge after the synchronizer has
+let ``pt_tready`` through. The ``vx_tvalid`` path is built in the same way. The run passes with the
+default pulse of one ``clk`` period, and with any pulse that covers a ``clk`` edge.
+
+Not checked
+-----------
+
+Gate-level simulation was not run. The bank partition has no figures from the first bench. The
+key-and-sort partition's seed 1 row comes from the bench before its last change to ``short_reset``,
+which then also sent a case of tiles ending in every batch count from 2 to 15. That case caught
+nothing and was dropped. The bank partition was not run with ``--seed 1`` on the final bench.
