@@ -148,9 +148,13 @@ module kopje_vxp (
   // cleared at the first reg_clk edge and the core never ends its notice on a stale acknowledge.
   assign reg_rst = ~reg_sync_rst_n;
 
-  // block transfers at the edge a reset asserts
-  assign pt_tready = pt_tready_reg & core_sync_rst_n;
-  assign vx_tvalid = vx_tvalid_reg & core_sync_rst_n;
+  // Block stream transfers from the edge a core reset asserts until the top's units have been
+  // reset. A pulse shorter than a cycle releases the synchronizer two edges later, before the
+  // units' own resets have taken effect, so the release register holds the ports off too.
+  assign pt_tready = pt_tready_reg & core_sync_rst_n & core_release[3];
+  assign vx_tvalid = vx_tvalid_reg & core_sync_rst_n & core_release[3];
+
+  // block register transfers at the edge a register reset asserts
   assign reg_ack = reg_ack_reg & reg_sync_rst_n;
   assign reg_rdata = reg_rdata_reg & {32{reg_sync_rst_n}};
 
