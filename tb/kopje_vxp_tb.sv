@@ -1040,8 +1040,8 @@ module kopje_vxp_tb;
     check_config_regs();
   endtask
 
-  // Core resets shorter than one reg_clk cycle, of one and a half and of one clk cycle, after an
-  // odd commit count
+  // Core resets shorter than one reg_clk cycle, of one and a half, of under one and of one clk
+  // cycle, after an odd commit count
   task automatic run_short_reset();
     logic [31:0] status;
     real pulse_ns;
@@ -1063,6 +1063,12 @@ module kopje_vxp_tb;
     src_stop = tile_first_beat[4];
     commit_through(3);
     wait_output_done();
+
+    // 0.4 ns from 0.3 ns after a clk edge, covering no clk edge
+    core_reset_assert();
+    #(0.4);
+    core_reset_release();
+    check_after_core_reset(1'b1);
 
     // one clk period from 0.3 ns after an edge, covering exactly one clk edge
     pulse_ns = period_ns;
