@@ -114,7 +114,8 @@ Second review
      - serious
      - The configuration travels with the first point of its tile into a configuration FIFO beside
        the receive FIFO, and is taken when that point enters the quantizer.
-     - ``stalls`` (tiles with different origins queued behind a held swap)
+     - ``stalls`` (tiles with different origins queued behind a held swap), ``backlog`` (eight
+       one-beat tiles with their configurations queued in the partition)
    * - S3
      - The top's drop analysis has no stated power for the partitions that its straps feed, so every
        level can pass 1.5% while the sum exceeds 3%.
@@ -143,3 +144,31 @@ Second review
      - moderate
      - Coordinates and origins are two's complement, as the interface document states.
      - ``range`` (points on both sides of 0x0000 and 0x8000)
+
+Found in verification
+---------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - A core reset of 0.4 ns that covers no ``clk`` edge releases the reset synchronizer two edges
+       later, while the input register's own reset arrives a few cycles after that, so
+       ``pt_tready`` rises two cycles after ``rst_n`` and before the SRAMs are clear.
+     - serious
+     - The top's release register, which clears at the first edge that sees the reset and counts
+       four cycles after it ends, is ANDed into ``pt_tready`` and ``vx_tvalid`` beside the
+       synchronizer output.
+     - ``short_reset`` (its 0.4 ns pulse)
+   * - V2
+     - ``vx_tlast`` comes from an output register with no reset, so it is unknown after reset until
+       the first beat.
+     - minor
+     - ``vx_tlast`` is qualified with ``vx_tvalid``.
+     - The four-state reset check (``make check-reset``)

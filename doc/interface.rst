@@ -265,7 +265,8 @@ Registers
      - Points dropped by bank 0 to 3 because their voxel was full, since the last core reset.
 
 Other addresses read as zero, and writes to them and to read-only registers are acknowledged and
-ignored. The counters are 32 bits wide and wrap.
+ignored. Register bits that the table does not name read as zero. The counters are 32 bits wide
+and wrap.
 
 Counter snapshots
 ~~~~~~~~~~~~~~~~~
@@ -279,7 +280,7 @@ a valid snapshot, which it loses at every reset of either domain. ``STATUS`` nev
 
 ``STATUS[3]`` is set from the write to ``COMMIT`` until the configuration has entered the core's queue.
 ``STATUS[4]`` is set while the register side is realigning after a core reset. ``STATUS[8]`` is set when
-the register side sees a core reset and is cleared by writing 1 to it.
+the register side sees a core reset, so it reads 1 after power-up, and is cleared by writing 1 to it.
 
 Configuration
 -------------
@@ -332,6 +333,12 @@ a tile, the source must drop the rest of that tile before it sends again.
    * - commit meets ``reg_rst_n``
      - The commit is kept if the core had taken it into the queue, and lost otherwise. Read
        ``STATUS[2:0]`` to see which.
+   * - commit during a core reset
+     - A commit written while the core is in reset or while the register side realigns waits in
+       the crossing, with ``STATUS[3]`` set, and enters the queue once the realignment has ended.
+   * - ``reg_req`` held across ``reg_rst_n``
+     - The request is served again after the reset, with the register values after reset, so the
+       host must drop ``reg_req`` when it resets the register side.
 
 Between its reset and the register side's acknowledge, the core holds both crossings idle, so that
 neither side acts on a stale request. This holds for a core reset of any length, including one
