@@ -136,6 +136,15 @@ puts [format "route: after global route, WNS %.1f ps at SS, hold WNS %.1f ps at 
 
 # Repair timing on the global routes
 global_route -start_incremental
+
+# Repair slew on the global routes, the scan enable too
+# The func constraints hold scan_en at 0 and repair leaves a constant net alone, so the case is
+# lifted for this repair and the constraints are read again after it.
+unset_case_analysis [get_ports $scan_enable_port]
+repair_design -slew_margin 10
+read_constraints $func_sdc 1
+estimate_parasitics -global_routing
+
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -max_passes 4
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
