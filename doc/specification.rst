@@ -319,11 +319,16 @@ the static resend.
 Floorplan
 ---------
 
-The die is a rectangle about 2:1 with the long side north. The top band along the north edge holds
+The die is 362.88 um wide (east to west) and 192.51 um tall, a ratio of 1.88 with the long side
+north, fixed at RTL freeze. The partitions' heights follow the two stacked SRAMs of a bank
+(168.48 um), and the widths follow their cell area at the starting utilization. The channels are
+11.664 um wide and the top band 24 um tall, which brings the smaller partitions of the first
+synthesis near 2:1 while the band keeps room for the merge buses. The top band along the north edge holds
 the register port and crossings at the west end, then merge level one for banks 0 and 1, the input
 register, merge level two with the output register, and merge level one for banks 2 and 3. Below it
 the partitions stand in one row, from west to east bank 0, bank 1, the key-and-sort partition, bank 2
-and bank 3, with plain channels of 6 um between them (12 um at most).
+and bank 3, with plain channels of 11.664 um between them (12 um at most). Partition widths and channels are
+whole multiples of eight placement sites, so that every partition pin lands on the top's M5 tracks.
 
 The point pins stand over the key-and-sort partition and the voxel pins beside them, in the stream
 switch's order (``flow/stream_pins.txt``). Clocks, resets, the register port and the scan pins are on
@@ -338,8 +343,9 @@ and distributor back at the north end.
 
 The top routes its horizontal wires in the top band on M4 and M6, and crosses a partition only on M7,
 which runs north and south. With the two-level merge no vertical cut of the band carries more than
-about 410 signals (one 216-bit pair stream, the 39-bit distribution bus with its valids and credits,
-the configuration and control), against about 770 usable M4 and M6 tracks in a 35 um band.
+about 340 signals (one 216-bit pair stream, the 39-bit distribution bus with its valids and credits,
+the configuration and control), against about 530 usable M4 and M6 tracks in the 24 um band. The
+global router found no overflow in the band (run route-2).
 
 Power grid
 ~~~~~~~~~~
