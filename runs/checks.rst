@@ -109,8 +109,78 @@ synchronizer has released, the control outputs must be 0 or 1 at every edge.
 The run ends with ``RESET X PASS`` or ``RESET X FAIL``. It also fails if ``pt_tready`` never
 rises, since the core would then not have left reset.
 
-Results
--------
+Results on the final databases
+------------------------------
+
+The figures below come from ``make -k checks flush-final`` on the final databases of all three
+levels, built by ``make all`` from commit 813d10c, whose flow and RTL are those of commit 1c02151
+(runs route-3 and signoff-2 in the runs table). Every check passed.
+
+.. list-table:: Flat timing, final databases
+   :header-rows: 1
+
+   * - Session
+     - Setup WNS (ps)
+     - Hold WNS (ps)
+     - Worst path
+   * - func SS
+     - +74.4
+     - +30.3
+     - setup inside the key-and-sort partition, bitonic stage 3 to stage 5
+   * - func FF
+     - +334.6
+     - +9.7
+     - hold from the merge's output register to ``vx_tdata[26]``
+   * - shift SS
+     - +845.5
+     - +30.3
+     -
+   * - shift FF
+     - +908.4
+     - +9.7
+     -
+
+TNS is 0 in every session, and every timed driver has parasitics. Across a partition's edge, the
+worst setup path at SS keeps 427.7 ps (``dist_data_q[14]`` into the FIFO of ``u_bank0``) and the
+worst hold path at FF keeps 36.9 ps (the drain of ``u_bank2`` into merge level one).
+
+.. list-table:: Level targets, final databases
+   :header-rows: 1
+
+   * - Target
+     - Figure
+     - Result
+   * - ``vxp_bank`` starting utilization
+     - 52.9% (55.8% routed)
+     - pass
+   * - ``vxp_keysort`` starting utilization
+     - 49.5% (65.8% routed)
+     - pass
+   * - SLVT share
+     - bank 0.4%, key-and-sort 2.2%, top 2.9%, whole block 1.6% of 62,859 cells
+     - pass
+   * - channels
+     - 11.664 um each of the four, no cells
+     - pass
+   * - outline
+     - 362.880 x 192.510 um, ratio 1.88, long side north
+     - pass
+   * - skew across the levels, SS
+     - top registers at 299.6 ps mean; partitions +2.9 to +16.0 ps from it; at most 26.6 ps to the
+       top's registers
+     - pass
+   * - skew across the levels, FF
+     - top registers at 179.1 ps mean; partitions +3.4 to +17.8 ps from it; at most 27.3 ps to the
+       top's registers
+     - pass
+
+The insertion delay inside a partition at SS is 139.0 to 139.9 ps in a bank and 178.1 ps in the
+key-and-sort partition. The reset check ends with ``RESET X PASS: 1500 clk and 71 reg_clk edges
+checked, every control output known``, and the scan flush of the final netlists passes all 16
+chains.
+
+Earlier run
+-----------
 
 The figures come from the work tree at ``de7d808`` with the routing stages added, on the routed
 databases of both partitions and the top's database after the clock tree. The top's routing stops
@@ -219,8 +289,8 @@ The reset check fails on the RTL::
     [1571430] vx_tlast unknown at 1500 edges
     RESET X FAIL: 1500 unknown or missing control outputs
 
-Findings
---------
+Findings of the earlier run
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 In the first run, ``scan_in[0]``, ``scan_in[1]`` and ``scan_in[3]`` went straight from the top's pins
 into the first flops of the bank chains and missed hold in shift by up to 49.9 ps. Neither level
@@ -235,6 +305,9 @@ output register of ``vxp_merge``, which has no reset. A copy of the RTL in which
 with ``vx_valid`` passes the check (``RESET X PASS: 1500 clk and 71 reg_clk edges checked``).
 
 The die is 1.67:1, as the placement run record explains, against the required 2:1.
+
+The RTL now ends ``vx_tlast`` with ``vx_tvalid`` low after reset, and the die was redrawn at 1.88:1;
+the results on the final databases above show both checks passing.
 
 Checks of the checks
 --------------------
@@ -270,6 +343,5 @@ Each script was run once on a bad input that was kept out of the repository.
 Open items
 ----------
 
-- The top is not routed yet. All figures must be read again on its final database.
 - The platform has one set of extraction rules, so SS and FF are timed on the same parasitics.
 - The reset check runs the RTL only, not the netlists.

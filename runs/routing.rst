@@ -66,10 +66,10 @@ north edge to the top's wires. The flow clips the blockages to the die and adds 
 exactly. Each timing view is written in a session of its own corner from the extracted layout, with
 the constraints read behind the tree and without ``set_driving_cell``.
 
-Results
--------
+Trial results
+-------------
 
-The partitions below come from the flow as it stands. The top cannot be routed by it yet (see
+The partitions below come from the flow as it stood before the floorplan change. The top cannot be routed by it yet (see
 below), and its row comes from a trial of the whole flow in which the floorplan change was applied
 to every level. Timing is read from the extracted layout. Cells count neither taps nor fill, and
 utilization counts cells and macros over the core.
@@ -184,6 +184,51 @@ with the flow's to within 1 ps at FF.
      - pass
      - +250.2 / +9.5
 
+Final layout (run route-3)
+--------------------------
+
+Commit 1c02151 added one change to the routing stage: the scan enable is repaired for slew on the
+global routes, as are the other nets, because the first whole sign-off of the top found its
+unbuffered net over the slew limit. The flow was then rebuilt from a clean build folder at commit
+813d10c (``make all``, four threads a stage) with the same figures to the tenth of a picosecond.
+Timing is the flow's own, read from the extracted layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - WNS at SS (ps)
+     - Hold at FF (ps)
+     - Overflow
+     - Rule markers after fill
+     - Cells
+     - Utilization
+   * - ``vxp_bank``
+     - +139.2
+     - +12.4
+     - 0
+     - 0
+     - 7,176
+     - 55.8%
+   * - ``vxp_keysort``
+     - +74.3
+     - +12.3
+     - 0
+     - 0
+     - 16,873
+     - 65.8%
+   * - ``kopje_vxp``
+     - +204.9
+     - +10.3
+     - 0
+     - 0
+     - 17,282
+     - die 362.88 x 192.51 um
+
+Register clock latency in the flow's report is 148.7 / 87.7 ps (SS / FF) in a bank, 190.6 / 112.5 ps
+in the key-and-sort partition and 299.7 / 179.1 ps at the top. The sign-off's whole runs on this
+layout are in ``signoff.rst``.
+
 Pictures
 --------
 
@@ -194,7 +239,7 @@ Pictures
    :alt: Routed key-and-sort partition
 
 .. image:: img/kopje_vxp_routed.png
-   :alt: Routed top from the trial, with the band over the row of partitions
+   :alt: Routed top, with the band over the row of partitions
 
 The pictures leave out M1, the first vias and the supply nets. The bank's wires fill its logic
 column, most densely at mid-height beside the four SRAMs. At the top the partitions show as their
@@ -274,19 +319,12 @@ checks also failed hold in shift mode (``scan_in[1]`` to ``u_fifo.g_entry[5].sto
 Open items
 ----------
 
-- The floorplan must take the upper SRAM tier to the north edge of the bank and round the
-  partitions and channels to eight sites. Until then the bank keeps two routing markers and the
-  top stops in detailed routing.
-- The top's tree is built from the partitions' timing views. Their shortest clock paths end at
-  the clock gates and, in the bank, at the SRAM branch (72 ps at SS against 136 ps for the longest),
-  so the tree builder takes each partition's insertion delay as shorter than its registers' mean.
-  In the trial the banks' registers are clocked 19 to 29 ps later than the top's at SS (16 to 23 ps
-  at FF), and those of the key-and-sort partition 16 ps later. Every path between the levels still
-  meets timing.
-- The SRAM lead is 42 to 52 ps at SS but 20 to 30 ps at FF, and the SRAM inputs take hold buffers
-  for the rest.
+- The floorplan change above is in the flow: the bank routes with no marker and the top routes
+  clean (run route-3).
+- The top's tree is built from the partitions' timing views, whose shortest clock paths end at the
+  clock gates and the SRAM branch. The partitions' registers are clocked 2.9 to 16.0 ps later than
+  the top's at SS in flat timing (``checks.rst``); every path between the levels meets timing.
+- The SRAM lead is larger at SS than at FF, and the SRAM inputs take hold buffers for the rest.
 - The top's settings waive the partitions' ``scan_in`` pins as unconstrained endpoints. The views
   check them against ``clk``, while the top bounds the paths from its scan ports by a path delay
-  alone.
-- Not run here: drc, lvs, power, drop, antenna and the rest of the sign-off. The GDS was only read
-  back and its cells counted, not compared with the database.
+  alone. Flat timing in shift mode times those paths (``checks.rst``).

@@ -1,0 +1,182 @@
+Runs
+====
+
+Each row is one run that decided something. Slack is in ps at SS for setup and at FF for hold,
+read from the flow's own extraction unless the row says sign-off. Overflow is the global router's,
+and DRC counts the router's rule markers after fill. Area is the core area in um2. The records
+beside this file give the paths, the causes and the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 12 14 9 9 7 9 7 9 22
+
+   * - Run
+     - Commit
+     - Level
+     - Stage
+     - WNS
+     - TNS
+     - Hold
+     - Over-flow
+     - DRC
+     - Area, record
+   * - synth-1
+     - 42f5c0a
+     - all three
+     - synthesis
+     - +66 to +79 (estimate)
+     - 0
+     -
+     -
+     -
+     - 41,814 cells, ``synthesis.rst``
+   * - place-1
+     - 9319f07
+     - ``vxp_bank``
+     - placement
+     - +165.1
+     - 0
+     - -10.0 (ideal clock)
+     -
+     -
+     - 12,219, ``placement.rst``
+   * - place-1
+     - 9319f07
+     - ``vxp_keysort``
+     - placement
+     - +71.9
+     - 0
+     - -10.1 (ideal clock)
+     -
+     -
+     - 4,331, ``placement.rst``
+   * - place-1
+     - 9319f07
+     - ``kopje_vxp``
+     - placement
+     - +312.7
+     - 0
+     - -9.4 (ideal clock)
+     -
+     -
+     - 69,216, ``placement.rst``
+   * - route-1
+     - 155508d
+     - ``kopje_vxp``
+     - detailed route, stopped
+     -
+     -
+     -
+     - 0
+     - DRT-0073 on 989 pins
+     - partition pins off the M5 tracks, ``routing.rst``
+   * - route-2
+     - 155508d
+     - ``vxp_bank``
+     - GDS
+     - +180.8
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 12,228, ``routing.rst``
+   * - route-2
+     - 155508d
+     - ``vxp_keysort``
+     - GDS
+     - +74.5
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 4,367, ``routing.rst``
+   * - route-2
+     - 155508d
+     - ``kopje_vxp``
+     - GDS
+     - +223.1
+     - 0
+     - +10.2
+     - 0
+     - 0
+     - 69,858 (die 362.88 x 192.51 um), ``routing.rst``
+   * - signoff-1
+     - 0f7f44f
+     - ``vxp_bank``
+     - whole sign-off
+     - +196.0 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - 28 checks pass, ``record`` fails (no recorded figures yet), ``signoff.rst``
+   * - signoff-1
+     - 0f7f44f
+     - ``vxp_keysort``
+     - whole sign-off
+     - +89.3 (sign-off)
+     - 0
+     - +12.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 26 checks, ``signoff.rst``
+   * - route-3
+     - 1c02151
+     - ``vxp_bank``
+     - GDS
+     - +139.2
+     - 0
+     - +12.4
+     - 0
+     - 0
+     - 12,228, ``routing.rst``
+   * - route-3
+     - 1c02151
+     - ``vxp_keysort``
+     - GDS
+     - +74.3
+     - 0
+     - +12.3
+     - 0
+     - 0
+     - 4,367, ``routing.rst``
+   * - route-3
+     - 1c02151
+     - ``kopje_vxp``
+     - GDS
+     - +204.9
+     - 0
+     - +10.3
+     - 0
+     - 0
+     - 69,858, ``routing.rst``; rebuilt from 813d10c with equal figures
+   * - signoff-2
+     - 813d10c
+     - ``vxp_bank``
+     - whole sign-off
+     - +144.5 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, ``signoff.rst``
+   * - signoff-2
+     - 813d10c
+     - ``vxp_keysort``
+     - whole sign-off
+     - +89.7 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks, ``signoff.rst``
+   * - signoff-2
+     - 813d10c
+     - ``kopje_vxp``
+     - whole sign-off
+     - +207.6 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, ``signoff.rst``

@@ -1,0 +1,43 @@
+name,figure,value
+kopje_vxp,bench_tile_cycles,2050
+kopje_vxp,cell_area_um2,2911.03
+kopje_vxp,core_area_um2,8328.1
+kopje_vxp,die_area_um2,69858
+kopje_vxp,excepted_endpoints,1868
+kopje_vxp,exceptions,18
+kopje_vxp,hold_slack_ns,0.009864
+kopje_vxp,max_delays_ns,5.9804
+kopje_vxp,period_ns,0.9804
+kopje_vxp,power_mw,63.273
+kopje_vxp,setup_slack_ns,0.207645
+kopje_vxp,synth_cells,9513
+kopje_vxp,timed_endpoints,21054
+kopje_vxp,wire_length_um,165399
+vxp_bank,bench_tile_cycles,2050
+vxp_bank,cell_area_um2,1206.93
+vxp_bank,core_area_um2,6241.17
+vxp_bank,die_area_um2,12227.6
+vxp_bank,excepted_endpoints,8
+vxp_bank,exceptions,6
+vxp_bank,hold_slack_ns,0.012297
+vxp_bank,max_delays_ns,5
+vxp_bank,period_ns,0.9804
+vxp_bank,power_mw,14.1349
+vxp_bank,setup_slack_ns,0.144476
+vxp_bank,synth_cells,4877
+vxp_bank,timed_endpoints,8400
+vxp_bank,wire_length_um,89010
+vxp_keysort,bench_tile_cycles,2050
+vxp_keysort,cell_area_um2,2875.16
+vxp_keysort,core_area_um2,4367
+vxp_keysort,die_area_um2,4367
+vxp_keysort,excepted_endpoints,16
+vxp_keysort,exceptions,6
+vxp_keysort,hold_slack_ns,0.012098
+vxp_keysort,max_delays_ns,5
+vxp_keysort,period_ns,0.9804
+vxp_keysort,power_mw,3.04162
+vxp_keysort,setup_slack_ns,0.089744
+vxp_keysort,synth_cells,12772
+vxp_keysort,timed_endpoints,17978
+vxp_keysort,wire_length_um,75365
