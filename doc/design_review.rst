@@ -3,8 +3,8 @@ Kopje-VXP design review
 
 The plan was reviewed against the requirements by working concrete cases through it. Each fault
 below was shown with a failing case and is fixed in the specification. The last column names the
-testbench run (``+test=NAME``) or the layout run that covers it. Where that run does not pass yet,
-the fault stands in the pending list of the sign-off configuration.
+testbench run (``+test=NAME``) or the layout run that covers it; the runs are those of the runs
+table. Every run named here passes.
 
 First review
 ------------
@@ -63,7 +63,8 @@ First review
      - serious
      - The clock, ``scan_en``, ``scan_in`` and ``scan_out`` are exempt from the register rule, and
        ``scan_en`` reaches the partitions through a buffer tree.
-     - Scan shift simulation through every chain (layout run, not built yet)
+     - Scan shift simulation through every chain of the final netlists (``make flush-final``, 16
+       chains pass), and the sign-off's structure and crossings checks at the top (run signoff-2)
    * - R7
      - A reset that falls just before a clock edge lets one beat in and one beat out, because ready
        and valid come from registers that clear only at that edge.
@@ -77,14 +78,16 @@ First review
      - serious
      - The network sorts 16-bit tags only. Records wait in a record buffer and are read by index, so
        the widest exchange has 256 wires.
-     - Global route of the key-and-sort partition with no overflow (layout run, not built yet)
+     - Global route of the key-and-sort partition with no overflow, and its sign-off routing check
+       (runs route-3 and signoff-2)
    * - R9
      - The SRAM's Liberty charges each clock edge whatever the chip enable, about 2.9 mW per SRAM,
        above the 2.5 mW that the drop split assumed.
      - moderate
      - The SRAM wrapper gates each macro's clock with its chip enable. The drop is analysed at SS with
        2.5 mW added to each SRAM.
-     - Sign-off drop analysis at both partition levels and at the top (layout run, not built yet)
+     - Sign-off power and drop analysis at both partition levels and at the top (run signoff-2:
+       0.31%, 0.25% and 1.37% at most)
 
 Second review
 -------------
@@ -121,9 +124,10 @@ Second review
        level can pass 1.5% while the sum exceeds 3%.
      - serious
      - At the top each partition counts with the power of its own sign-off run, SRAMs included,
-       which is the sign-off's rule for a hardened block. The total is to be compared with the sum
-       of the levels at the first top-level drop analysis.
-     - Top-level sign-off drop analysis (layout run, not built yet)
+       which is the sign-off's rule for a hardened block. In run signoff-2 the top's total of
+       63.27 mW is four banks at 14.13 mW, the key-and-sort partition at 3.04 mW and the top's own
+       3.69 mW, and the drops of the levels sum to 1.68% at most on one rail.
+     - Top-level sign-off power and drop analysis (run signoff-2)
    * - S4
      - After a core reset in mid-tile, the rest of the interrupted tile is taken as a new tile with the
        next tile's configuration, and every later tile is off by one.

@@ -235,12 +235,11 @@ runs count the partitions' own scan ports as constrained.
 Open items
 ----------
 
-- The sign-off's early runs on the stitched partitions pass their exception checks, and report
-  that nothing fails under the pending rows ``early/vxp_bank:exceptions:paths`` and
-  ``early/vxp_keysort:exceptions:paths``. Those rows must go.
-- The sign-off's crossings check, which fails a chain that ends on a synchronizer's first stage,
-  runs only on the final netlist and has not been run on the stitched top.
-- The top's final netlist does not exist yet, so ``make flush-final-kopje_vxp`` has not run.
+Since the first stitched runs, the pending rows for the early exception checks have gone (the
+pending list is empty), the sign-off's crossings check passed on the final netlists of every level
+in run signoff-2, and ``make flush-final`` passed all 16 chains of the final netlists (see the
+checks record). One weakness stays:
+
 - The flush finds the partitions' chains at the top by their numbers in the interface, not by the
   instances that carry them. It proves that each chain runs from its own ``scan_in`` to its own
   ``scan_out``, but not which bank carries chains 2 and 3, since all bank chains are equally long.
