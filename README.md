@@ -50,6 +50,9 @@ Open items:
   drop around it are estimates, and it is a black box in DRC and LVS.
 - The placed size is well under the requirements' estimate of 109,000 cells; the specification
   gives the reason.
+- The sign-off limits plan twice the requirements' cell estimates for each level (38,000 a bank,
+  46,000 key-and-sort, 20,000 top, against 19,000, 23,000 and 10,000). This stands as an open item
+  in `signoff/pending`; it changes no verdict, since the design is smaller than either.
 
 ## Using the repository
 
