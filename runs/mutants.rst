@@ -119,6 +119,24 @@ the bench as it stands. The times are those of the two checks, which run side by
      - 17 of 20
      - 8, 90, 94, 95
      - 87, 145
+   * - ``vxp_bank``
+     - seed 1
+     - now
+     - 100%
+     - 100%
+     - 29 of 30
+     - 20 of 20
+     - 6
+     - 85, 111
+   * - ``vxp_keysort``
+     - seed 1, again
+     - now
+     - 100%
+     - 100%
+     - 27 of 30
+     - 20 of 20
+     - 14, 18, 22
+     - 77, 136
 
 The one line that no run reaches is the empty default of the register decoder
 (``rtl/vxp_regport.sv:135``), which every address already matches before it. All twelve runs take
@@ -216,6 +234,11 @@ whose effect another part of the design hides.
    * - ``vxp_bank``, seed 2
      - 95, the credit return set by reset
      - The top holds its own credit register in reset four cycles longer and drops the pulse.
+   * - ``vxp_bank``, seed 1
+     - 6, the clock gate of drain slot 1 always enabled
+     - The slot register then reloads in every cycle, but its input changes only when the next beat
+       forms, and the top takes every beat in the cycle after it is sent, as its credits require.
+       The slot's output differs only in cycles in which nothing reads it.
    * - ``kopje_vxp``, seed 2
      - 12, the snapshot request toggled in every cycle outside the hold
      - Both halves of the snapshot still load in the same cycle, so every copy is consistent and at
@@ -252,10 +275,17 @@ which comes from the top's four-stage release, takes effect one edge after the s
 let ``pt_tready`` through. The ``vx_tvalid`` path is built in the same way. The run passes with the
 default pulse of one ``clk`` period, and with any pulse that covers a ``clk`` edge.
 
+Commit 0a61763 holds ``pt_tready`` and ``vx_tvalid`` low until the top's units are reset (review table,
+V1), and ``short_reset`` now sends the 0.4 ns pulse itself. It fails on the top before that commit and
+passes after it.
+
 Not checked
 -----------
 
-Gate-level simulation was not run. The bank partition has no figures from the first bench. The
-key-and-sort partition's seed 1 row comes from the bench before its last change to ``short_reset``,
-which then also sent a case of tiles ending in every batch count from 2 to 15. That case caught
-nothing and was dropped. The bank partition was not run with ``--seed 1`` on the final bench.
+The project ran no gate-level simulation of its own; the sign-off's gate-level check ran the bench on
+the final netlists of every level in run signoff-2 and passed. The bank partition has no figures
+from the first bench. The first seed 1 row of the key-and-sort partition comes from the bench before
+its last change to ``short_reset``, which then also sent a case of tiles ending in every batch count
+from 2 to 15; that case caught nothing and was dropped. The seed 1 draws of both partitions were run
+again on the final bench (commit 813d10c, rows marked "again" and the bank's seed 1 row), with the
+same survivors in the key-and-sort partition.
