@@ -124,6 +124,33 @@ What the runs leave out, from their notes:
   partition (at most 0.31%) is read with ideal supplies at the level's own top-layer pins. Summed,
   the worst rail takes 1.68% of the 3% that the requirements allow.
 - The DRC deck runs on a sample of windows: 36 of 136 in the bank, 36 of 51 in the key-and-sort
-  partition and 148 of 740 at the top. Further draws are listed below as they are run.
+  partition and 148 of 740 at the top. Further draws are listed below.
 - Mode shift is timed, but its paths were not searched for false paths.
 - The SRAM's paths are estimates from its typical view, derated by 10%.
+
+Further draws on the signoff-2 layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each run below draws other windows or mutants with ``--seed`` and its own ``--out`` folder, so it is
+no sign-off by itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Command
+     - Result
+   * - ``vxp_bank``
+     - ``--only drc --seed 2`` and ``--seed 3``
+     - pass, 36 of 136 windows each
+   * - ``vxp_keysort``
+     - ``--only drc --seed 2`` and ``--seed 3``
+     - pass, 36 of 51 windows each
+   * - ``kopje_vxp``
+     - ``--only drc --seed 2``
+     - pass, 148 of 740 windows
+   * - ``vxp_bank``, ``vxp_keysort``
+     - ``--only coverage,mutants --seed 1``
+     - pass; survivors in the mutation record
+
+The draws may overlap, so the windows checked in all are not counted here.
