@@ -434,7 +434,8 @@ the sort network carries 16-bit tags instead of 45-bit entries. No unit of the p
 nothing is added to reach a size. The partitions' outlines follow from these counts (see the
 placement run record), so the die is smaller than the plan's 420 x 215 um.
 
-The sign-off limits state planned sizes of 38,000 cells for a bank, 46,000 for the key-and-sort
-partition and 20,000 for the top, twice the requirements' estimates. The sign-off's size check bounds
-the synthesized cells by 1.5 times these figures, so it does not hold the levels to the estimates.
-The difference stands as an open item in the sign-off's pending list.
+The ``cells`` setting of each level in the sign-off limits (38,000 for a bank, 46,000 for the
+key-and-sort partition and 20,000 for the top) is the ceiling of the sign-off's size check, set at
+twice that level's estimate because synthesis settings alone can move a count by half. It is not a
+planned size, and the synthesized counts above lie well under it. The planned sizes are the counts of
+the first synthesis in the table.

@@ -1,4 +1,4 @@
-# Kopje-VXP top level, revision A: the requirements' targets
+# Kopje-VXP top level: the requirements' targets, for both revisions
 kind = "block"
 kit = "asap7"
 cells = 20000
@@ -68,3 +68,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_tile_cycles"
 max = 2068
+
+# Outline fixed at RTL freeze: 362.88 x 192.51 um
+[[goal]]
+figure = "die_area_um2"
+min = 69850
+max = 69866

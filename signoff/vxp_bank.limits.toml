@@ -1,4 +1,4 @@
-# Kopje-VXP bank partition, revision A: the requirements' targets
+# Kopje-VXP bank partition: the requirements' targets, for both revisions
 kind = "block"
 kit = "asap7"
 cells = 38000

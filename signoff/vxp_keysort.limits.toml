@@ -1,4 +1,4 @@
-# Kopje-VXP key-and-sort partition, revision A: the requirements' targets
+# Kopje-VXP key-and-sort partition: the requirements' targets, for both revisions
 kind = "block"
 kit = "asap7"
 cells = 46000
