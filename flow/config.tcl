@@ -6,8 +6,9 @@ set root_dir [file dirname $flow_dir]
 set build_root [expr {[info exists ::env(BUILD_ROOT)] ? $::env(BUILD_ROOT) : "$root_dir/build"}]
 set build_dir [file join $build_root $level]
 set platform_dir $::env(PLATFORM_DIR)
-set func_sdc $root_dir/constraints/$level.func.sdc
-set shift_sdc $root_dir/constraints/$level.shift.sdc
+set constraint_dir [expr {[info exists ::env(CONSTRAINT_DIR)] ? [file normalize $::env(CONSTRAINT_DIR)] : "$root_dir/constraints"}]
+set func_sdc $constraint_dir/$level.func.sdc
+set shift_sdc $constraint_dir/$level.shift.sdc
 
 # technology and cells
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef

@@ -76,7 +76,7 @@ foreach partition $partitions {
 }
 
 # Read the constraints
-read_constraints $root_dir/constraints/$level.$mode.sdc $propagated
+read_constraints $constraint_dir/$level.$mode.sdc $propagated
 if {$propagated} {
   set_propagated_clock [all_clocks]
 }

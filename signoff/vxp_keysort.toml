@@ -1,5 +1,5 @@
-# Kopje-VXP key-and-sort partition
-include = "signoff/vxp_keysort.limits.toml"
+# Kopje-VXP key-and-sort partition, revision A
+include = ["signoff/vxp_keysort.limits.toml", "signoff/vxp_keysort.common.toml"]
 design = "designs/vxp_keysort.json"
 
 [files]
@@ -14,36 +14,3 @@ sdc = ["constraints/vxp_keysort.func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/vxp_keysort.shift.sdc"]
-
-# The bench runs the banks around the partition, so their SRAM needs its model here.
-[[macro]]
-name = "fakeram_256x128"
-model = ["rtl/models/fakeram_256x128.sv"]
-
-# Port budgets of the links to the top, from Kopje-VXP timing budgets, Partition ports.
-[[timing.port]]
-name = ["rst_n", "in_valid", "in_data*", "in_last", "cfg_valid", "cfg_origin*", "cfg_shift*", "dist_ready*", "in_ready", "dist_valid*", "dist_data*", "cnt_drop"]
-modes = ["func"]
-input_pct = [0, 58]
-output_pct = [0, 62]
-
-[[timing.port]]
-name = ["*"]
-modes = ["shift"]
-input_pct = [0, 50]
-output_pct = [0, 50]
-
-# The top's repeater, about 50 um of wire ahead of each pin, drives the inputs and loads the outputs.
-[[timing.port]]
-name = ["*"]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10.0
-
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "the chains are swapped in and stitched after the floorplan"
-
-[power]
-workload = "test=workload"

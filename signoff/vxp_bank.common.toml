@@ -1,0 +1,33 @@
+# Kopje-VXP bank partition: settings of both revisions
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["rtl/models/fakeram_256x128.sv"]
+
+# Port budgets of the links to the top, from Kopje-VXP timing budgets, Partition ports.
+[[timing.port]]
+name = ["rst_n", "dist_valid", "dist_data*", "drn_ready", "seq_swap", "dist_ready", "drn_valid", "drn_data*", "drn_mask*", "seq_ready", "seq_cleared", "cnt_overflow"]
+modes = ["func"]
+input_pct = [0, 58]
+output_pct = [0, 62]
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0, 50]
+output_pct = [0, 50]
+
+# The top's repeater, about 50 um of wire ahead of each pin, drives the inputs and loads the outputs.
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10.0
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the chains are swapped in and stitched after the floorplan"
+
+[power]
+workload = "test=workload"
