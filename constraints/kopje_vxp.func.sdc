@@ -50,8 +50,11 @@ set_input_delay {*}$register_clock -min 0.0 $register_inputs
 set_output_delay {*}$register_clock -max 10000.0 $register_outputs
 set_output_delay {*}$register_clock -min 0.0 $register_outputs
 
-# The raw resets reach only the asynchronous pins of the reset synchronizers. Bound them to
-# one core period and drop their hold check, since no clock samples them.
+# The raw resets assert asynchronously. They reach the clear pins of the two reset synchronizers
+# and, through the synchronizers' clear arcs, the synchronous resets of the registers behind them
+# and the outputs that reset forces low (pt_tready, vx_tvalid, reg_ack and reg_rdata). Bound that
+# assertion to one core period and drop its hold check, since no clock samples it. The release is
+# launched by the synchronizers' clocks and keeps its setup and hold checks.
 set_max_delay 980.4 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n}]
 set_false_path -hold -from [get_ports {rst_n reg_rst_n}]
 

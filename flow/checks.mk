@@ -8,11 +8,12 @@ FLAT_SESSIONS := func_ss func_ff shift_ss shift_ff
 CHECK_PROGRESS := { grep --line-buffered -E '^(parasitics|flat|Error):' || true; }
 PARASITICS_TARGETS := $(addprefix check-parasitics-,$(CHECK_LEVELS))
 FLAT_TARGETS := $(addprefix check-flat-,$(FLAT_SESSIONS))
+EXCEPTION_TARGETS := $(addprefix check-exceptions-,$(FLAT_SESSIONS))
 
-.PHONY: checks check-parasitics check-flat check-levels check-reset $(PARASITICS_TARGETS) $(FLAT_TARGETS)
-checks: check-flat check-levels check-reset
+.PHONY: checks check-parasitics check-flat check-levels check-reset check-exceptions $(PARASITICS_TARGETS) $(FLAT_TARGETS) $(EXCEPTION_TARGETS)
+checks: check-flat check-levels check-reset check-exceptions
 
-$(PARASITICS_TARGETS) $(FLAT_TARGETS): THREADS = $(CHECK_THREADS)
+$(PARASITICS_TARGETS) $(FLAT_TARGETS) $(EXCEPTION_TARGETS): THREADS = $(CHECK_THREADS)
 
 # The parasitics and netlist of each level come from its latest database, or from the stage
 # that CHECK_STAGE names.
@@ -32,6 +33,16 @@ $(FLAT_TARGETS): check-flat-%: check-parasitics
 	@echo "check: flat timing in $*"
 	MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CHECK_DIR=$(CHECK_DIR) \
 		$(PNR_RUN) scripts/flat_timing.tcl 2>&1 | tee $(CHECK_DIR)/flat/$*.log | $(CHECK_PROGRESS)
+
+# What each bound and false path of the top covers, and the reset release paths that stay timed
+check-exceptions: $(EXCEPTION_TARGETS)
+
+$(EXCEPTION_TARGETS): check-exceptions-%: build/kopje_vxp/final.odb
+	@mkdir -p $(CHECK_DIR)/exceptions
+	@echo "check: exceptions in $*"
+	LEVEL=kopje_vxp MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CHECK_DIR=$(CHECK_DIR) \
+		$(PNR_RUN) scripts/exception_coverage.tcl 2>&1 | tee $(CHECK_DIR)/exceptions/$*.log \
+		| { grep --line-buffered -E '^(exceptions|Error):' || true; }
 
 # Level targets, with the clock latencies that the functional sessions wrote. Use make -k checks
 # so that these run even after a timing miss.
