@@ -137,6 +137,15 @@ the bench as it stands. The times are those of the two checks, which run side by
      - 20 of 20
      - 14, 18, 22
      - 77, 136
+   * - ``kopje_vxp``
+     - seed 1, again
+     - now
+     - 99.85%
+     - 99.6%
+     - 29 of 30
+     - 19 of 20
+     - 24, 96
+     - 93, 226
 
 The one line that no run reaches is the empty default of the register decoder
 (``rtl/vxp_regport.sv:135``), which every address already matches before it. All twelve runs take
@@ -174,6 +183,15 @@ The core reset synchronizer whose first stage is never reset releases one edge e
 third pulse of ``short_reset`` lasts one ``clk`` period from 0.3 ns after an edge, so it covers
 exactly one edge and the synchronized reset lasts three edges. The mutant's reset lasts two, and
 ``pt_tready`` rises one cycle after ``rst_n``, as in the fault below.
+
+The register reset synchronizer whose first stage is stuck at 1 (top 22 of seed 1) released the
+register side one ``reg_clk`` edge early. The ``reg_reset`` run now holds ``reg_rst_n`` low across
+exactly one ``reg_clk`` edge while tile 3 streams in, and reads ``ID`` from the first cycle after
+it. The read must not be acknowledged before the fourth ``reg_clk`` edge after the release, and a
+fresh snapshot and the next commit are checked after it. The mutant acknowledges at the third edge,
+and the seed 1 draw run again catches it::
+
+    22,all,caught,test=reg_reset,rtl/vxp_rst_sync.sv:13: u_reg_rst_sync.stage1 stuck at 1
 
 Survivors left
 --------------
@@ -246,10 +264,6 @@ whose effect another part of the design hides.
    * - ``kopje_vxp``, seed 2
      - 16, bit 6 of bank 1's buffer B address inverted for the fill and the drain
      - The words of that buffer are stored at other addresses and read back from them.
-   * - ``kopje_vxp``, seed 1
-     - 22, the first stage of the register reset synchronizer stuck at 1
-     - The register side leaves reset one ``reg_clk`` edge early. No run shows a difference, and a
-       register reset that covers exactly one ``reg_clk`` edge was not tried.
    * - ``kopje_vxp``, seed 1
      - 24, the swap hold counter reset to 2
      - No bank is ready within two cycles of a reset, because each one clears its SRAMs first.

@@ -942,7 +942,18 @@ module kopje_vxp_tb;
     reg_reset_with_read();
     check_reset_registers();
     check_shift_clamp();
+
+    // one reg_clk edge in mid-traffic, then a snapshot and a commit
+    wait_accepted(tile_first_beat[3] + 20);
+    started_before = tiles_in;
+    reg_reset_one_edge();
+    check_reset_registers();
+    poll_status(ST_SNAPSHOT | ST_REALIGN, ST_SNAPSHOT, "a fresh snapshot", status);
+    reg_read(REG_TILES, data);
+    if (data + 1 < started_before || data > tiles_in)
+      fail($sformatf("TILES reads %0d after a register reset, %0d to %0d started", data, started_before, tiles_in));
     commit_through(4);
+    poll_status(ST_CROSSING, 0, "the commit queued", status);
 
     // a commit that meets the reset: either outcome, told by the queue level
     src_stop = tile_first_beat[5];
@@ -1014,6 +1025,51 @@ module kopje_vxp_tb;
         if (data !== ID_VALUE) fail($sformatf("ID reads %h across a register reset", data));
       end
     join
+  endtask
+
+  // Hold reg_rst_n low across exactly one reg_clk edge and read ID from the next cycle on. The
+  // synchronizer releases at the second edge after reg_rst_n rises and the request is registered at
+  // the third, so the acknowledge can come at the fourth edge at the earliest.
+  task automatic reg_reset_one_edge();
+    logic [31:0] data;
+    int count;
+    while (reg_busy) @(posedge reg_clk);
+    reg_busy = 1'b1;
+
+    // low from 3 ns after one edge to 3 ns after the next
+    @(posedge reg_clk);
+    #(3.0);
+    reg_rst_n = 1'b0;
+    forget_written();
+    $display("[%0t] register reset over one reg_clk edge, %0d commits so far", $time, commits);
+    @(posedge reg_clk);
+    #(3.0);
+    reg_rst_n = 1'b1;
+
+    // read ID, counting edges from the release
+    @(posedge reg_clk);
+    #(REG_HOLD_NS);
+    reg_req = 1'b1;
+    reg_we = 1'b0;
+    reg_addr = REG_ID;
+    count = 1;
+    do begin
+      @(posedge reg_clk);
+      #(REG_HOLD_NS);
+      count++;
+    end while (reg_ack !== 1'b1);
+    data = reg_rdata;
+    progress_cycle = cycle;
+    $display("[%0t] ID read acknowledged at reg_clk edge %0d after the release", $time, count);
+    if (count < 4)
+      fail($sformatf("ID read acknowledged at reg_clk edge %0d after a one-edge register reset, want 4 or later",
+                     count));
+    if (data !== ID_VALUE) fail($sformatf("ID reads %h after a one-edge register reset", data));
+
+    // release
+    reg_req = 1'b0;
+    do @(posedge reg_clk); while (reg_ack !== 1'b0);
+    reg_busy = 1'b0;
   endtask
 
   task automatic check_reset_registers();
