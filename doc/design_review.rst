@@ -4,7 +4,7 @@ Kopje-VXP design review
 The plan was reviewed against the requirements by working concrete cases through it. Each fault
 below was shown with a failing case and is fixed in the specification. The last column names the
 testbench run (``+test=NAME``) or the layout run that covers it; the runs are those of the runs
-table. Every run named here passes.
+table. Every run named here passes. A row whose last column says none is a known weakness.
 
 First review
 ------------
@@ -176,3 +176,46 @@ Found in verification
      - minor
      - ``vx_tlast`` is qualified with ``vx_tvalid``.
      - The four-state reset check (``make check-reset``)
+
+Found in the closure of revision A
+----------------------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The top's reset bounds (``set_max_delay`` and the dropped hold check from ``rst_n`` and
+       ``reg_rst_n``) were said to reach only the synchronizers' clear pins. Timed through the
+       synchronizers' clear arcs, they also cover the assertion into 145 register pins behind the
+       synchronizers and into 35 outputs (``pt_tready``, ``vx_tvalid``, ``reg_ack`` and
+       ``reg_rdata``), 186 endpoints in all.
+     - minor
+     - Each exception's comment now states what it covers. The assertion is asynchronous by design
+       and no clock samples it, so the exceptions stay as they are. The release, launched by the
+       synchronizers' clocks, keeps its setup and hold checks in both modes at SS and FF. With the
+       clear arcs timed, the bound is not met at the 33 register port outputs, because their 10 ns
+       output budget counts against the 980.4 ps bound. This stays a listed weakness (see the
+       sign-off record).
+     - ``make check-exceptions`` (counts by exception, release paths timed)
+   * - C2
+     - A register reset that covers exactly one ``reg_clk`` edge was never applied, so a register
+       reset synchronizer whose first stage is stuck at 1 releases one edge early unseen (top
+       mutant 22 of seed 1).
+     - minor
+     - The ``reg_rst_n`` pulse over one edge in mid-traffic, with an ``ID`` read from the next cycle
+       and a snapshot and a commit after it.
+     - ``reg_reset``, and the seed 1 mutant draw of the top (mutant 22 caught)
+   * - C3
+     - The voxel word's overflow flag (bit 119) is written but never read or sent, so a flag set on
+       every insert changes nothing that can be seen (bank mutant 8 of seed 2 survives).
+     - minor
+     - None in the RTL, which is frozen. The specification and the interface state that the
+       per-bank overflow counts are the only place where an overflow can be seen. Known weakness.
+     - None. The mutant stays a listed survivor.
+

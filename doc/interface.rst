@@ -133,7 +133,8 @@ Each slot has the following format. An empty slot is all zero and its mask bit i
 
 The points of a voxel fill its slots in arrival order, from slot 0 upwards. A voxel holds four points
 at most, and the mask is therefore one of 0000, 0001, 0011, 0111 and 1111. A fifth or later point to
-a voxel is dropped and counted in that bank's overflow count.
+a voxel is dropped and counted in that bank's overflow count. The output beat carries no overflow
+mark, so read the overflow counts to find out whether a tile lost points this way.
 
 For a voxel with n points, the mean on each axis is ``floor((sum + floor(n / 2)) / n)``, where sum is
 the total of the n local coordinates on that axis, so the mean is rounded to the nearest integer with

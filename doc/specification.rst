@@ -155,6 +155,12 @@ pending write-back, so the plan's write-back bypass is not needed. The
 end-of-tile token writes the held word back, clears the valid bit and then reports fill done, so no
 word of one tile is left for the next.
 
+A point to a voxel that already holds four points is dropped. ``vxp_rmw`` then sets the overflow flag
+(bit 119) of the stored word and pulses ``cnt_overflow``, which the top counts per bank. The flag is
+only a record in the SRAM word. The drop decision reads the count, the drain reads bits 118 to 0
+alone and writes the word back as zero, so the flag reaches no port and no register. The per-bank
+overflow counts are the only place where you can see an overflow.
+
 ``vxp_drain`` reads addresses 0 to 511 of the drain buffer, computes the offsets, pads, writes zero
 back and pushes each voxel into a four-beat output queue. It sends a beat while it holds a credit from
 merge level one. ``vxp_bank_ctl`` keeps the buffer state. After every reset it writes zero into all
