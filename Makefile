@@ -164,21 +164,27 @@ FORCE:
 # the project's own checks beside the sign-off
 -include flow/checks.mk
 
+# revision B
+-include flow/revb.mk
+
 # continuous integration
 .PHONY: ci
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of every level, one at a time because a run needs up to 36 GB, then the
-# project's own checks. The top's run reads the partitions' verdicts, so they go first.
+# Whole sign-off of every level of both revisions, one at a time because a run needs up to 36 GB,
+# then the project's own checks on each. The top's run reads the partitions' verdicts, so they go
+# first.
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: all flush-final
+signoff: all revb flush-final
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) signoff-revb-$$level || status=1; done; \
 	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks-revb || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: gds-%

@@ -1,6 +1,7 @@
 # Checks beyond the sign-off
 
 CHECK_DIR ?= build/checks
+LEVEL_BUILD ?= build
 CHECK_THREADS ?= 3
 CHECK_STAGE ?=
 CHECK_LEVELS := vxp_bank vxp_keysort kopje_vxp
@@ -37,7 +38,7 @@ $(FLAT_TARGETS): check-flat-%: check-parasitics
 # What each bound and false path of the top covers, and the reset release paths that stay timed
 check-exceptions: $(EXCEPTION_TARGETS)
 
-$(EXCEPTION_TARGETS): check-exceptions-%: build/kopje_vxp/final.odb
+$(EXCEPTION_TARGETS): check-exceptions-%:
 	@mkdir -p $(CHECK_DIR)/exceptions
 	@echo "check: exceptions in $*"
 	LEVEL=kopje_vxp MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) CHECK_DIR=$(CHECK_DIR) \
@@ -47,7 +48,7 @@ $(EXCEPTION_TARGETS): check-exceptions-%: build/kopje_vxp/final.odb
 # Level targets, with the clock latencies that the functional sessions wrote. Use make -k checks
 # so that these run even after a timing miss.
 check-levels:
-	python3 scripts/level_checks.py --flat $(CHECK_DIR)/flat
+	python3 scripts/level_checks.py --build $(LEVEL_BUILD) --floorplans build --flat $(CHECK_DIR)/flat
 
 # reset from an unknown state in the simulator
 RESET_DIR = $(CHECK_DIR)/reset_x

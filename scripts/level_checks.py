@@ -89,8 +89,11 @@ def main():
     parser = argparse.ArgumentParser(description="Check the level targets that the sign-off does not measure.")
     parser.add_argument("--build", default=str(ROOT / "build"), help="build folder of the levels")
     parser.add_argument("--flat", required=True, help="folder of the flat timing sessions")
+    parser.add_argument("--floorplans", help="build folder that holds the floorplans, if not --build "
+                        "(an ECO's layout keeps its start's floorplan)")
     args = parser.parse_args()
     build = pathlib.Path(args.build)
+    floorplans = pathlib.Path(args.floorplans or args.build)
     flat = pathlib.Path(args.flat)
     platform = pathlib.Path(os.environ.get("PLATFORM_DIR") or
                             pathlib.Path(os.environ["FLOW_HOME"]) / "platforms" / "asap7")
@@ -126,7 +129,7 @@ def main():
     print("level_checks: utilization, counting cells and macros over the core")
     for partition in PARTITIONS:
         target = START_UTILIZATION_PCT[partition]
-        path = build / partition / "floorplan" / "floorplan.def"
+        path = floorplans / partition / "floorplan" / "floorplan.def"
         if not path.exists():
             checker.check(f"{partition} starting utilization {target:.0f}%", [f"{path} is missing"])
             continue
