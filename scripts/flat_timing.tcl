@@ -167,6 +167,30 @@ foreach {side check} {max setup min hold} {
     -sort_by_slack -fields {cap slew fanout} -format full_clock_expanded > $reports/boundary_$check.rpt
 }
 
+# Report the worst path of each known risk class
+# The classes are the sort network's cross-stage wiring, the distribution and drain buses across
+# the top band, and each bank's same-voxel merge loop beside its SRAMs.
+set network [get_cells -quiet u_keysort/u_bitonic*]
+set classes [list \
+  sort_network [list -from $network -to $network] \
+  distribution_bus [list -through [get_pins -quiet u_bank*/dist_*]] \
+  drain_bus [list -through [get_pins -quiet u_bank*/drn_*]] \
+  merge_loop [list -to [get_cells -quiet u_bank*/u_rmw*]]]
+foreach {name options} $classes {
+  foreach {side check} {max setup min hold} {
+    set paths [find_timing_paths -path_delay $side {*}$options -group_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      error "flat: no $check path in the class $name"
+    }
+    set path [lindex $paths 0]
+    puts $figures [format "class_%s_%s_wns_ps %.2f" $name $check [get_property $path slack]]
+    puts [format "flat: %s, worst %s %.1f ps, %s -> %s" $name $check [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+  report_checks -path_delay max {*}$options -group_path_count 3 -endpoint_path_count 1 -sort_by_slack \
+    -fields {cap slew fanout} -format full_clock_expanded > $reports/class_$name.rpt
+}
+
 # Report the clock latency at the registers of each level
 # Macros and clock gates are no sinks of the tree and are left out. An ideal clock has no
 # latency to report.
