@@ -42,8 +42,70 @@ while ``scan_en`` is high.
 Hand-off views
 --------------
 
-``make handoff`` builds the GDS, the LEF abstract, the Liberty views at SS, TT and FF, the netlist,
-the SPEF and the SDC of each level under ``build/handoff/``. The SRAM has no layout in the kit, so
-the GDS holds it as an empty cell that you replace with the memory's own layout. The SDC files
-source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the port delays, which count
-from the mean clock arrival at the registers.
+``make handoff`` builds the views of both revisions under ``build/handoff/revA/`` and
+``build/handoff/revB/``, one folder per level. Revision A runs ``clk`` at 0.9804 ns and revision B
+at 0.9412 ns. Revision B is a timing ECO of revision A with the same pins, outline and function, so
+either can be placed in the same slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Files
+     - Corners
+     - Use
+   * - routed database
+     - ``LEVEL.odb``, ``LEVEL.def``
+     - none
+     - further ECOs, and reading the layout in other tools (the DEF)
+   * - GDS
+     - ``LEVEL.gds``
+     - none
+     - the chip's GDS merge; the top's GDS holds the partitions' own
+   * - LEF abstract
+     - ``vxp_bank.lef``, ``vxp_keysort.lef``
+     - none
+     - placing and routing the level above
+   * - timing models
+     - ``LEVEL.ss.lib``, ``LEVEL.tt.lib``, ``LEVEL.ff.lib`` (partitions)
+     - SS, TT, FF
+     - timing the level above (SS for setup, FF for hold)
+   * - netlist
+     - ``LEVEL.v``
+     - none
+     - simulation with the cells' models, equivalence, and flat timing
+   * - parasitics
+     - ``LEVEL.ss.spef``, ``LEVEL.ff.spef``
+     - SS, FF
+     - flat timing; the kit has one set of RC rules, so both files hold the same extraction
+   * - constraints
+     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
+     - all
+     - timing the level in functional and scan shift mode
+
+Each partition's timing model is written from its own extracted layout in a session of one corner,
+from constraints without the driving cells, so that the model's arcs hold no input driver.
+``make handoff`` then times the top from the partitions' LEF and models and compares the worst
+paths across the partitions' edges with flat timing. The table gives that comparison
+(``make handoff-check`` at commit dc595b0).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision
+     - Setup at SS, views / flat (ps)
+     - Hold at FF, views / flat (ps)
+   * - A
+     - +428.3 / +427.7
+     - +37.4 / +36.9
+   * - B
+     - +389.1 / +388.5
+     - +37.4 / +36.9
+
+The views read 0.5 to 0.6 ps more slack than flat timing, which is within the models' rounding.
+
+The SRAM has no layout in the kit, so every GDS holds it as an empty cell that you replace with the
+memory's own layout. The SRAM also has only a typical timing view, which the sign-off derates by
+10%. Every timing, power and drop figure that involves the SRAM is therefore an estimate, in both
+revisions. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the
+port delays, which count from the mean clock arrival at the registers.

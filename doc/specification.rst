@@ -397,6 +397,25 @@ path has the slack, and the early clock covers most of the 50 ps hold at the SRA
 keep at least 6 ps of hold margin inside, because flat timing across the hierarchy reads a few
 picoseconds worse than a partition alone.
 
+Revision B
+----------
+
+Revision B runs ``clk`` at 0.9412 ns by a timing ECO on revision A's routed databases. Its
+constraints (``constraints/revb/``) keep every budget at its percentage of the new period, the setup
+uncertainty at the locked 29.5 ps (3% of 0.9412 ns would be 28.2 ps) and the hold uncertainty at
+8 ps. The register port and scan shift keep their clocks.
+
+The function, the clock trees, the partition and macro placement, the pins and the outline are
+frozen. The ECO may resize cells, swap their threshold and add buffers, with at most 4% of a level's
+instances changed. It never removes a cell, rebuilds logic or touches a clock tree cell, and unchanged
+cells stay where they are. The partitions go first, and the top then runs with their revision B
+views. The ECO stage repairs a level only where its functional setup slack is under 10 ps or a hold
+slack is negative. Hold is not padded, because the period does not move a hold check.
+
+Because the logic was sized for about 40 ps inside the revision A period, every level already meets
+revision B on revision A's layout, with 35 ps of flat setup slack left on the sort network. The ECO
+therefore changes no instance at any level. The run record of revision B gives the paths by class.
+
 Sizes
 -----
 

@@ -180,3 +180,53 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - SIGNOFF PASS, 30 checks, ``signoff.rst``
+   * - revb-start
+     - 5bfd79b
+     - ``vxp_bank``
+     - revision A layout timed at 0.9412 ns
+     - +105.3 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - nothing misses, ``eco.rst``
+   * - revb-start
+     - 5bfd79b
+     - ``vxp_keysort``
+     - revision A layout timed at 0.9412 ns
+     - +50.5 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - nothing misses, ``eco.rst``
+   * - revb-start
+     - 5bfd79b
+     - ``kopje_vxp``
+     - revision A layout timed at 0.9412 ns
+     - +173.1 (sign-off), flat +35.2
+     - 0
+     - +9.9 (sign-off), flat +9.7
+     - 0
+     - 0
+     - nothing misses, ``eco.rst``
+   * - eco-1
+     - 06d0f93
+     - all three
+     - timing ECO, round 1
+     - +100.5, +35.1, +165.7
+     - 0
+     - +12.4, +10.3, +10.3
+     - 0
+     - 0
+     - no change at any level, ``eco.rst``
+   * - eco-trial
+     - 06d0f93
+     - ``vxp_keysort``
+     - ECO with a 60 ps target, not used
+     - +60.0
+     - 0
+     - +9.9
+     - 0
+     - 0
+     - 2 added, 37 resized, ``eco.rst``

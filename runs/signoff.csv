@@ -27,6 +27,20 @@ vxp_bank,setup_slack_ns,0.144476
 vxp_bank,synth_cells,4877
 vxp_bank,timed_endpoints,8400
 vxp_bank,wire_length_um,89010
+vxp_bank-revb,bench_tile_cycles,2050
+vxp_bank-revb,cell_area_um2,1206.93
+vxp_bank-revb,core_area_um2,6241.17
+vxp_bank-revb,die_area_um2,12227.6
+vxp_bank-revb,excepted_endpoints,8
+vxp_bank-revb,exceptions,6
+vxp_bank-revb,hold_slack_ns,0.012297
+vxp_bank-revb,max_delays_ns,5
+vxp_bank-revb,period_ns,0.9412
+vxp_bank-revb,power_mw,14.2622
+vxp_bank-revb,setup_slack_ns,0.105276
+vxp_bank-revb,synth_cells,4877
+vxp_bank-revb,timed_endpoints,8400
+vxp_bank-revb,wire_length_um,89010
 vxp_keysort,bench_tile_cycles,2050
 vxp_keysort,cell_area_um2,2875.16
 vxp_keysort,core_area_um2,4367
@@ -41,3 +55,17 @@ vxp_keysort,setup_slack_ns,0.089744
 vxp_keysort,synth_cells,12772
 vxp_keysort,timed_endpoints,17978
 vxp_keysort,wire_length_um,75365
+vxp_keysort-revb,bench_tile_cycles,2050
+vxp_keysort-revb,cell_area_um2,2875.16
+vxp_keysort-revb,core_area_um2,4367
+vxp_keysort-revb,die_area_um2,4367
+vxp_keysort-revb,excepted_endpoints,16
+vxp_keysort-revb,exceptions,6
+vxp_keysort-revb,hold_slack_ns,0.012098
+vxp_keysort-revb,max_delays_ns,5
+vxp_keysort-revb,period_ns,0.9412
+vxp_keysort-revb,power_mw,3.14243
+vxp_keysort-revb,setup_slack_ns,0.050544
+vxp_keysort-revb,synth_cells,12772
+vxp_keysort-revb,timed_endpoints,17978
+vxp_keysort-revb,wire_length_um,75365
