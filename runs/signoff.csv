@@ -13,6 +13,20 @@ kopje_vxp,setup_slack_ns,0.207645
 kopje_vxp,synth_cells,9513
 kopje_vxp,timed_endpoints,21054
 kopje_vxp,wire_length_um,165399
+kopje_vxp-revb,bench_tile_cycles,2050
+kopje_vxp-revb,cell_area_um2,2911.03
+kopje_vxp-revb,core_area_um2,8328.1
+kopje_vxp-revb,die_area_um2,69858
+kopje_vxp-revb,excepted_endpoints,1868
+kopje_vxp-revb,exceptions,18
+kopje_vxp-revb,hold_slack_ns,0.009864
+kopje_vxp-revb,max_delays_ns,5.9412
+kopje_vxp-revb,period_ns,0.9412
+kopje_vxp-revb,power_mw,64.0041
+kopje_vxp-revb,setup_slack_ns,0.1731
+kopje_vxp-revb,synth_cells,9513
+kopje_vxp-revb,timed_endpoints,21054
+kopje_vxp-revb,wire_length_um,165399
 vxp_bank,bench_tile_cycles,2050
 vxp_bank,cell_area_um2,1206.93
 vxp_bank,core_area_um2,6241.17
