@@ -230,3 +230,63 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - 2 added, 37 resized, ``eco.rst``
+   * - signoff-3
+     - 6a5c1e5
+     - ``vxp_bank``
+     - whole sign-off, clean checkout
+     - +144.5 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 checks, ``signoff.rst``
+   * - signoff-3
+     - 6a5c1e5
+     - ``vxp_keysort``
+     - whole sign-off, clean checkout
+     - +89.7 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 27 checks, ``signoff.rst``
+   * - signoff-3
+     - 6a5c1e5
+     - ``kopje_vxp``
+     - whole sign-off, clean checkout
+     - +207.6 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 30 checks, ``signoff.rst``
+   * - signoff-3
+     - 6a5c1e5
+     - ``vxp_bank`` rev. B
+     - whole sign-off, clean checkout
+     - +105.3 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN (frozen, goals), ``signoff.rst``
+   * - signoff-3
+     - 6a5c1e5
+     - ``vxp_keysort`` rev. B
+     - whole sign-off, clean checkout
+     - +50.5 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN (frozen, goals), ``signoff.rst``
+   * - signoff-3
+     - 6a5c1e5
+     - ``kopje_vxp`` rev. B
+     - whole sign-off, clean checkout
+     - +173.1 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN (frozen, levels, goals), ``signoff.rst``

@@ -145,6 +145,45 @@ with its start (outline, every pin, and the master, place and orientation of eve
 counts the changes. It finds none at any level. It was seen to fail on a copy of the bank's DEF with
 one pin moved by 4 nm.
 
+Sign-off of round 1
+~~~~~~~~~~~~~~~~~~~
+
+The closing run signoff-3 (commit 6a5c1e5, clean checkout) signed off revision B with the same
+locked limits, at 0.9412 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup (ps)
+     - Hold (ps)
+     - Drop (%)
+     - Power (mW)
+   * - ``vxp_bank-revb``
+     - OPEN, 28 passed, open: frozen, goals
+     - +105.3
+     - +12.3
+     - 0.32
+     - 14.26
+   * - ``vxp_keysort-revb``
+     - OPEN, 27 passed, open: frozen, goals
+     - +50.5
+     - +12.1
+     - 0.26
+     - 3.14
+   * - ``kopje_vxp-revb``
+     - OPEN, 28 passed, open: frozen, levels, goals
+     - +173.1
+     - +9.9
+     - 1.41
+     - 64.00
+
+The final netlist of every level passed the sign-off's ``equiv`` and ``rtl`` checks against the
+frozen RTL, and the SLVT share stayed at 1.6% of the block. The top's drop rose from 1.37% to 1.41%
+with the faster clock, inside its 1.5% share, so the grid was left as it is. The ``levels`` check
+at the top is open only because it reads the partitions' OPEN verdicts.
+
 A repair trial outside the flow
 -------------------------------
 

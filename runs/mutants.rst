@@ -179,10 +179,10 @@ A register side that drops a commit made while the core is still in reset (top 2
 caught in ``backlog``. Its core reset is held until ``STATUS[8]`` is set, a commit is then made,
 and that commit must be crossing at once and queued after the reset.
 
-The core reset synchronizer whose first stage is never reset releases one edge early (top 23). The
-third pulse of ``short_reset`` lasts one ``clk`` period from 0.3 ns after an edge, so it covers
-exactly one edge and the synchronized reset lasts three edges. The mutant's reset lasts two, and
-``pt_tready`` rises one cycle after ``rst_n``, as in the fault below.
+The core reset synchronizer whose first stage is never reset (top 23) was counted here as caught by
+the third pulse of ``short_reset``. The closing run (signoff-3) draws it again in both revisions and
+it survives, also with the bench as it stood before the one-edge register reset was added. It is now
+listed under the survivors left.
 
 The register reset synchronizer whose first stage is stuck at 1 (top 22 of seed 1) released the
 register side one ``reg_clk`` edge early. The ``reg_reset`` run now holds ``reg_rst_n`` low across
@@ -221,6 +221,11 @@ whose effect another part of the design hides.
    * - ``vxp_keysort``, seed 1
      - 18, bit 3 of the fill count stuck after an increment
      - Batches hold 8 points instead of 16, with the same order and the same throughput.
+   * - ``kopje_vxp``, default, signoff-3
+     - 23, the first stage of the core reset synchronizer never reset
+     - The release comes one ``clk`` edge early, so ``pt_tready`` rises 262 cycles after the end of a
+       core reset instead of 263. The interface asks only for 256 cycles or more, and a
+       zero-delay simulation shows no metastability, so no run can tell them apart.
    * - ``kopje_vxp``, default
      - 100, the core's notice ends while the acknowledge is still high
      - The core leaves its hold about three ``reg_clk`` cycles early. The register side is still

@@ -154,3 +154,104 @@ no sign-off by itself.
      - pass; survivors in the mutation record
 
 The draws may overlap, so the windows checked in all are not counted here.
+
+Closing run: both revisions from a clean checkout (signoff-3)
+-------------------------------------------------------------
+
+``make signoff THREADS=4 SIGNOFF_JOBS=4 CHECK_THREADS=3`` ran on a fresh clone of commit 6a5c1e5
+with an empty build folder. It built revision A to GDS, ran the timing ECO stage of revision B,
+the scan flush of the final netlists, the whole sign-off of every level of both revisions one at a
+time, and the project's own checks on both revisions. The sign-off read the locked limits, with the
+top's outline goal, and found the project's copies equal. Revision A's figures equal those of
+signoff-2, so the ``record`` checks passed without a new record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Verdict
+     - Setup slack (ns)
+     - Hold slack (ns)
+     - Static drop (%)
+     - Power (mW)
+   * - ``vxp_bank``
+     - SIGNOFF PASS, 29 checks passed
+     - 0.1445
+     - 0.0123
+     - 0.31
+     - 14.13
+   * - ``vxp_keysort``
+     - SIGNOFF PASS, 27 checks passed
+     - 0.0897
+     - 0.0121
+     - 0.25
+     - 3.04
+   * - ``kopje_vxp``
+     - SIGNOFF PASS, 30 checks passed
+     - 0.2076
+     - 0.0099
+     - 1.37
+     - 63.27
+   * - ``vxp_bank-revb``
+     - SIGNOFF OPEN, 28 checks passed, open: frozen, goals
+     - 0.1053
+     - 0.0123
+     - 0.32
+     - 14.26
+   * - ``vxp_keysort-revb``
+     - SIGNOFF OPEN, 27 checks passed, open: frozen, goals
+     - 0.0505
+     - 0.0121
+     - 0.26
+     - 3.14
+   * - ``kopje_vxp-revb``
+     - SIGNOFF OPEN, 28 checks passed, open: frozen, levels, goals
+     - 0.1731
+     - 0.0099
+     - 1.41
+     - 64.00
+
+Excerpt of the top's revision A run::
+
+    PASS  lock         2 of 2 items passed, 0 s
+    PASS  equiv        6 of 6 items passed, 148 s
+    PASS  slack        42 of 42 items passed, 150 s
+    PASS  power        4 of 4 items passed, 333 s
+            note: each vxp_bank counts with the 14.13 mW of its own run
+            note: each vxp_keysort counts with the 3.042 mW of its own run
+    PASS  ir           2 of 2 items passed, 379 s
+    PASS  drc          3 of 3 items passed, 1337 s
+            note: the deck ran on 148 of the die's 740 windows; --seed draws others
+    PASS  levels       2 of 2 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS kopje_vxp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Excerpt of the bank's revision B run (long lines cut)::
+
+    OPEN  frozen       0 of 1 items passed, 7 s
+            error run: frozen.start is the final layout itself [open: tool: the check stops with ...]
+    PASS  equiv        6 of 6 items passed, 93 s
+    PASS  slack        33 of 33 items passed, 121 s
+    PASS  power        3 of 3 items passed, 307 s
+    PASS  rtl          6 of 6 items passed, 321 s
+    PASS  ir           2 of 2 items passed, 353 s
+    OPEN  goals        3 of 4 items passed, 0 s
+            error changed_cells_pct: this run measured no figure cells_added; ...
+    SIGNOFF OPEN vxp_bank-revb (not signed off): 28 passed; open: frozen, goals; not applicable:
+    antenna, rebuilt, levels, faults
+
+Revision B is not signed off. Each level's verdict is OPEN, because the frozen check stops on a
+layout that the ECO left unchanged and the goal on the share of changed cells then has no figure.
+Every other check passes, the equivalence of the final netlist with the RTL (``equiv``, ``rtl``)
+included. At the top the ``levels`` check is open too, because it reads the partitions' OPEN
+verdicts. The own frozen comparison that stands in found no cell changed at any level.
+
+The project's own checks passed on both revisions in the same run: the scan flush of all 16 chains
+in the final netlists, flat timing (revision A: setup +74.4 ps and hold +9.7 ps in func, +845.5 ps
+and +9.7 ps in shift; revision B: +35.2 ps and +9.7 ps, +806.3 ps and +9.7 ps), the ten level
+targets, the four-state reset check, the exception coverage in both modes at SS and FF, and the
+frozen comparison of each ECO (no cell changed). The summed drop of revision B is 1.41% at the top
+and 0.32% in a bank, 1.73% of the 3% allowed. The DRC deck ran on sampled windows as before, and the
+scan flush was not run on revision B's netlists, which equal revision A's.
+
