@@ -26,17 +26,21 @@ endif
 build/vxp_keysort/synth-sort%/netlist.v: tools/synth.tcl constraints/vxp_keysort.func.sdc $(RTL_SOURCES)
 	THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl vxp_keysort $(@D) SORT_W=$*
 
-# Equivalence of a bank netlist with the RTL. The checker refuses paths through links and inputs
-# in its own folder, so it runs in the real folder with its inputs in in/.
-EQUIV_NETLIST ?= build/vxp_bank/synth/netlist.v
-EQUIV_HINTS ?= build/vxp_bank/synth/stages
-EQUIV_DIR ?= build/vxp_bank/equiv
+# Equivalence of a netlist with the RTL, at any level. The checker refuses paths through links and
+# inputs in its own folder, so it runs in the real folder with its inputs in in/. The rule fills in
+# the % of the default netlist with the level.
+EQUIV_NETLIST ?= build/%/synth/netlist.v
+EQUIV_HINTS ?= build/$*/synth/stages
+EQUIV_DIR ?= build/$*/equiv
 EQUIV_LIBS := SIMPLE_LVT_SS_nldm_211120 AO_LVT_SS_nldm_211120 OA_LVT_SS_nldm_211120 \
 	INVBUF_LVT_SS_nldm_220122 SIMPLE_SLVT_SS_nldm_211120 AO_SLVT_SS_nldm_211120 \
 	OA_SLVT_SS_nldm_211120 INVBUF_SLVT_SS_nldm_220122
 
-.PHONY: equiv-vxp_bank
-equiv-vxp_bank: $(EQUIV_NETLIST)
+# partitions as boxes at the top
+EQUIV_BOXES_kopje_vxp := --blackbox vxp_bank --blackbox vxp_keysort
+
+.PHONY: $(addprefix equiv-,$(SYNTH_LEVELS))
+$(addprefix equiv-,$(SYNTH_LEVELS)): equiv-%: $(EQUIV_NETLIST) tools/equiv_%.yaml
 	rm -rf $(EQUIV_DIR)
 	mkdir -p $(EQUIV_DIR)/in/lib $(EQUIV_DIR)/in/stages
 	@echo "equiv: libraries"
@@ -44,13 +48,13 @@ equiv-vxp_bank: $(EQUIV_NETLIST)
 	cp $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib $(EQUIV_DIR)/in/lib/SEQ_LVT_SS_nldm_220123.lib
 	cp $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_SLVT_SS_nldm_220123.lib $(EQUIV_DIR)/in/lib/SEQ_SLVT_SS_nldm_220123.lib
 	cp $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(EQUIV_DIR)/in/lib/
-	@echo "equiv: reference from the RTL"
-	$(SYNTH) ref --top vxp_bank --lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-		--lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib --remove-port scan_out \
+	@echo "equiv: reference of $* from the RTL"
+	$(SYNTH) ref --top $* --lib $(ASAP7_LIB_DIR)/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
+		--lib $(ASAP7_LIB_DIR)/fakeram_256x128.lib $(EQUIV_BOXES_$*) --remove-port scan_out \
 		--findings $(EQUIV_DIR)/in/ref.findings -o $(EQUIV_DIR)/in/ref.v \
 		rtl/vxp_pkg.sv $(filter-out rtl/vxp_pkg.sv,$(RTL_SOURCES))
-	@echo "equiv: netlist $(EQUIV_NETLIST) without its chain outputs"
-	python3 tools/strip_ports.py --top vxp_bank --port scan_out $(EQUIV_NETLIST) $(EQUIV_DIR)/in/net.v
+	@echo "equiv: netlist $< without its chain outputs"
+	python3 tools/strip_ports.py --top $* --port scan_out $< $(EQUIV_DIR)/in/net.v
 	if [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS)/. $(EQUIV_DIR)/in/stages/; fi
-	@echo "equiv: proving"
-	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config $(CURDIR)/tools/equiv_vxp_bank.yaml
+	@echo "equiv: proving $*"
+	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config $(CURDIR)/tools/equiv_$*.yaml
