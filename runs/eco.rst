@@ -184,6 +184,41 @@ frozen RTL, and the SLVT share stayed at 1.6% of the block. The top's drop rose 
 with the faster clock, inside its 1.5% share, so the grid was left as it is. The ``levels`` check
 at the top is open only because it reads the partitions' OPEN verdicts.
 
+Equivalence of round 1
+~~~~~~~~~~~~~~~~~~~~~~
+
+Beside the sign-off's ``equiv`` and ``rtl`` checks, the equivalence tool was run on each level's
+final netlist of both revisions (``make -o FILE equiv-LEVEL EQUIV_NETLIST=FILE``, job files of
+commit 72728c2). Each proof starts from one tick of reset and holds ``scan_en`` at 0, so the scan
+paths are not compared, and the SRAM and, at the top, the partitions are compared at their pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision A
+     - Revision B
+     - Points
+   * - ``vxp_bank``
+     - proved, 26 s
+     - proved, 26 s
+     - 873 of 873 compared
+   * - ``vxp_keysort``
+     - proved, 112 s
+     - proved, 118 s
+     - 333 of 333 compared
+   * - ``kopje_vxp``
+     - undecided (exit 2), 1,071 s
+     - undecided (exit 2), 1,150 s
+     - 0 of 776 compared
+
+The top's proof pairs no registers. The clock tree copied 119 clock gates at the top, and from a
+free start the tool finds no relation between their latches and the originals. The same setting
+proves the partitions, whose trees also copied gates (55 and 50). An undecided proof is not a pass,
+so the top stands in ``signoff/pending`` under ``equiv-kopje_vxp``. The sign-off's ``equiv`` and
+``rtl`` checks pass on the same netlist. A copy of the bank's netlist with one AND2 changed to an
+OR2 failed its proof (exit 1, a difference at ``u_sram_a0.u_ram.addr_in[3]``).
+
 A repair trial outside the flow
 -------------------------------
 

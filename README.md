@@ -56,6 +56,10 @@ Open items:
 
 - Revision B's frozen check and changed-cell goal, as above. The sign-off's frozen check has
   nothing to compare on an unchanged layout.
+- The equivalence tool proves the partitions' final netlists of both revisions, but ends undecided on
+  the top's (the clock tree's copies of 119 clock gates leave it no register pairing). The
+  sign-off's own equivalence checks pass at the top. This stands in `signoff/pending` as
+  `equiv-kopje_vxp`.
 - The SRAM has no layout and only a typical timing view in the kit, so its paths, its power and the
   drop around it are estimates, and it is a black box in DRC and LVS. The kit has no LVS deck, and
   the sign-off's DRC runs on sampled windows.
