@@ -12,7 +12,7 @@ ASAP7 as four bank partitions (four 256x128 SRAMs each), one key-and-sort partit
 ## Status
 
 Revision A (1.02 GHz, a 0.9804 ns clock) is signed off: the whole sign-off gives SIGNOFF PASS at
-every level, and the project's own checks pass.
+every level, and the project's own checks that `make signoff` runs pass.
 
 Revision B (1.0625 GHz, a 0.9412 ns clock) meets every limit at every level on revision A's
 layout, so its timing ECO changes no instance. Its sign-off is SIGNOFF OPEN, not PASS, at every
@@ -30,7 +30,8 @@ on a fresh clone of commit 6a5c1e5 with an empty build folder, which rebuilt rev
 applied the ECO for revision B, and ran the whole sign-off of both revisions at every level and the
 project's own checks ([runs/README.rst](runs/README.rst), [runs/signoff.rst](runs/signoff.rst)).
 Timing is the sign-off's own, from extracted parasitics at SS for setup and FF for hold. The
-commits after 6a5c1e5 change documents, records and the equivalence targets only. The main figures
+commits after 6a5c1e5 change documents, records, the pending list and the equivalence targets
+only. The main figures
 are kept in [runs/signoff.csv](runs/signoff.csv), and the revision B record is
 [runs/eco.rst](runs/eco.rst).
 
