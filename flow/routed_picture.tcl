@@ -30,6 +30,8 @@ foreach nets {Power Ground} {
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set dbu [$block getDbUnitsPerMicron]
-set resolution [expr {max([$die dx] / 500.0, [$die dy] / 700.0) / $dbu}]
+# Draw the top wider, so that the key-and-sort column is wide enough for its instance name
+set width [expr {$level eq "kopje_vxp" ? 1400.0 : 500.0}]
+set resolution [expr {max([$die dx] / $width, [$die dy] / 700.0) / $dbu}]
 save_image -resolution $resolution {*}$options $root_dir/runs/img/${level}_routed.png
 puts "picture: runs/img/${level}_routed.png"
