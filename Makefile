@@ -179,7 +179,7 @@ SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: all revb flush-final
+signoff: all revb flush-final flush-final-revb
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) signoff-revb-$$level || status=1; done; \

@@ -76,3 +76,19 @@ check-frozen-revb: revb
 	  python3 scripts/eco_frozen.py build/$$level/final.def $(REVB)/$$level/final.def || status=1; \
 	done; \
 	exit $$status
+
+# Scan flush of revision B's final netlists, against the chain lists of the revision A placement
+# that the ECO starts from
+.PHONY: flush-final-revb $(addprefix flush-final-revb-,$(SCAN_LEVELS))
+flush-final-revb: $(addprefix flush-final-revb-,$(SCAN_LEVELS))
+$(addprefix flush-final-revb-,$(SCAN_LEVELS)): flush-final-revb-%: $(REVB)/%/flush/final/passed
+
+$(REVB)/kopje_vxp/flush/final/passed: $(foreach partition,vxp_bank vxp_keysort,\
+	$(REVB)/$(partition)/final.odb build/$(partition)/place/scan_chains.txt)
+
+$(REVB)/%/flush/final/passed: $(REVB)/%/final.odb build/%/place/scan_chains.txt scripts/scan_flush.py \
+		rtl/models/fakeram_256x128.sv
+	@echo "flush: scan chains of $* in the revision B netlist"
+	python3 scripts/scan_flush.py $* --stage final --build $(REVB) --chains-build build \
+		--simulator "$(call SIM_BENCH,$(SCAN_THREADS))"
+	touch $@

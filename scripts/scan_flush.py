@@ -318,6 +318,8 @@ def main():
                                      "placed level and check it at the scan outputs.")
     parser.add_argument("level")
     parser.add_argument("--build", default=str(ROOT / "build"), help="build folder of the levels")
+    parser.add_argument("--chains-build", help="build folder whose placement wrote the chain lists "
+                        "(default: --build); a timing ECO keeps the chains of the layout it starts from")
     parser.add_argument("--simulator", required=True, help="simulator command with {files} and {top} in place of the file list and the top module")
     parser.add_argument("--stage", choices=sorted(NETLISTS), default="place",
                         help="netlist of the placed or of the final level")
@@ -326,6 +328,7 @@ def main():
     args = parser.parse_args()
 
     build = pathlib.Path(args.build)
+    chains_build = pathlib.Path(args.chains_build or args.build)
     platform = os.environ.get("PLATFORM_DIR") or os.path.join(os.environ.get("FLOW_HOME", ""), "platforms/asap7")
     folder = build / args.level / "flush" / ("" if args.stage == "place" else args.stage)
     if args.break_chain is not None:
@@ -338,7 +341,7 @@ def main():
     start = time.time()
 
     # chains and netlists, with the partitions' own under the top
-    chains = read_chains(build / args.level / "place" / "scan_chains.txt")
+    chains = read_chains(chains_build / args.level / "place" / "scan_chains.txt")
     places = {index: (netlist, chain["flops"]) for index, chain in chains.items()}
     netlists = [netlist]
     if args.level == "kopje_vxp":
@@ -346,7 +349,7 @@ def main():
             netlists.append(build / module / NETLISTS[args.stage])
             if not netlists[-1].is_file():
                 sys.exit(f"scan_flush: {netlists[-1]} is missing")
-            own = read_chains(build / module / "place" / "scan_chains.txt")
+            own = read_chains(chains_build / module / "place" / "scan_chains.txt")
             for top_index, (partition, own_index) in PARTITION_CHAINS.items():
                 if partition == module:
                     chains[top_index] = own[own_index]
