@@ -58,3 +58,25 @@ $(addprefix equiv-,$(SYNTH_LEVELS)): equiv-%: $(EQUIV_NETLIST) tools/equiv_%.yam
 	if [ -d $(EQUIV_HINTS) ]; then cp -r $(EQUIV_HINTS)/. $(EQUIV_DIR)/in/stages/; fi
 	@echo "equiv: proving $*"
 	cd $$(realpath $(EQUIV_DIR)) && $(EQUIV) --config $(CURDIR)/tools/equiv_$*.yaml
+
+# Equivalence of the top's layout netlist in two links, because the RTL proof cannot pair the
+# clock gates that the clock tree copies: the RTL against the synthesized netlist (the job of
+# equiv-LEVEL), then the synthesized netlist against EQUIV_NETLIST, register by register. The
+# layout netlist only counts as proved when both links exit 0.
+EQUIV_CHAIN_LEVELS := kopje_vxp
+EQUIV_CHAIN_DIR ?= build/$*/equiv-chain
+
+.PHONY: $(addprefix equiv-chain-,$(EQUIV_CHAIN_LEVELS))
+$(addprefix equiv-chain-,$(EQUIV_CHAIN_LEVELS)): equiv-chain-%: $(EQUIV_NETLIST) build/%/synth/netlist.v tools/equiv_%.yaml tools/equiv_chain_%.yaml
+	@test "$<" != "build/$*/synth/netlist.v" || { echo "equiv-chain: give the layout netlist as EQUIV_NETLIST"; exit 1; }
+	@echo "equiv-chain: link 1, RTL against build/$*/synth/netlist.v"
+	$(MAKE) --no-print-directory equiv-$* EQUIV_NETLIST=build/$*/synth/netlist.v EQUIV_DIR=$(EQUIV_CHAIN_DIR)/synth
+	@echo "equiv-chain: link 2, build/$*/synth/netlist.v against $<"
+	rm -rf $(EQUIV_CHAIN_DIR)/layout
+	mkdir -p $(EQUIV_CHAIN_DIR)/layout/in
+	cp -r $(EQUIV_CHAIN_DIR)/synth/in/lib $(EQUIV_CHAIN_DIR)/layout/in/
+	cp $(EQUIV_CHAIN_DIR)/synth/in/ref.v.boxes $(EQUIV_CHAIN_DIR)/layout/in/boxes.v
+	python3 tools/strip_ports.py --top $* --port scan_out build/$*/synth/netlist.v $(EQUIV_CHAIN_DIR)/layout/in/gold.v
+	python3 tools/strip_ports.py --top $* --port scan_out $< $(EQUIV_CHAIN_DIR)/layout/in/net.v
+	cd $$(realpath $(EQUIV_CHAIN_DIR)/layout) && $(EQUIV) --config $(CURDIR)/tools/equiv_chain_$*.yaml
+	@echo "equiv-chain: both links of $* proved"
