@@ -290,3 +290,13 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - SIGNOFF OPEN (frozen, levels, goals), ``signoff.rst``
+   * - equiv-top
+     - 303b62f
+     - ``kopje_vxp``, both revisions
+     - equivalence of the final netlist
+     -
+     -
+     -
+     -
+     -
+     - proved in two links (RTL to synthesized, synthesized to final), ``equivalence.rst``
