@@ -291,7 +291,7 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - SIGNOFF OPEN (frozen, levels, goals), ``signoff.rst``
    * - equiv-top
-     - 303b62f
+     - 143826b
      - ``kopje_vxp``, both revisions
      - equivalence of the final netlist
      -

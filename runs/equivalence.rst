@@ -3,7 +3,7 @@ Equivalence of the top's final netlist
 
 The top's final netlist is proved equal to the frozen RTL, with the partitions as boxes, in two
 links: the RTL against the synthesized netlist, and the synthesized netlist against the final
-netlist. Both links end proved at both revisions (run equiv-top, commit 303b62f). You repeat the
+netlist. Both links end proved at both revisions (run equiv-top, commit 143826b). You repeat the
 proof of a final netlist with::
 
    make -o FILE equiv-chain-kopje_vxp EQUIV_NETLIST=FILE
@@ -124,7 +124,7 @@ Summary
    * - Round 1, one step (commit 72728c2)
      - undecided (exit 2), 1,071 s
      - undecided (exit 2), 1,150 s
-   * - 1, two links (commit 303b62f)
+   * - 1, two links (commit 143826b)
      - proved (exit 0), 4.3 s
      - proved (exit 0), 4.6 s
    * - 2, one step with the setting for copied clock gates
