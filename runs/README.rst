@@ -300,3 +300,23 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - proved in two links (RTL to synthesized, synthesized to final), ``equivalence.rst``
+   * - revb-retry
+     - ab7160b
+     - ``vxp_keysort`` rev. B
+     - whole sign-off, tool rows tried again
+     - +50.5 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN (frozen, goals), same message, ``eco.rst``
+   * - flush-revb
+     - 7c0afc0
+     - all three, rev. B
+     - scan flush of the final netlists
+     -
+     -
+     -
+     -
+     -
+     - 16 chains pass at the top, 2 and 4 in the partitions; ``scan.rst``

@@ -145,6 +145,11 @@ with its start (outline, every pin, and the master, place and orientation of eve
 counts the changes. It finds none at any level. It was seen to fail on a copy of the bank's DEF with
 one pin moved by 4 nm.
 
+The tool rows were tried again with the same sign-off command (version 1.6d) in run revb-retry:
+``make signoff-revb-vxp_keysort SIGNOFF_JOBS=4`` at commit ab7160b, on the unchanged layout. The
+frozen check stopped with the same message, and the verdict was again SIGNOFF OPEN with 27 checks
+passed and frozen and goals open.
+
 Sign-off of round 1
 ~~~~~~~~~~~~~~~~~~~
 

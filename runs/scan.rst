@@ -68,7 +68,9 @@ Run ``make flush`` to shift a known pattern through every chain of every level, 
 ``build/LEVEL/flush/``. At the top it reads the partitions' netlists as well, so that chains 0 to 11
 run through the real partitions and the top's flush covers all 16 chains. ``make flush-final`` and
 ``make flush-final-LEVEL`` do the same on the final netlist (``build/LEVEL/final.v``), after the
-clock tree, routing and fill, in ``build/LEVEL/flush/final/``.
+clock tree, routing and fill, in ``build/LEVEL/flush/final/``. ``make flush-final-revb`` flushes
+revision B's final netlists in ``build/revb/LEVEL/flush/final/``, with the chain listing of the
+revision A placement that the ECO starts from.
 
 The cell models are written from the kit's Liberty at the SS corner (functions and flip-flop groups),
 with a behavioural model of the clock gate. The SRAMs take the project's own model. The testbench
@@ -238,7 +240,9 @@ Open items
 Since the first stitched runs, the pending rows for the early exception checks have gone (the
 pending list is empty), the sign-off's crossings check passed on the final netlists of every level
 in run signoff-2, and ``make flush-final`` passed all 16 chains of the final netlists (see the
-checks record). One weakness stays:
+checks record). In run flush-revb (commit 7c0afc0) ``make flush-final-revb`` passed all 16 chains of
+revision B's final netlists, and the same flush with one chain tied in the middle
+(``--break-chain 1``) failed that chain. One weakness stays:
 
 - The flush finds the partitions' chains at the top by their numbers in the interface, not by the
   instances that carry them. It proves that each chain runs from its own ``scan_in`` to its own
