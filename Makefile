@@ -167,6 +167,9 @@ FORCE:
 # revision B
 -include flow/revb.mk
 
+# hand-off views
+-include flow/handoff.mk
+
 # continuous integration
 .PHONY: ci
 ci:
@@ -189,40 +192,3 @@ signoff: all revb flush-final flush-final-revb
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
 	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*
-
-# Hand-off views of both revisions: routed database, GDS, LEF of each partition, Liberty at each
-# corner, netlist, SPEF and SDC by mode. The top is then timed from the partitions' views and
-# compared with flat timing.
-HANDOFF := build/handoff
-.PHONY: handoff handoff-check
-handoff: all revb $(addprefix abstract-,$(PARTITIONS)) $(addprefix abstract-revb-,$(PARTITIONS))
-	@for revision in A B; do \
-	  source=$$([ $$revision = A ] && echo build || echo $(REVB)); \
-	  constraints=$$([ $$revision = A ] && echo constraints || echo constraints/revb); \
-	  for level in $(LEVELS); do \
-	    folder=$(HANDOFF)/rev$$revision/$$level; \
-	    mkdir -p $$folder; \
-	    for kind in odb def gds v; do cp $$source/$$level/final.$$kind $$folder/$$level.$$kind; done; \
-	    for corner in ss ff; do cp $$source/$$level/final.spef $$folder/$$level.$$corner.spef; done; \
-	    cp $$constraints/$$level.func.sdc $$constraints/$$level.shift.sdc $$folder/; \
-	    if [ $$level != kopje_vxp ]; then \
-	      cp $$source/$$level/abstract/$$level.lef $$folder/; \
-	      for corner in ss tt ff; do cp $$source/$$level/abstract/$$corner.lib $$folder/$$level.$$corner.lib; done; \
-	    fi; \
-	    echo "handoff: revision $$revision, $$level"; \
-	  done; \
-	done
-	$(MAKE) handoff-check
-
-# Time the top from the views at SS for setup and FF for hold, and compare with flat timing
-handoff-check:
-	$(MAKE) check-flat
-	$(REVB_ENV) $(MAKE) check-flat CHECK_DIR=$(REVB)/checks
-	for revision in A B; do \
-	  checks=$$([ $$revision = A ] && echo build/checks || echo $(REVB)/checks); \
-	  for corner in ss ff; do \
-	    HANDOFF_DIR=$(HANDOFF)/rev$$revision CORNER=$$corner FLAT_FIGURES=$$checks/flat/func_$$corner/figures.txt \
-	      $(PNR_RUN) scripts/model_timing.tcl 2>&1 | tee $(HANDOFF)/rev$$revision/model_$$corner.log \
-	      | { grep --line-buffered -E '^(model|Error):' || true; } || exit 1; \
-	  done; \
-	done

@@ -35,8 +35,7 @@ foreach partition $partitions {
 # Read the top's routed DEF, parasitics and constraints
 read_def $handoff/$top/$top.def
 read_spef $handoff/$top/$top.$corner.spef
-set ::clock_tree_built 1
-read_sdc $handoff/$top/$top.func.sdc
+read_sdc $handoff/$top/$top.func.$corner.sdc
 set_propagated_clock [all_clocks]
 
 # Collect the partitions' pins

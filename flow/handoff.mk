@@ -1,0 +1,90 @@
+# Hand-off views
+
+HANDOFF := build/handoff
+HANDOFF_MODES := func shift
+HANDOFF_CORNERS := ss ff
+HANDOFF_PROGRESS := { grep --line-buffered -E '^(abstract|handoff|lef|model|Error):' || true; }
+
+# The top's views come from its routed layout and the partitions' views of the same revision,
+# each corner in a session of its own. The SoC times the top at SS and FF only.
+build/kopje_vxp/abstract/inputs.sha: $(ABSTRACTS)
+$(REVB)/kopje_vxp/abstract/inputs.sha: $(REVB_ABSTRACTS)
+
+# Run these sessions on the check thread count. The variable is private, so that the layout
+# stages below keep the command line that their stamps hold.
+build/kopje_vxp/abstract/views.sha $(REVB)/kopje_vxp/abstract/views.sha: private THREADS = $(CHECK_THREADS)
+
+build/kopje_vxp/abstract/views.sha: build/kopje_vxp/abstract/inputs.sha
+	@echo "layout: abstract of kopje_vxp"
+	LEVEL=kopje_vxp CORNER=ss $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ss.log | $(HANDOFF_PROGRESS)
+	LEVEL=kopje_vxp CORNER=ff $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ff.log | $(HANDOFF_PROGRESS)
+	cd $(@D) && sha256sum kopje_vxp.lef ss.lib ff.lib > views.sha
+
+$(REVB)/kopje_vxp/abstract/views.sha: $(REVB)/kopje_vxp/abstract/inputs.sha
+	@echo "layout: abstract of kopje_vxp for revision B"
+	$(REVB_ENV) LEVEL=kopje_vxp CORNER=ss $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ss.log | $(HANDOFF_PROGRESS)
+	$(REVB_ENV) LEVEL=kopje_vxp CORNER=ff $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ff.log | $(HANDOFF_PROGRESS)
+	cd $(@D) && sha256sum kopje_vxp.lef ss.lib ff.lib > views.sha
+
+# Hand-off folders of both revisions: routed database, GDS, LEF, Liberty, netlist, SPEF and the
+# standalone SDC of every level. The views are then read back and timed.
+.PHONY: handoff handoff-sdc handoff-check handoff-check-sdc
+handoff: all revb $(addprefix abstract-,$(LEVELS)) $(addprefix abstract-revb-,$(LEVELS))
+	@for revision in A B; do \
+	  source=$$([ $$revision = A ] && echo build || echo $(REVB)); \
+	  for level in $(LEVELS); do \
+	    folder=$(HANDOFF)/rev$$revision/$$level; \
+	    rm -rf $$folder; \
+	    mkdir -p $$folder; \
+	    for kind in odb def gds v; do cp $$source/$$level/final.$$kind $$folder/$$level.$$kind; done; \
+	    for corner in ss ff; do cp $$source/$$level/final.spef $$folder/$$level.$$corner.spef; done; \
+	    cp $$source/$$level/abstract/$$level.lef $$folder/; \
+	    corners=$$([ $$level = kopje_vxp ] && echo "ss ff" || echo "ss tt ff"); \
+	    for corner in $$corners; do cp $$source/$$level/abstract/$$corner.lib $$folder/$$level.$$corner.lib; done; \
+	    echo "handoff: revision $$revision, $$level"; \
+	  done; \
+	done
+	$(MAKE) handoff-sdc
+	$(MAKE) handoff-check
+
+handoff-sdc handoff-check handoff-check-sdc: THREADS = $(CHECK_THREADS)
+
+# settings of a revision's sessions
+handoff_env = $(if $(filter B,$(1)),$(REVB_ENV) CHECK_DIR=$(REVB)/checks,CHECK_DIR=build/checks) HANDOFF_DIR=$(HANDOFF)/rev$(1)
+handoff_logs = $(HANDOFF)/rev$(1)/checks/logs
+
+# One standalone SDC session: revision, level, mode, corner and step
+define handoff_sdc_session
+	@mkdir -p $(call handoff_logs,$(1))
+	$(call handoff_env,$(1)) LEVEL=$(2) MODE=$(3) CORNER=$(4) STEP=$(5) $(PNR_RUN) scripts/handoff_sdc.tcl 2>&1 \
+		| tee $(call handoff_logs,$(1))/sdc_$(2)_$(3)_$(4)_$(5).log | $(HANDOFF_PROGRESS)
+
+endef
+handoff_sdc_sessions = $(foreach revision,A B,$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_session,$(revision),$(level),$(mode),$(corner),$(1))))))
+
+# Write the standalone SDC of every level, mode and corner from the final layout. The top is
+# read flat, so the parasitics of every level are written first.
+handoff-sdc:
+	$(MAKE) check-parasitics
+	$(REVB_ENV) $(MAKE) check-parasitics CHECK_DIR=$(REVB)/checks
+	$(call handoff_sdc_sessions,write)
+
+# Read the standalone SDC back against the project's constraints, and time the top from the
+# partitions' views against flat timing. The sessions run one after the other, because the flat
+# check writes the parasitics that the top's SDC sessions read.
+handoff-check:
+	$(MAKE) check-flat
+	$(REVB_ENV) $(MAKE) check-flat CHECK_DIR=$(REVB)/checks
+	$(MAKE) handoff-check-sdc
+	for revision in A B; do \
+	  checks=$$([ $$revision = A ] && echo build/checks || echo $(REVB)/checks); \
+	  for corner in ss ff; do \
+	    HANDOFF_DIR=$(HANDOFF)/rev$$revision CORNER=$$corner FLAT_FIGURES=$$checks/flat/func_$$corner/figures.txt \
+	      $(PNR_RUN) scripts/model_timing.tcl 2>&1 | tee $(HANDOFF)/rev$$revision/model_$$corner.log \
+	      | $(HANDOFF_PROGRESS) || exit 1; \
+	  done; \
+	done
+
+handoff-check-sdc:
+	$(call handoff_sdc_sessions,read)
