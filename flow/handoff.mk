@@ -28,7 +28,7 @@ $(REVB)/kopje_vxp/abstract/views.sha: $(REVB)/kopje_vxp/abstract/inputs.sha
 
 # Hand-off folders of both revisions: routed database, GDS, LEF, Liberty, netlist, SPEF and the
 # standalone SDC of every level. The views are then read back and timed.
-.PHONY: handoff handoff-sdc handoff-check handoff-check-sdc
+.PHONY: handoff handoff-sdc handoff-check handoff-check-sdc handoff-check-lef handoff-check-model
 handoff: all revb $(addprefix abstract-,$(LEVELS)) $(addprefix abstract-revb-,$(LEVELS))
 	@for revision in A B; do \
 	  source=$$([ $$revision = A ] && echo build || echo $(REVB)); \
@@ -47,10 +47,11 @@ handoff: all revb $(addprefix abstract-,$(LEVELS)) $(addprefix abstract-revb-,$(
 	$(MAKE) handoff-sdc
 	$(MAKE) handoff-check
 
-handoff-sdc handoff-check handoff-check-sdc: THREADS = $(CHECK_THREADS)
+handoff-sdc handoff-check handoff-check-sdc handoff-check-lef handoff-check-model: THREADS = $(CHECK_THREADS)
 
 # settings of a revision's sessions
 handoff_env = $(if $(filter B,$(1)),$(REVB_ENV) CHECK_DIR=$(REVB)/checks,CHECK_DIR=build/checks) HANDOFF_DIR=$(HANDOFF)/rev$(1)
+handoff_flat = $(if $(filter B,$(1)),$(REVB)/checks,build/checks)/flat
 handoff_logs = $(HANDOFF)/rev$(1)/checks/logs
 
 # One standalone SDC session: revision, level, mode, corner and step
@@ -70,13 +71,14 @@ handoff-sdc:
 	$(REVB_ENV) $(MAKE) check-parasitics CHECK_DIR=$(REVB)/checks
 	$(call handoff_sdc_sessions,write)
 
-# Read the standalone SDC back against the project's constraints, and time the top from the
-# partitions' views against flat timing. The sessions run one after the other, because the flat
-# check writes the parasitics that the top's SDC sessions read.
+# Read each view back: the standalone SDC against the project's constraints, the top's LEF in a
+# scratch floorplan, the top's models against flat timing, and the top from the partitions' views
+# The sessions run one after the other, because the flat check writes the parasitics that the
+# top's SDC sessions read.
 handoff-check:
-	$(MAKE) check-flat
-	$(REVB_ENV) $(MAKE) check-flat CHECK_DIR=$(REVB)/checks
+	$(MAKE) handoff-check-model
 	$(MAKE) handoff-check-sdc
+	$(MAKE) handoff-check-lef
 	for revision in A B; do \
 	  checks=$$([ $$revision = A ] && echo build/checks || echo $(REVB)/checks); \
 	  for corner in ss ff; do \
@@ -88,3 +90,29 @@ handoff-check:
 
 handoff-check-sdc:
 	$(call handoff_sdc_sessions,read)
+
+handoff-check-lef:
+	$(foreach revision,A B,$(call handoff_lef_session,$(revision)))
+
+define handoff_lef_session
+	@mkdir -p $(call handoff_logs,$(1))
+	HANDOFF_DIR=$(HANDOFF)/rev$(1) TOP_LEF=$(HANDOFF)/rev$(1)/kopje_vxp/kopje_vxp.lef $(PNR_RUN) scripts/handoff_lef.tcl 2>&1 \
+		| tee $(call handoff_logs,$(1))/lef.log | $(HANDOFF_PROGRESS)
+
+endef
+
+# The top's models against flat timing of the same paths, whose port figures come from the
+# functional sessions of the flat check
+handoff-check-model:
+	$(MAKE) check-flat
+	$(REVB_ENV) $(MAKE) check-flat CHECK_DIR=$(REVB)/checks
+	$(foreach revision,A B,$(foreach corner,ss ff,$(call handoff_model_session,$(revision),$(corner))))
+
+define handoff_model_session
+	@mkdir -p $(call handoff_logs,$(1))
+	HANDOFF_DIR=$(HANDOFF)/rev$(1) CORNER=$(2) \
+		PROJECT_SDC=$(if $(filter B,$(1)),constraints/revb,constraints)/kopje_vxp.func.sdc \
+		FLAT_FIGURES=$(call handoff_flat,$(1))/func_$(2)/figures.txt $(PNR_RUN) scripts/handoff_model.tcl 2>&1 \
+		| tee $(call handoff_logs,$(1))/model_$(2).log | $(HANDOFF_PROGRESS)
+
+endef
