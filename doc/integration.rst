@@ -43,9 +43,10 @@ Hand-off views
 --------------
 
 ``make handoff`` builds the views of both revisions under ``build/handoff/revA/`` and
-``build/handoff/revB/``, one folder per level. Revision A runs ``clk`` at 0.9804 ns and revision B
-at 0.9412 ns. Revision B is a timing ECO of revision A with the same pins, outline and function, so
-either can be placed in the same slot.
+``build/handoff/revB/``, one folder per level, and then runs ``make handoff-check``, which reads
+them back. Revision A runs ``clk`` at 0.9804 ns and revision B at 0.9412 ns. Revision B is a timing
+ECO of revision A with the same pins, outline and function, so either can be placed in the same
+slot.
 
 .. list-table::
    :header-rows: 1
@@ -63,13 +64,14 @@ either can be placed in the same slot.
      - none
      - the chip's GDS merge; the top's GDS holds the partitions' own
    * - LEF abstract
-     - ``vxp_bank.lef``, ``vxp_keysort.lef``
+     - ``LEVEL.lef``
      - none
-     - placing and routing the level above
+     - placing and routing the level above; ``kopje_vxp.lef`` places the block in the SoC
    * - timing models
-     - ``LEVEL.ss.lib``, ``LEVEL.tt.lib``, ``LEVEL.ff.lib`` (partitions)
-     - SS, TT, FF
-     - timing the level above (SS for setup, FF for hold)
+     - ``LEVEL.ss.lib``, ``LEVEL.tt.lib``, ``LEVEL.ff.lib`` (partitions), ``kopje_vxp.ss.lib``,
+       ``kopje_vxp.ff.lib`` (top)
+     - SS, TT, FF (partitions), SS, FF (top)
+     - timing the level above, SS for setup and FF for hold
    * - netlist
      - ``LEVEL.v``
      - none
@@ -79,15 +81,178 @@ either can be placed in the same slot.
      - SS, FF
      - flat timing; the kit has one set of RC rules, so both files hold the same extraction
    * - constraints
-     - ``LEVEL.func.sdc``, ``LEVEL.shift.sdc``
-     - all
-     - timing the level in functional and scan shift mode
+     - ``LEVEL.MODE.CORNER.sdc``, for the modes ``func`` and ``shift``
+     - SS, FF
+     - timing the level alone in functional and scan shift mode
 
-Each partition's timing model is written from its own extracted layout in a session of one corner,
-from constraints without the driving cells, so that the model's arcs hold no input driver.
-``make handoff`` then times the top from the partitions' LEF and models and compares the worst
-paths across the partitions' edges with flat timing. The table gives that comparison
-(``make handoff-check`` at commit dc595b0).
+The figures below are the project's own timing of the final layouts, not the sign-off's. They come
+from ``make handoff`` at commit 4977921 (run handoff-1 in ``runs/handoff.rst``).
+
+The top's LEF abstract
+~~~~~~~~~~~~~~~~~~~~~~
+
+The abstract is a block of 362.88 x 192.51 um. The stream pins are on M5 on the north edge, in the
+order of ``flow/stream_pins.txt``. The clocks, resets, register port and scan pins are on M4 on the
+west edge. M1 to M7 are blocked over the whole outline, and no layer above M7 is blocked. ``VDD``
+and ``VSS`` are pins on 34 M7 straps each, at a 10.8 um pitch, which you connect from M8. The
+straps stand 9 nm past the north and south edges, as they do in the GDS. Each supply pin also has
+small shapes on M1, M2 and M6 where the rails and the M6 straps end at the east and west edges.
+
+``make handoff-check`` places one instance of ``kopje_vxp`` in a scratch floorplan and checks the
+outline against the routed die, a pin for every port, the edge of every pin and the stream pin
+order, the supply pins on M7, the blocked layers, and that the instance lies on the site grid
+inside the core. The placer's own legality check accepts a block off the site grid, so the grid is
+checked separately.
+
+The top's timing models
+~~~~~~~~~~~~~~~~~~~~~~~
+
+Each model is written from the top's final database and parasitics, with the partitions' models of
+the same revision and corner, in a session of its own corner. The constraints are the functional
+ones without the driving cells, so that no arc holds the clock port's driver. Note the following
+when you use them:
+
+- The clock-to-output arcs hold delays without the block's 5% derates, while the setup and hold
+  arcs hold them. Time the model with the same global derates (``set_timing_derate -early 0.95``
+  and ``-late 1.05``), which scale cell delays and leave checks alone. In a trial without them,
+  the model read 25.2 ps more setup slack at the voxel outputs at SS, and 11.8 ps more hold slack
+  at FF, than flat timing.
+- ``clk`` and ``reg_clk`` carry the block's insertion delay as clock tree paths. At SS the late
+  insertion of a rising ``clk`` is 306 to 341 ps, depending on the slew at the pin.
+- 69 pins have no arcs: ``scan_en``, which the constraints hold low, the unused inputs
+  ``pt_tdata[63:56]`` and ``reg_wdata[31:16]``, and the voxel word's constant bits, which are tied
+  low.
+- The model writer leaves out exceptions with ``-to``, so the 5 ns bound on ``scan_out`` is
+  missing from the models and they are too tight there.
+
+The port budgets count from the mean clock arrival at the block's registers, not from the clock
+edge at the ``clk`` pin. You must therefore deliver the clock to the block early by its insertion
+delay, as a clock tree builder that balances the models' clock tree paths does. The check times
+each model in a slot netlist with the budgets counted from the slot's clock edge: 40% of the
+``clk`` period on the point stream, 45% on the voxel stream and 50% of the ``reg_clk`` period on
+the register port, each with a minimum of 0, and with the top's clocks, derates, drive, load and
+crossing bounds. It compares each port group with flat timing of the same paths, which reads the
+top's routed netlist with the partitions' netlists and parasitics and counts the budgets from the
+mean arrival.
+
+.. list-table:: Worst slack per port group, model in the slot / flat (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Setup at SS, A
+     - Setup at SS, B
+     - Hold at FF, A and B
+     - Clock arrival SS / FF
+     - Rest SS / FF
+   * - ``pt_`` inputs
+     - +573.7 / +241.4
+     - +550.2 / +217.9
+     - -151.5 / +21.9
+     - 331.6 / 172.4
+     - +0.6 / -0.9
+   * - ``pt_tready``
+     - +14.7 / +310.3
+     - -8.8 / +286.8
+     - +233.6 / +39.8
+     - 294.5 / 193.3
+     - -1.2 / +0.5
+   * - ``vx_tready``
+     - +532.4 / +200.2
+     - +510.9 / +178.7
+     - -138.3 / +35.0
+     - 331.6 / 172.4
+     - +0.6 / -0.9
+   * - ``vx_`` outputs
+     - -51.2 / +244.8
+     - -72.7 / +223.3
+     - +203.7 / +9.7
+     - 294.5 / 193.3
+     - -1.5 / +0.7
+   * - ``reg_`` inputs
+     - +9241.8 / +9061.8
+     - +9241.8 / +9061.8
+     - -68.5 / +23.9
+     - 179.9 / 92.3
+     - +0.2 / -0.2
+   * - ``reg_`` outputs
+     - +8559.5 / +8721.7
+     - +8559.5 / +8721.7
+     - +147.8 / +47.2
+     - 161.2 / 100.5
+     - -0.9 / +0.1
+
+The clock arrival is what the standalone constraints add to the first port of the group. It is the
+reference register's late arrival for an input's setup and an output's hold, and its early arrival
+otherwise, less the clock path pessimism that the reference register shares with the port's worst
+path. The rest is the difference between model and flat slack once that arrival is taken out, and
+it stays within 1.6 ps in every group, corner and revision. The negative slack with the model
+therefore shows the budgets counted from the ``clk`` pin, not a miss of the block. Revision B's
+hold figures equal revision A's, because the ECO changed no instance.
+
+Standalone constraints
+~~~~~~~~~~~~~~~~~~~~~~
+
+The project's constraint files count the port budgets from the mean clock arrival through the
+sign-off command's helper (``/opt/signoff/sdc.tcl``), which names a reference register for each
+clock. The hand-off's SDC files do not need it. Each is written by the timer from the level's final
+layout and parasitics after the project's constraints are read, with every reference register
+replaced by a number: the budget plus the register's clock arrival at that corner, taken as in the
+table above. The arrival differs between corners, so each mode has one file for SS and one for
+FF. Times are in ps and loads in fF, the units of the ASAP7 libraries, and the files set no units.
+The top's files were written with the top read flat, and they hold the 10% derate of the SRAM's
+typical-only view, as the partitions' files do.
+
+``make handoff-check`` reads each file in a fresh session without the helper and compares the
+worst setup and hold slack with those from the project's constraints at the same corner, overall,
+for each port and, at the top, for each port group. It stops on any difference over 0.01 ps, and on
+a line that sources the helper or names a reference pin. Every comparison was equal to 0.01 ps. The
+table gives setup at SS and hold at FF.
+
+.. list-table:: Worst slack, project constraints and standalone SDC alike (ps)
+   :header-rows: 1
+
+   * - Level
+     - Mode
+     - Setup at SS, A
+     - Setup at SS, B
+     - Hold at FF, A and B
+   * - ``vxp_bank``
+     - func
+     - +138.83
+     - +100.51
+     - +12.35
+   * - ``vxp_bank``
+     - shift
+     - +4495.73
+     - +4495.73
+     - +12.35
+   * - ``vxp_keysort``
+     - func
+     - +74.35
+     - +35.15
+     - +12.28
+   * - ``vxp_keysort``
+     - shift
+     - +4477.89
+     - +4477.89
+     - +12.28
+   * - ``kopje_vxp`` (flat)
+     - func
+     - +74.36
+     - +35.16
+     - +9.71
+   * - ``kopje_vxp`` (flat)
+     - shift
+     - +845.49
+     - +806.28
+     - +9.71
+
+The top from the partitions' views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each partition's timing model is written from its own extracted layout in the same way. ``make
+handoff-check`` also times the top from the partitions' LEF and models with the top's standalone
+constraints, and compares the worst paths across the partitions' edges with flat timing.
 
 .. list-table::
    :header-rows: 1
@@ -104,8 +269,10 @@ paths across the partitions' edges with flat timing. The table gives that compar
 
 The views read 0.5 to 0.6 ps more slack than flat timing, which is within the models' rounding.
 
+Estimates
+~~~~~~~~~
+
 The SRAM has no layout in the kit, so every GDS holds it as an empty cell that you replace with the
 memory's own layout. The SRAM also has only a typical timing view, which the sign-off derates by
 10%. Every timing, power and drop figure that involves the SRAM is therefore an estimate, in both
-revisions. The SDC files source the sign-off command's helper (``/opt/signoff/sdc.tcl``) for the
-port delays, which count from the mean clock arrival at the registers.
+revisions, and so are the timing models that contain it.

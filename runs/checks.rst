@@ -50,6 +50,11 @@ every level has its tree. There is one session for each mode (func, shift) and c
 A session fails when setup or hold slack is negative, or when a timed driver has no parasitics.
 Drivers without a load and constant nets are left out of that count.
 
+Besides the worst slack, each session records the worst paths across the partitions' edges, of
+each risk class and of each port group of the top (``pt_`` inputs, ``pt_tready``, ``vx_tready``,
+``vx_`` outputs, ``reg_`` inputs and ``reg_`` outputs). The hand-off check compares the top's timing
+models with the port group figures.
+
 The layout tool joins the parasitics of a net that crosses a partition's edge. The open timer
 (OpenSTA) was tried on the files of the first run below and does not. It timed the drain output
 ``_05417_`` of ``u_bank1`` with 0.84 fF of load, against 7.04 fF with the top's wire and the merge

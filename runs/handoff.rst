@@ -1,0 +1,102 @@
+Hand-off views of the top
+=========================
+
+Run handoff-1 is ``make handoff`` at commit 4977921, on the final layouts of both revisions from
+run signoff-3. It rebuilt no layout stage; the top's views had been deleted first and were written
+afresh. It wrote the top's LEF and its SS and FF models for both
+revisions, wrote the standalone SDC of every level, mode and corner, and then ran ``make
+handoff-check``, which passed. The hand-off sessions ran on three threads (``CHECK_THREADS``). The
+tables are in the hand-off views section of the integration notes.
+
+Before the run, ``make -n handoff`` listed every stage from synthesis on. The synthesized
+netlists carried older dates than the checked-out RTL, and synthesis is redone by date. Every
+stage stamp still matched its inputs by content, so the netlists were touched and nothing else was
+redone. The stamps also hold the layout command line with its thread count, so a run with another
+``THREADS`` would redo every stage. The hand-off sessions therefore take ``CHECK_THREADS`` through
+variables that the layout stages do not inherit.
+
+Standalone SDC
+--------------
+
+The timer writes the helper's reference registers back as ``-reference_pin``, so each port delay
+is rewritten as a number in the same session before the file is written. A first version added
+only the register's clock arrival. The timer also credits an output path with the clock path
+pessimism that its launching register shares with the reference register, and a number carries no
+such credit, so the bank's worst setup slack fell. The credit of each port's worst path now goes
+into its number.
+
+.. list-table:: ``vxp_bank``, func, SS (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Project constraints
+     - Arrival only
+     - Arrival and pessimism credit
+   * - setup WNS
+     - +138.83
+     - +130.89
+     - +138.83
+   * - ``drn_valid``, setup
+     - +189.54
+     - +172.31
+     - +189.54
+
+The check was seen to fail on three bad inputs, each a copy of a written file read back with
+``STEP=read`` by ``scripts/handoff_sdc.tcl``:
+
+- ``source /opt/signoff/sdc.tcl`` put before the top's func SS file: it stopped before timing,
+  with "still uses the helper".
+- The top's ``vx_tready`` max input delay at func SS set to 800.0 ps from 772.8 ps: the worst
+  slack of the whole top did not move, but ``vx_tready`` fell by 27.19 ps, and the check stopped on
+  2 figures (the port and its group).
+- The bank's ``seq_ready`` min output delay at func FF set to -100.0 ps from -92.28 ps: the check
+  stopped on the port's hold figure.
+
+Models and LEF
+--------------
+
+The first comparison of the top's models with flat timing left a rest of +25.2 ps at the voxel
+outputs and +39.1 ps at the register outputs for setup at SS, and +11.8 ps for hold at FF, while
+the inputs stayed within 1.5 ps. The model's clock-to-output delay of ``vx_tvalid`` was 517.5 ps
+against 543.2 ps flat, which is the flat path divided by the late derate of 1.05. The clock-to-output
+arcs are written without the derates and the setup and hold arcs with them. Taking the global
+derates of the top's constraints into the slot brought every rest within 1.6 ps.
+
+.. list-table:: Rest after the clock arrival, revision A (ps)
+   :header-rows: 1
+
+   * - Port group
+     - Setup at SS, without / with derates
+     - Hold at FF, without / with derates
+   * - ``pt_tready``
+     - +24.71 / -1.19
+     - +13.22 / +0.50
+   * - ``vx_`` outputs
+     - +25.17 / -1.54
+     - +11.81 / +0.67
+   * - ``reg_`` outputs
+     - +39.10 / -0.93
+     - +8.31 / +0.11
+   * - ``pt_`` inputs
+     - +1.48 / +0.63
+     - -0.52 / -0.94
+
+The LEF check failed on a copy of the top's LEF with ``pt_tdata[0]`` moved off the north edge and
+an M8 obstruction added: it listed the pin's edge, the stream pin order and the blocked routing
+levels, three checks in all. The placer's own legality check passed an instance moved 7 and 5
+database units off the site grid, so the script now checks the grid itself, and it failed that
+placement. The model check stopped on a flat figures file without the port group figures.
+
+What was not run or checked
+---------------------------
+
+- The LEF was read by the placer only. No router reached the block's pins in the scratch
+  floorplan, and no SoC grid was connected to its supply pins.
+- The models were read in a slot with ideal wires. No SoC timing with the block's clock tree path
+  balanced was run.
+- The model writer leaves out the ``-to`` exceptions, so the ``scan_out`` bound is missing from
+  the models. That was read from its warning and not timed.
+- The top's supply pins keep small shapes on M1, M2 and M6 at the east and west edges, and its M7
+  straps stand 9 nm past the north and south edges. Both are as the layout has them, and neither
+  was tried in an SoC floorplan.
+- The comparisons use the project's own timing of the final layouts, not a sign-off run.
