@@ -86,7 +86,7 @@ slot.
      - timing the level alone in functional and scan shift mode
 
 The figures below are the project's own timing of the final layouts, not the sign-off's. They come
-from ``make handoff`` at commit 4977921 (run handoff-1 in ``runs/handoff.rst``).
+from ``make handoff`` at commit eff44db (run handoff-1 in ``runs/handoff.rst``).
 
 The top's LEF abstract
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -321,7 +321,7 @@ beside this file give the paths, the causes and the fixes.
      -
      - 16 chains pass at the top, 2 and 4 in the partitions; ``scan.rst``
    * - handoff-1
-     - 4977921
+     - eff44db
      - ``kopje_vxp``, both revisions
      - hand-off views
      - +74.4 (A), +35.2 (B), flat with the standalone SDC

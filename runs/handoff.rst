@@ -1,7 +1,7 @@
 Hand-off views of the top
 =========================
 
-Run handoff-1 is ``make handoff`` at commit 4977921, on the final layouts of both revisions from
+Run handoff-1 is ``make handoff`` at commit eff44db, on the final layouts of both revisions from
 run signoff-3. It rebuilt no layout stage; the top's views had been deleted first and were written
 afresh. It wrote the top's LEF and its SS and FF models for both
 revisions, wrote the standalone SDC of every level, mode and corner, and then ran ``make
