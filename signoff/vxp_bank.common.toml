@@ -31,3 +31,19 @@ reason = "the chains are swapped in and stitched after the floorplan"
 
 [power]
 workload = "test=workload"
+
+# The partition's own bench, which judges the bank at its own ports. It counts for the coverage and
+# mutant checks only, so a release still rests on the top bench.
+[[extra_bench]]
+top = "vxp_bank_tb"
+files = ["tb/vxp_bank_tb.sv"]
+plusargs = [
+  "+test=fill +seed=1",
+  "+test=voxel +seed=2",
+  "+test=full +seed=3",
+  "+test=stalls +seed=4",
+  "+test=reset +seed=5",
+  "+test=reset +seed=6",
+  "+test=stalls +seed=7",
+  "+test=voxel +seed=8"
+]
