@@ -213,6 +213,64 @@ The partitions take ``rst_n`` as a synchronous reset. The top registers its sync
 once more before each partition, and each partition registers it again and fans it out through a
 small register tree.
 
+Bank partition ports
+~~~~~~~~~~~~~~~~~~~~
+
+This is the contract of a bank partition at its own ports, cycle by cycle. The partition bench holds
+every output to it in every cycle, whether a beat is valid or not. Edges are the rising edges of
+``clk``, and edge e samples the inputs. Every output comes from a register, so it changes just after
+an edge, and cycle e is the cycle that follows edge e.
+
+A beat that ``dist_valid`` marks at edge e enters the 16-entry FIFO and can be taken from cycle
+e + 1. While the fill is open, the fill engine takes the head of the FIFO in every cycle, except in
+the cycle after it took an end-of-tile beat or a point to a voxel other than the held one. The held
+voxel is that of the last point taken since the last end-of-tile beat or reset. Each take returns
+its credit, so ``dist_ready`` is high in the cycle after the take. A point to a voxel that already
+holds four points is dropped, and ``cnt_overflow`` is then high in the second cycle after the take
+for the held voxel, or in the third for another voxel. The record and address of an end-of-tile
+beat are ignored, and the fill closes in the cycle after that beat's ``dist_ready`` pulse.
+
+A ``seq_swap`` pulse sampled at edge e swaps the buffers at edge e + 1. The fill then opens on the
+other buffer, and the drain reads word 0 of the filled buffer in cycle e + 1. The drain reads one
+word in every second cycle, a read followed by the write-back of zero, and reads as early as it can
+while fewer than four of its voxels have been read and not yet sent. A voxel read in cycle r can be
+sent from cycle r + 3. The drain sends the voxels in address order, at most one per cycle, in each
+cycle in which it holds a credit or a credit returns (``drn_ready`` sampled high at the edge that
+starts the cycle), and ``drn_valid`` is high in the cycle after the send. ``drn_data`` and
+``drn_mask`` change only with a beat and hold it until the next one. Beat k of a drain carries
+bank address k in the drain beat format, with the slots, means and offsets that the Kopje-VXP
+interface gives for the voxel stream and the empty slots zero.
+
+The drain is idle from the third cycle after it reads word 511. ``seq_ready`` is high in cycle
+t + 1 when, in cycle t, the clear is done, the fill is closed, the drain is idle and no
+``seq_swap`` was sampled at edge t. It therefore rises in the cycle after the fill closes or in the
+fourth cycle after the last read, whichever comes later, and falls in cycle e + 1 after a swap
+sampled at edge e. You must give exactly one one-cycle ``seq_swap`` pulse for each rise of
+``seq_ready``, in a cycle in which ``seq_ready`` is high.
+
+If ``rst_n`` is sampled low at edges n to m - 1 and high at edge m, the units are reset at edges
+n + 2 to m + 1. Up to edge n + 1 the partition works on as normal, so a beat can still leave in
+cycle n + 1. ``dist_valid``, ``drn_ready`` and ``seq_swap`` are ignored at edges n + 1 to m + 1. A
+point or token not taken by cycle n is lost and its credit never returns, and so is a voxel not sent
+by cycle n. After the reset the FIFO has 16 free entries and the drain holds two credits, so the
+senders start again with full credits. The outputs take the values below from cycle n + 2 until
+they next change.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - From cycle n + 2
+   * - ``dist_ready``, ``drn_valid``, ``seq_ready``, ``seq_cleared``, ``cnt_overflow``
+     - 0
+   * - ``drn_data``, ``drn_mask``
+     - the last beat, held across the reset (unknown until the first beat after power-up)
+   * - ``scan_out``
+     - zero in the RTL, the chain outputs in the netlist
+
+The clear writes zero into all four SRAMs, and ``seq_cleared`` rises at edge m + 257, the 256th
+edge after the last reset edge. The fill opens at the same edge.
+
 Throughput
 ----------
 
