@@ -611,7 +611,10 @@ module vxp_bank_tb;
 
   int settle = 0;
 
+  // Seed this process's own generator too, because a simulator may give every process its own.
   always @(negedge clk) begin
+    int seed;
+    if (cycle == 0 && $value$plusargs("seed=%d", seed)) void'($urandom(seed));
     cycle++;
     check_outputs();
     drive_inputs();
