@@ -196,8 +196,10 @@ and the seed 1 draw run again catches it::
 Survivors left
 --------------
 
-The mutants below still survive. Each changes only timing that the interface leaves open, or logic
-whose effect another part of the design hides.
+The mutants below survive the top bench. Each changes only timing that the interface leaves open, or
+logic whose effect another part of the design hides. The partition bench now catches six of the bank
+rows (default 91, 98 and 103, seed 2 94 and 95, seed 1 6), as the section Bank partition bench below
+shows, but the top bench alone still binds at a release.
 
 .. list-table::
    :header-rows: 1
@@ -308,3 +310,182 @@ its last change to ``short_reset``, which then also sent a case of tiles ending 
 from 2 to 15; that case caught nothing and was dropped. The seed 1 draws of both partitions were run
 again on the final bench (commit 813d10c, rows marked "again" and the bank's seed 1 row), with the
 same survivors in the key-and-sort partition.
+
+Bank partition bench
+--------------------
+
+The bank's survivors above were argued invisible at the block's pins, which is all the top bench
+sees. Read again against the partition's own ports, as the Kopje-VXP specification now states them
+(Bank partition ports), six of them change an output of the partition in some cycle. The partition
+bench ``vxp_bank_tb`` (Kopje-VXP testbench, Bank partition bench) compares every output with a
+reference in every cycle, and the sign-off runs it as an extra bench of the bank partition. An extra
+bench counts for the coverage and mutant checks but not at a release, so the sign-off also notes the
+top bench's own figures, which are the ones that bind at a release.
+
+Before the draws were run again, each survivor was written by hand into a copy of ``rtl/`` outside
+the repository, and the eight runs were built on the copy with the Verilator command of the testbench
+guide. The bench of commit fe2d11d fails on every mutant that the ports can see and passes on the
+real RTL and on the four that they cannot.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 38 12 36
+
+   * - Mutant
+     - Change in the copy
+     - Runs failed
+     - First error
+   * - default 91
+     - ``seq_ready`` assigned outside the reset branch
+     - 2 of 8
+     - ``reset`` seed 5, cycle 642: ``seq_ready 1, expected 0``
+   * - default 103
+     - ``swap <= seq_swap`` with no reset
+     - 2 of 8
+     - ``reset`` seed 5, cycle 269: ``dist_ready 1, expected 0``
+   * - default 98
+     - ``idle`` without ``!loaded``
+     - 7 of 8
+     - ``fill`` seed 1, cycle 1421: ``seq_ready 1, expected 0``
+   * - seed 2 94
+     - ``!loaded`` in ``idle`` replaced by 1
+     - 7 of 8
+     - as default 98
+   * - seed 2 95
+     - ``dist_ready`` reset to 1
+     - 8 of 8
+     - every run, cycle 3: ``dist_ready 1, expected 0``
+   * - seed 1 6
+     - enable of drain slot 1's clock gate always high
+     - 8 of 8
+     - ``fill`` seed 1, cycle 445: ``drain beat 23 slot 1 (drn_valid 0): mask 0 data 00000000000000,
+       expected 1 1cddf96b439980``
+   * - default 90, 109, seed 2 8, 90
+     - as in the list below
+     - 0 of 8
+     -
+
+The ``full`` run misses 98 and 94 because its fill closes long after the drain is idle. Only the
+``reset`` runs reset the bank while ``seq_ready`` is high, which 91 needs, or raise ``seq_swap`` at
+the last reset edge. Mutant 103 keeps that swap, so the fill opens during the clear and takes a
+point that must wait for the clear to end.
+
+The three draws were then run again, first on commit ab7160b with the top bench alone and then on
+commit fe2d11d with the partition bench added, each with::
+
+    signoff run signoff/vxp_bank.toml --only coverage,mutants -j 3 [--seed N] --out DIR
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Benches
+     - Lines
+     - Branches
+     - All
+     - Control
+     - Survivors
+     - Time (s)
+   * - default
+     - top
+     - 100% (188)
+     - 100% (64)
+     - 30 of 30
+     - 15 of 20
+     - 90, 91, 98, 103, 109
+     - 79, 154
+   * - default
+     - top and partition
+     - 100% (188)
+     - 100% (64)
+     - 30 of 30
+     - 18 of 20
+     - 90, 109
+     - 88, 143
+   * - seed 2
+     - top
+     - 100% (188)
+     - 100% (64)
+     - 29 of 30
+     - 17 of 20
+     - 8, 90, 94, 95
+     - 83, 140
+   * - seed 2
+     - top and partition
+     - 100% (188)
+     - 100% (64)
+     - 29 of 30
+     - 19 of 20
+     - 8, 90
+     - 81, 120
+   * - seed 1
+     - top
+     - 100% (188)
+     - 100% (64)
+     - 29 of 30
+     - 20 of 20
+     - 6
+     - 76, 119
+   * - seed 1
+     - top and partition
+     - 100% (188)
+     - 100% (64)
+     - 30 of 30
+     - 20 of 20
+     - none
+     - 45, 126
+
+In each draw the sign-off notes the top bench's own share, which is unchanged (default 75% of the
+control draw, seed 2 85% of the control draw and 96.7% of all, seed 1 96.7% of all). A first run of the three draws on commit 2aca8d8, before the bench seeded its
+stimulus process, left the same survivors. Each mutant answered is caught as follows in
+``mutants/mutants.csv``::
+
+    91,control,caught,"vxp_bank_tb.test=reset,seed=6","rtl/vxp_bank_ctl.sv:69: u_ctl.rst stuck at 0 as the condition of 'if (rst) begin', in the logic of u_ctl.seq_ready"
+    98,control,caught,"vxp_bank_tb.test=fill,seed=1","rtl/vxp_drain.sv:101: u_drain.loaded stuck at 0 in '!loaded', in the logic of u_drain.idle"
+    103,control,caught,"vxp_bank_tb.test=reset,seed=6","rtl/vxp_bank_ctl.sv:61: rst_ctl stuck at 0 as the condition of 'swap <= 1'b0;', in the logic of u_ctl.swap"
+    94,control,caught,"vxp_bank_tb.test=fill,seed=1","rtl/vxp_drain.sv:101: '!loaded' stuck at 1, in the logic of u_drain.idle"
+    95,control,caught,"vxp_bank_tb.test=fill,seed=1","rtl/vxp_bank_fifo.sv:65: bit 0 of a constant inverted in 'if (rst) begin', in the logic of u_fifo.dist_ready"
+    6,all,caught,"vxp_bank_tb.test=voxel,seed=8",rtl/vxp_clock_gate.sv:10: u_drain.g_beat[0].u_cg.enable stuck at 1 at pin ENA of u_drain.g_beat[1].u_cg.u_icg
+
+The lines above are those of the default draw (91, 98, 103), of seed 2 (94, 95) and of seed 1 (6).
+Seed 2's 95 is the input FIFO's credit return set by reset, so ``dist_ready`` is high through every
+reset. Seed 1's 6 lets slot 1 of ``drn_data`` follow the next voxel in the queue between beats,
+which the top never reads but the partition's contract holds still.
+
+Four survivors still live, because no port of the partition sees them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 52
+
+   * - Draw
+     - Mutant
+     - Why no port sees it
+   * - default
+     - 90, every fill access to buffer A a write
+     - The read of a new voxel also writes the held word into that voxel's word, and the read still
+       returns the old contents. That word is then held in the fill engine and written back when it
+       is evicted or the tile ends, before any read of it, and a reset clears it. The SRAM's
+       contents in between reach no port.
+   * - default
+     - 109, bit 2 of the clear address inverted
+     - The count with bit 2 inverted still passes through all 256 values and reaches 255 at the same
+       step, so every word is cleared and ``seq_cleared`` rises at the same edge.
+   * - seed 2
+     - 8, the overflow flag of a word set on every insert
+     - The drop decision reads the count, and the drain reads bits 118 to 0 alone, so the flag
+       reaches no port (specification, Bank units).
+   * - seed 2
+     - 90, the drain's read and write-back to buffer A swapped
+     - The read becomes a write of zero that returns the old contents, and the write-back becomes
+       a read of the zero just written. The drain takes the word from the first access, as before.
+
+The eight runs also pass in four-state in the project's simulator, run by hand on the same files,
+and its ``reset`` run with seed 6 fails there on the copies with default 91 (``seq_ready x,
+expected 0`` in cycle 3, because the register is never reset) and seed 1 6. Before commit fe2d11d
+only the initial block was seeded, so in that simulator, which gives every process its own
+generator, ``+seed`` did not reach the stimulus and seeds 4 and 7 gave the same run.
+
+Not run here: a whole sign-off, any gate-level simulation of the partition bench (the sign-off's help
+counts an extra bench for the coverage and mutant checks only), and the draws of the key-and-sort
+partition and the top, which this bench does not touch.
