@@ -324,7 +324,7 @@ top bench's own figures, which are the ones that bind at a release.
 
 Before the draws were run again, each survivor was written by hand into a copy of ``rtl/`` outside
 the repository, and the eight runs were built on the copy with the Verilator command of the testbench
-guide. The bench of commit fe2d11d fails on every mutant that the ports can see and passes on the
+guide. The bench of commit 7c86a5e fails on every mutant that the ports can see and passes on the
 real RTL and on the four that they cannot.
 
 .. list-table::
@@ -371,7 +371,7 @@ the last reset edge. Mutant 103 keeps that swap, so the fill opens during the cl
 point that must wait for the clear to end.
 
 The three draws were then run again, first on commit ab7160b with the top bench alone and then on
-commit fe2d11d with the partition bench added, each with::
+commit 7c86a5e with the partition bench added, each with::
 
     signoff run signoff/vxp_bank.toml --only coverage,mutants -j 3 [--seed N] --out DIR
 
@@ -436,7 +436,7 @@ commit fe2d11d with the partition bench added, each with::
      - 45, 126
 
 In each draw the sign-off notes the top bench's own share, which is unchanged (default 75% of the
-control draw, seed 2 85% of the control draw and 96.7% of all, seed 1 96.7% of all). A first run of the three draws on commit 2aca8d8, before the bench seeded its
+control draw, seed 2 85% of the control draw and 96.7% of all, seed 1 96.7% of all). A first run of the three draws on commit 50f2b21, before the bench seeded its
 stimulus process, left the same survivors. Each mutant answered is caught as follows in
 ``mutants/mutants.csv``::
 
@@ -482,7 +482,7 @@ Four survivors still live, because no port of the partition sees them.
 
 The eight runs also pass in four-state in the project's simulator, run by hand on the same files,
 and its ``reset`` run with seed 6 fails there on the copies with default 91 (``seq_ready x,
-expected 0`` in cycle 3, because the register is never reset) and seed 1 6. Before commit fe2d11d
+expected 0`` in cycle 3, because the register is never reset) and seed 1 6. Before commit 7c86a5e
 only the initial block was seeded, so in that simulator, which gives every process its own
 generator, ``+seed`` did not reach the stimulus and seeds 4 and 7 gave the same run.
 
