@@ -1,7 +1,7 @@
 # Kopje-VXP reference model
 
 from collections import deque
-from dataclasses import dataclass
+from dataclasses import dataclass, field
 
 TILE_VOXELS = 2048
 BANKS = 4
@@ -112,13 +112,20 @@ def serialize(points, sort_w):
 
 # Distributor
 
-def distribute(stream):
+def bus_beats(stream):
+    """Return the distribution bus of one tile in order as (bank valids, beat), the token last."""
+    beats = [(1 << (key & 3), (key >> 2) << 29 | record) for key, record in stream]
+    beats.append(((1 << BANKS) - 1, END_OF_TILE))
+    return beats
+
+
+def distribute(bus):
     """Return the distribution beats of each bank, each ending with the end-of-tile token."""
     banks = [[] for _ in range(BANKS)]
-    for key, record in stream:
-        banks[key & 3].append((key >> 2) << 29 | record)
-    for beats in banks:
-        beats.append(END_OF_TILE)
+    for valids, beat in bus:
+        for bank in range(BANKS):
+            if valids >> bank & 1:
+                banks[bank].append(beat)
     return banks
 
 
@@ -245,6 +252,7 @@ class TileResult:
     drops: int
     overflows: list
     voxels: list
+    bus: list = field(default_factory=list)
 
 
 def pack_tile(config, beats, sort_w=SORT_W, buffers=None):
@@ -263,10 +271,11 @@ def pack_tile(config, beats, sort_w=SORT_W, buffers=None):
     for memory in buffers:
         assert not any(memory), "bank buffer not empty at fill"
 
-    bank_beats = distribute(serialize(points, sort_w))
+    bus = bus_beats(serialize(points, sort_w))
+    bank_beats = distribute(bus)
     overflows = [fill_bank(buffers[bank], bank_beats[bank]) for bank in range(BANKS)]
     drains = [drain_bank(memory) for memory in buffers]
-    return TileResult(config, len(beats), drops, overflows, merge(drains))
+    return TileResult(config, len(beats), drops, overflows, merge(drains), bus)
 
 
 def pack_tile_direct(config, beats):
