@@ -213,6 +213,27 @@ The partitions take ``rst_n`` as a synchronous reset. The top registers its sync
 once more before each partition, and each partition registers it again and fans it out through a
 small register tree.
 
+Key-and-sort partition ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The key-and-sort partition's ports behave as follows. This is the partition's contract with the top,
+and its own testbench checks it.
+
+- ``in_data`` and ``in_last`` are read only with ``in_valid``, and ``cfg_origin`` and ``cfg_shift``
+  only with ``cfg_valid``. The top raises ``cfg_valid`` with the first point of every tile, a tile that
+  reuses a static configuration included.
+- The distribution bus carries the serializer's stream in order, at most one beat a cycle. A beat that
+  waits for a credit holds back every beat behind it. With a point offered in every cycle and every
+  bank ready, the bus carries a beat in every cycle once the pipeline has filled, tokens included.
+- A point raises the ``dist_valid`` bit of its own bank alone. The end-of-tile token raises all four in
+  the same cycle. Bits [37:0] of a token carry no meaning, and a bank reads only bit 38 of it.
+- Each dropped point gives one ``cnt_drop`` pulse, before the token of its tile leaves.
+- ``rst_n`` is low for at least two ``clk`` cycles, because the top's synchronizer releases its
+  output two edges after the pin rises. For two cycles after the first edge that samples ``rst_n``
+  low, the outputs can still carry beats, credits and drop pulses, which the top discards. After that
+  they stay low until new points arrive. A point is taken from the third edge that samples ``rst_n``
+  high. The top sends none before the banks are cleared, 256 cycles later.
+
 Bank partition ports
 ~~~~~~~~~~~~~~~~~~~~
 
