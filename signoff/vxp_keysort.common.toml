@@ -32,3 +32,20 @@ reason = "the chains are swapped in and stitched after the floorplan"
 
 [power]
 workload = "test=workload"
+
+# The partition's own bench sees the distribution bus, the credits and the drop count at the
+# partition's ports. It counts for coverage and mutants, and not at a release.
+[[extra_bench]]
+top = "vxp_keysort_tb"
+files = ["tb/vxp_keysort_tb.sv"]
+plusargs = [
+  "+test=workload",
+  "+test=merge +seed=1",
+  "+test=range +seed=2",
+  "+test=partial +seed=3",
+  "+test=static +seed=4",
+  "+test=stalls +seed=5",
+  "+test=credits +seed=6",
+  "+test=backlog +seed=7",
+  "+test=core_reset +seed=8",
+]
