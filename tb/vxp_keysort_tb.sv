@@ -235,7 +235,7 @@ module vxp_keysort_tb;
   bit          junk = 1'b0;
   int          in_credits = IN_CREDITS;
   int          in_owed = 0;
-  int          in_delay = 1;
+  int          in_delay = 2;
   logic [15:0] in_return = '0;
   int          expected_tiles [$];
   int          drops_sent = 0;
