@@ -489,3 +489,166 @@ generator, ``+seed`` did not reach the stimulus and seeds 4 and 7 gave the same 
 Not run here: a whole sign-off, any gate-level simulation of the partition bench (the sign-off's help
 counts an extra bench for the coverage and mutant checks only), and the draws of the key-and-sort
 partition and the top, which this bench does not touch.
+
+Key-and-sort partition bench
+----------------------------
+
+The partition bench ``vxp_keysort_tb`` (testbench guide, Key-and-sort partition bench) stands in the
+partition's sign-off settings as an extra bench. The three draws of ``vxp_keysort`` were run again
+with it at commit 3abe784::
+
+    signoff run signoff/vxp_keysort.toml --only coverage,mutants -j 3 --out build/mut_ks_tb_default
+    signoff run signoff/vxp_keysort.toml --only coverage,mutants --seed 1 -j 3 --out build/mut_ks_tb_1
+    signoff run signoff/vxp_keysort.toml --only coverage,mutants --seed 2 -j 3 --out build/mut_ks_tb_2
+
+The extra bench counts for these two checks and not at a release. The sign-off also prints the
+figures of the top bench alone, which are what binds at a release, and the table gives both. Every
+draw passed both checks.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Lines
+     - Branches
+     - All
+     - Control
+     - Top bench alone (all, control)
+     - Survivors
+     - Time (s)
+   * - default
+     - 100%
+     - 100%
+     - 30 of 30
+     - 19 of 20
+     - 100%, 95%
+     - 109
+     - 99, 143
+   * - seed 1
+     - 100%
+     - 100%
+     - 28 of 30
+     - 20 of 20
+     - 90%, 100%
+     - 14, 22
+     - 88, 152
+   * - seed 2
+     - 100%
+     - 100%
+     - 29 of 30
+     - 20 of 20
+     - 96.7%, 100%
+     - 7
+     - 83, 106
+
+Survivor answered
+~~~~~~~~~~~~~~~~~
+
+Seed 1 mutant 18 holds bit 3 of the batch unit's fill count at 1 after every increment, so a batch
+fills slots 0 and 9 to 15 and closes at 8 points. The voxels do not change, because a voxel's slots
+keep arrival order whatever the batches, so the top bench cannot see it. The batches change the
+order on the distribution bus, which the partition bench compares line by line with ``dist.hex``.
+The seed 1 draw on the commit before the bench (ab7160b, ``--out build/mut_ks_seed1``) left it a
+survivor, and the draw above catches it::
+
+    18,all,caught,"vxp_keysort_tb.test=partial,seed=3","rtl/vxp_batch.sv:72: bit 3 of 'fill_count + 1'b1'
+      stuck at 1 in 'fill_count <= fill_count + 1'b1;', in the logic of u_batch.fill_count"
+
+The same fault was also planted by hand in a copy of the RTL outside the repository, with line 72
+of ``vxp_batch.sv`` changed to ``fill_count <= (fill_count + 1'b1) | INDEX_W'(8);``. All nine runs of
+the bench fail on the copy and pass on the RTL. The ``workload`` run stops at its first bus beat
+with::
+
+    [41000] ERROR tile 0 bank 2 point 0: got valid 0001 data 16add8c3fc, want valid 0100 data 10207cc215
+
+This answers the row for seed 1 mutant 18 under Survivors left.
+
+Survivors left
+~~~~~~~~~~~~~~
+
+No port of the partition sees the other survivors, for the reasons below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Mutant
+     - Why the partition bench does not see it
+   * - default
+     - 109, ``batch_valid`` of ``vxp_batch`` not reset
+     - The network is reset in the same cycles and takes the stale batch at the second reset edge,
+       which clears the valid bit. The partition's ``rst_n`` is low for two cycles or more
+       (specification, Key-and-sort partition ports), and ``core_reset`` gives exactly two. A copy
+       of the RTL with the mutant planted by hand passes ``core_reset`` with its own resets, and
+       fails with one-cycle resets on a token with no tile sent. The RTL passes both.
+   * - seed 2
+     - 7, the clock of record entry 12 of buffer 0 inverted
+     - The entry is written at the falling edge of the cycle of its write, with the data that the
+       rising edge would take. The batch unit writes a buffer again no earlier than the cycle after
+       the serializer's last read of it, because it waits for the network, which waits for the
+       serializer, so the early write still comes after the read. A copy with the mutant planted
+       passes all nine runs.
+   * - seed 1
+     - 14 and 22, a valid bit stuck in the compare of lanes 8 and 9 of the last stage and of lanes
+       4 and 6 of stage 4
+     - The mutant differs only when the higher lane holds an invalid tag. With the lower lane valid,
+       it can order an invalid tag before a valid one. A walk of the valid bits through the network
+       for every batch count from 0 to 16, with valid tags from slot 0 as the batch unit fills them,
+       shows that neither compare ever sees an invalid higher lane beside a valid lower one. With
+       both lanes invalid only the order of the invalid tags changes, which shows only in bits
+       [37:0] of the token, which carry no meaning.
+
+The walk, the planted copies and the fault probes below were run from scratch scripts under
+``/tmp``, which are not part of the repository.
+
+Checks seen to fail
+~~~~~~~~~~~~~~~~~~~
+
+Each check of the bench was seen to fail once on a copy of the RTL outside the repository with one
+fault planted, and the bench passes every run on the RTL itself.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Fault
+     - Run
+     - First error
+   * - ``cnt_drop`` never pulses
+     - ``range``
+     - ``tile 0 ended with 0 drops counted, want 6``
+   * - every bank credit taken as available
+     - ``credits``
+     - ``bank 3 sent a beat with 16 credits spent``
+   * - the token sent on bank 1's credit alone
+     - ``backlog``
+     - ``bank 0 sent a beat with 16 credits spent``
+   * - the serializer loads a batch only when idle
+     - ``workload``
+     - ``bus took 17442 cycles, limit 16456``
+   * - no ``in_ready`` for the last point of a tile
+     - ``merge``
+     - ``4 point credits at the end with 4 points owed, want 8 and none``
+   * - ``dist_valid`` set by reset
+     - ``core_reset``
+     - ``outputs active in reset: dist_valid 1111 in_ready 0 cnt_drop 0``
+   * - the token without bit 38
+     - ``partial``
+     - ``tile 0: got valid 1111 data 0000000000, want the end-of-tile token to every bank``
+   * - bank credits never returned
+     - ``partial``
+     - ``watchdog: no transfer on any port for 20000 cycles``
+
+The bench waits 8 to 40 cycles after a reset. A scratch copy of the bench that has the first point
+sampled at the third edge with ``rst_n`` high passed ``core_reset`` and ``partial`` with seeds 1 to
+5, and one that has it sampled at the second edge failed both with every seed, as the reset rule of
+the specification says. With the stale window cut from three edges to two, ``core_reset`` failed
+with every seed on a beat with no tile sent, while ``partial``, with its single reset at power-up,
+passed.
+
+An ``in_ready`` pulse for every cycle with a point waiting, which returns credits early, passed
+``merge`` and stopped ``backlog`` and ``stalls`` on the receive FIFO's own assertion, not on a bench
+check. The bench cannot tell an early credit from a late one while other points are outstanding,
+which is a weakness of the bench.
+
+Not run: the top and bank draws, which this bench does not touch, the partition bench in the
+project simulator, and the sign-off's gate-level check.
