@@ -650,5 +650,6 @@ An ``in_ready`` pulse for every cycle with a point waiting, which returns credit
 check. The bench cannot tell an early credit from a late one while other points are outstanding,
 which is a weakness of the bench.
 
-Not run: the top and bank draws, which this bench does not touch, the partition bench in the
-project simulator, and the sign-off's gate-level check.
+Not run: the top and bank draws, which this bench does not touch, and the sign-off's gate-level
+check. The project's simulator passes all nine runs of the partition bench in four-state (commit
+a04e287).
