@@ -495,7 +495,7 @@ Key-and-sort partition bench
 
 The partition bench ``vxp_keysort_tb`` (testbench guide, Key-and-sort partition bench) stands in the
 partition's sign-off settings as an extra bench. The three draws of ``vxp_keysort`` were run again
-with it at commit 3abe784::
+with it at commit 8b63e16::
 
     signoff run signoff/vxp_keysort.toml --only coverage,mutants -j 3 --out build/mut_ks_tb_default
     signoff run signoff/vxp_keysort.toml --only coverage,mutants --seed 1 -j 3 --out build/mut_ks_tb_1
@@ -652,4 +652,4 @@ which is a weakness of the bench.
 
 Not run: the top and bank draws, which this bench does not touch, and the sign-off's gate-level
 check. The project's simulator passes all nine runs of the partition bench in four-state (commit
-a04e287).
+37219c9).
