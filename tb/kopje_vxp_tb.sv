@@ -37,7 +37,7 @@ module kopje_vxp_tb;
   localparam real REG_PERIOD_NS   = 20.0;
   localparam real REG_PHASE_NS    = 7.3;
   localparam real REG_HOLD_NS     = 1.0;
-  localparam int  CLEAR_CYCLES    = 256;
+  localparam int  READY_EDGES     = 263;
   localparam int  WATCHDOG_CYCLES = 40000;
   localparam real RUN_LIMIT_NS    = 400000.0;
   localparam int  ERROR_LIMIT     = 10;
@@ -443,12 +443,14 @@ module kopje_vxp_tb;
       if (!rst_n && (pt_tready !== 1'b0 || vx_tvalid !== 1'b0))
         fail($sformatf("pt_tready %b vx_tvalid %b at a clk edge while rst_n is low", pt_tready, vx_tvalid));
 
-      // ready only after the SRAMs are cleared
+      // The count is the clk edge that raised pt_tready, numbered from the first edge after rst_n
+      // rose. A reset synchronizer that releases one edge early gives 262.
       if (rst_n && !core_ready_seen && pt_tready === 1'b1) begin
         core_ready_seen = 1'b1;
-        $display("[%0t] pt_tready high %0d cycles after the core reset", $time, cycle - release_cycle);
-        if (cycle - release_cycle < longint'(CLEAR_CYCLES))
-          fail($sformatf("pt_tready high %0d cycles after the core reset", cycle - release_cycle));
+        $display("[%0t] pt_tready high from clk edge %0d after the core reset", $time, cycle - release_cycle);
+        if (cycle - release_cycle < longint'(READY_EDGES))
+          fail($sformatf("pt_tready high from clk edge %0d after the core reset, want %0d or later",
+                         cycle - release_cycle, READY_EDGES));
       end
 
       // beats held while stalled
