@@ -37,6 +37,7 @@ module kopje_vxp_tb;
   localparam real REG_PERIOD_NS   = 20.0;
   localparam real REG_PHASE_NS    = 7.3;
   localparam real REG_HOLD_NS     = 1.0;
+  localparam real REG_HELD_NS     = 400.0;
   localparam int  READY_EDGES     = 263;
   localparam int  WATCHDOG_CYCLES = 40000;
   localparam real RUN_LIMIT_NS    = 400000.0;
@@ -233,6 +234,7 @@ module kopje_vxp_tb;
   int     core_resets = 0;
   longint release_cycle = 0;
   bit     core_ready_seen = 1'b0;
+  realtime ready_seen_time = 0;
 
   // Expected counters over the tiles accepted since the last core reset
   int          tiles_in = 0;
@@ -447,6 +449,7 @@ module kopje_vxp_tb;
       // rose. A reset synchronizer that releases one edge early gives 262.
       if (rst_n && !core_ready_seen && pt_tready === 1'b1) begin
         core_ready_seen = 1'b1;
+        ready_seen_time = $realtime;
         $display("[%0t] pt_tready high from clk edge %0d after the core reset", $time, cycle - release_cycle);
         if (cycle - release_cycle < longint'(READY_EDGES))
           fail($sformatf("pt_tready high from clk edge %0d after the core reset, want %0d or later",
@@ -523,6 +526,13 @@ module kopje_vxp_tb;
     do @(posedge reg_clk); while (reg_ack !== 1'b1 || !reg_rst_n);
     rdata = reg_rdata;
     progress_cycle = cycle;
+
+    // STATUS is sampled at the reg_clk edge that raised reg_ack, and pt_tready must not have risen
+    // before an edge at which STATUS[4] was still set.
+    if (!write && addr == REG_STATUS && rdata[4] && rst_n && core_ready_seen
+        && ready_seen_time <= $realtime - REG_PERIOD_NS)
+      fail($sformatf("STATUS %h shows the core reset in progress, but pt_tready was high %0.1f ns earlier",
+                     rdata, $realtime - REG_PERIOD_NS - ready_seen_time));
 
     // release
     #(REG_HOLD_NS);
@@ -1202,6 +1212,31 @@ module kopje_vxp_tb;
     check_after_core_reset(1'b0);
     check_config_regs();
     commit_through(num_tiles - 1);
+    wait_output_done();
+    check_counters();
+
+    // both resets again, reg_rst_n held past the clear with a STATUS read across its end
+    core_reset_assert();
+    fork
+      reg_reset_pulse(REG_HELD_NS);
+      begin
+        #(20);
+        core_reset_release();
+      end
+      begin
+        #(1.0);
+        reg_read(REG_STATUS, data);
+        $display("[%0t] STATUS %h in the first access after the register reset", $time, data);
+        if (!data[4]) fail($sformatf("STATUS %h after a register reset held past the clear, want bit 4 set", data));
+      end
+    join
+    check_after_core_reset(1'b1);
+    check_config_regs();
+
+    // one more tile
+    restart_case(0);
+    src_stop = tile_first_beat[1];
+    commit_through(0);
     wait_output_done();
     check_counters();
   endtask
