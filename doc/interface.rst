@@ -66,11 +66,18 @@ origin. Each tile is a sequence of beats ending with ``pt_tlast``. A tile may ha
 from one upwards. Beats whose point falls outside the tile are dropped and counted, and a dropped beat
 that carries ``pt_tlast`` still ends the tile.
 
-``pt_tready`` can be low for many cycles. It is low while the core is in reset, for 256 cycles after
-the core leaves reset while the SRAMs are cleared, until the register side has seen the core reset,
-and at the first beat of a tile while no configuration is available (see Configuration). It is never
-high in a cycle in which the synchronized core reset is asserted, so no beat is accepted on the edge
-at which ``rst_n`` falls.
+``pt_tready`` can be low for many cycles. It is low while the core is in reset, while the SRAMs are
+cleared after the core leaves reset, until the register side has acknowledged the core reset, and at
+the first beat of a tile while no configuration is available (see Configuration). It is never high
+in a cycle in which the synchronized core reset is asserted, so no beat is accepted on the edge at
+which ``rst_n`` falls.
+
+After ``rst_n`` rises, ``pt_tready`` stays low through the 262nd rising ``clk`` edge, counting the
+first edge after the rise as edge 1, and can first be high after the 263rd. The synchronizer releases
+at the second edge, and the partition resets, the 256-cycle clear and the registers that report its
+end take the other 261. ``pt_tready`` is also low while ``STATUS[4]`` is set. A read of ``STATUS``
+returns the state at the ``reg_clk`` edge at which ``reg_ack`` rises, so a read that returns bit 4
+set shows that ``pt_tready`` has been low since ``rst_n`` rose, up to that edge.
 
 Voxel stream
 ------------

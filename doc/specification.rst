@@ -327,6 +327,39 @@ The output of the core reset synchronizer is ANDed into ``pt_tready`` and ``vx_t
 the register reset synchronizer into ``reg_ack``, so no transfer completes on the edge at which a
 reset asserts.
 
+After a core reset, ``pt_tready`` rises after a fixed number of ``clk`` edges, counted from the first
+edge after ``rst_n`` rises as edge 1. Every stage below is a register, and the clear writes one word
+of each SRAM per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Edges
+     - Last edge
+   * - Core reset synchronizer releases
+     - 2
+     - 2
+   * - Top's reset register in front of each partition
+     - 1
+     - 3
+   * - Bank's entry reset register and its fan-out register
+     - 2
+     - 5
+   * - SRAM clear of 256 words, ending with ``seq_cleared``
+     - 256
+     - 261
+   * - ``vxp_seq`` registers ``seq_cleared``
+     - 1
+     - 262
+   * - ``vxp_in_reg`` registers ``pt_tready``
+     - 1
+     - 263
+
+``pt_tready`` therefore rises at the 263rd edge at the earliest. It rises later only when the
+register side acknowledges the core reset after the clear has ended (Reset notices below). A
+synchronizer that released at the first edge would give 262.
+
 Crossings
 ~~~~~~~~~
 
@@ -394,6 +427,10 @@ the acknowledge is low again. The other domain's acknowledge register simply fol
 notice. A domain holds both handshakes idle, with its toggles at zero, while its own notice sequence
 runs or while it acknowledges the other domain's notice, so both sides leave the hold with their
 toggles at zero. The core also holds ``pt_tready`` low until its own notice sequence has ended.
+The register side's acknowledge of the core notice is ``STATUS[4]``, so ``pt_tready`` is low while
+``STATUS[4]`` is set, and rises no earlier than the fourth ``clk`` edge after the ``reg_clk`` edge that
+clears it (two edges of synchronizer, the notice register and ``vxp_in_reg``). When ``reg_rst_n`` is
+still low at the end of the clear, this sequence sets the time at which ``pt_tready`` rises.
 
 A request that the register side launches just after it leaves the hold is seen by the core once the
 core leaves its hold, because the core only compares toggles and never clears its request
