@@ -14,8 +14,14 @@ with the bench that already held the ``backlog`` run.
 Results
 -------
 
-Rows marked first come from the eleven runs of the first bench, the others from the twelve runs of
-the bench as it stands. The times are those of the two checks, which run side by side.
+Rows marked first come from the eleven runs of the first bench, and rows marked now from the twelve
+runs of the bench before the reset release checks. Rows marked release come from the bench with
+those checks (commit f0de350), run with ``-j 3`` and an own ``--out`` folder for each draw, for
+example::
+
+    signoff run signoff/kopje_vxp.toml --only coverage,mutants -j 3 --seed 1 --out build/mut_top_1
+
+The times are those of the two checks, which run side by side.
 
 .. list-table::
    :header-rows: 1
@@ -146,10 +152,39 @@ the bench as it stands. The times are those of the two checks, which run side by
      - 19 of 20
      - 24, 96
      - 93, 226
+   * - ``kopje_vxp``
+     - default
+     - release
+     - 99.85%
+     - 99.6%
+     - 30 of 30
+     - 20 of 20
+     - none
+     - 100, 182
+   * - ``kopje_vxp``
+     - seed 2
+     - release
+     - 99.85%
+     - 99.6%
+     - 28 of 30
+     - 20 of 20
+     - 12, 16
+     - 99, 231
+   * - ``kopje_vxp``
+     - seed 1
+     - release
+     - 99.85%
+     - 99.6%
+     - 29 of 30
+     - 19 of 20
+     - 24, 96
+     - 93, 240
 
 The one line that no run reaches is the empty default of the register decoder
 (``rtl/vxp_regport.sv:135``), which every address already matches before it. All twelve runs take
 about 3.2 s in Verilator, and ``make sim-all`` passes them in the project simulator with seeds 1 to 3.
+With the reset release checks they take 3.5 s in the sign-off's bench check
+(``--only design,bench``, which passes), and ``make sim-all`` still passes with seeds 1 to 3.
 
 Survivors answered
 ------------------
@@ -181,8 +216,53 @@ and that commit must be crossing at once and queued after the reset.
 
 The core reset synchronizer whose first stage is never reset (top 23) was counted here as caught by
 the third pulse of ``short_reset``. The closing run (signoff-3) draws it again in both revisions and
-it survives, also with the bench as it stood before the one-edge register reset was added. It is now
-listed under the survivors left.
+it survives, also with the bench as it stood before the one-edge register reset was added.
+
+That synchronizer releases one ``clk`` edge early, so ``pt_tready`` rose at edge 262 after ``rst_n``
+rose instead of 263, and the bench only asked for 256 cycles. The interface now states the earliest
+rise as the 263rd edge, and the specification derives it from the synchronizer's two edges, three
+partition reset registers, the 256-word clear and two registers that report its end. The bench fails
+a rise before edge 263 after every rise of ``rst_n``. Every run prints the edge. On the design every
+core reset of the twelve runs gives 263 (Verilator, seeds 1 to 3), except the last one of
+``reset_edge``, which waits for the register side (below). Scratch copies of the RTL outside the
+repository give the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Copy
+     - Runs that fail
+     - First error
+   * - ``stage1`` of ``u_core_rst_sync`` a plain register, loaded with 1 at every edge
+     - all twelve, at power-up
+     - ``pt_tready high from clk edge 262 after the core reset, want 263 or later``
+   * - ``stage1`` of ``u_core_rst_sync`` holding its value while reset
+     - ``backlog``, ``core_reset``, ``short_reset``, ``reset_edge``, at their second core reset
+     - the same
+   * - ``stage1`` of ``u_reg_rst_sync`` a plain register, loaded with 1 at every edge
+     - ``reg_reset``
+     - ``ID read acknowledged at reg_clk edge 3 after a one-edge register reset, want 4 or later``
+
+The last copy shows that the one-edge register reset of ``reg_reset`` also catches the same fault in
+the register domain. The default draw run again catches top 23::
+
+    23,all,caught,test=merge,rtl/vxp_rst_sync.sv:13: u_core_rst_sync.stage1 is never reset
+
+The core's reset notice that ended while the register side's acknowledge was still high (top 100)
+let ``pt_tready`` rise about 60 ns early. No run saw it, because the clear ended later than the
+notice sequence. The acknowledge is ``STATUS[4]``, and the interface now states that ``pt_tready`` is
+low while it is set. The bench fails a ``STATUS`` read that returns bit 4 set when ``pt_tready`` was
+seen high before the ``reg_clk`` edge that raised ``reg_ack``. The last step of ``reset_edge`` holds
+``reg_rst_n`` 400 ns past the end of a core reset, with a ``STATUS`` read held across its end. The
+design raises ``pt_tready`` at edge 514 and the read returns ``0x110``. A scratch copy with the
+mutant raises it at edge 453 and fails only that run::
+
+    ERROR STATUS 00000110 shows the core reset in progress, but pt_tready was high 15.0 ns earlier
+
+The default draw run again catches it::
+
+    100,control,caught,test=reset_edge,"rtl/vxp_cdc.sv:240: '~core_notice_acked' inverted in
+      '~core_notice & ~core_notice_acked', in the logic of u_cdc.core_notice_busy"
 
 The register reset synchronizer whose first stage is stuck at 1 (top 22 of seed 1) released the
 register side one ``reg_clk`` edge early. The ``reg_reset`` run now holds ``reg_rst_n`` low across
@@ -197,9 +277,11 @@ Survivors left
 --------------
 
 The mutants below survive the top bench. Each changes only timing that the interface leaves open, or
-logic whose effect another part of the design hides. The partition bench now catches six of the bank
-rows (default 91, 98 and 103, seed 2 94 and 95, seed 1 6), as the section Bank partition bench below
-shows, but the top bench alone still binds at a release.
+logic whose effect another part of the design hides. The top's survivors were read again against the
+pins and the partitions' ports, and none of them changes a value that the interface or the partition
+interface defines. The partition benches now catch six of the bank rows (default 91, 98 and 103,
+seed 2 94 and 95, seed 1 6) and key-and-sort seed 1 mutant 18, as the sections Bank partition bench
+and Key-and-sort partition bench below show, but the top bench alone binds at a release.
 
 .. list-table::
    :header-rows: 1
@@ -223,15 +305,6 @@ shows, but the top bench alone still binds at a release.
    * - ``vxp_keysort``, seed 1
      - 18, bit 3 of the fill count stuck after an increment
      - Batches hold 8 points instead of 16, with the same order and the same throughput.
-   * - ``kopje_vxp``, default, signoff-3
-     - 23, the first stage of the core reset synchronizer never reset
-     - The release comes one ``clk`` edge early, so ``pt_tready`` rises 262 cycles after the end of a
-       core reset instead of 263. The interface asks only for 256 cycles or more, and a
-       zero-delay simulation shows no metastability, so no run can tell them apart.
-   * - ``kopje_vxp``, default
-     - 100, the core's notice ends while the acknowledge is still high
-     - The core leaves its hold about three ``reg_clk`` cycles early. The register side is still
-       in its own hold, so no toggle moves, and ``pt_tready`` waits for the 256-cycle clear anyway.
    * - ``vxp_bank``, default
      - 90, every fill access to buffer A a write
      - The read cycle writes the held word into the word that it reads, the read returns the old
@@ -266,18 +339,29 @@ shows, but the top bench alone still binds at a release.
        The slot's output differs only in cycles in which nothing reads it.
    * - ``kopje_vxp``, seed 2
      - 12, the snapshot request toggled in every cycle outside the hold
-     - Both halves of the snapshot still load in the same cycle, so every copy is consistent and at
-       most one snapshot old. Only a real crossing with skew would show it.
+     - The source registers still load only when the synchronized acknowledge equals the request,
+       and the register side copies them whenever its synchronized request has changed, so every
+       copy holds counters of one ``clk`` cycle and is fresher than the design's. In simulation
+       every bit of a copy is taken at one edge. Only a source that changes while a real crossing
+       samples it would give a torn copy, and no pin shows that in a zero-delay run.
    * - ``kopje_vxp``, seed 2
      - 16, bit 6 of bank 1's buffer B address inverted for the fill and the drain
-     - The words of that buffer are stored at other addresses and read back from them.
+     - The inverted bit is on the mux that serves the fill and the drain, so every access after the
+       clear (the fill's read and write, the drain's read and its write of zero) uses it, and each
+       word is read where it was written. The clear writes zero to all 256 words, in whatever order.
+       The sign-off sets aside a bit inverted at every access, and this one misses only the clear.
    * - ``kopje_vxp``, seed 1
      - 24, the swap hold counter reset to 2
-     - No bank is ready within two cycles of a reset, because each one clears its SRAMs first.
+     - The counter runs down from 2 in the two cycles after the sequencer's reset ends, at about
+       edge 9 after ``rst_n`` rises. A swap needs ``seq_ready`` from every bank, which follows the
+       clear at edge 262 at the earliest, so ``seq_swap`` is the same in every cycle.
    * - ``kopje_vxp``, seed 1
      - 96, record entry 11 of buffer 0 written without a point
-     - The entry is written only while it is the next free slot, and the point that fills it
-       overwrites it.
+     - The extra load comes only while entry 11 of buffer 0 is the next free slot, after eleven
+       points of the batch have been written there, so the old contents are no longer needed. The
+       next kept point overwrites it. A batch that closes first leaves the entry invalid, and its
+       record can then only reach ``dist_data`` with an end-of-tile token, whose record bits the
+       partition interface does not define and the banks do not read.
 
 RTL fault found
 ---------------
@@ -302,6 +386,11 @@ passes after it.
 
 Not checked
 -----------
+
+The reset release checks were run in Verilator and in the project simulator on the RTL only. The
+sign-off's gate-level check needs the layout's netlists and was not run on them. The scratch copies
+were run with seed 1 alone, and the reasons given for the top's survivors left come from reading
+the RTL, with no probe.
 
 The project ran no gate-level simulation of its own; the sign-off's gate-level check ran the bench on
 the final netlists of every level in run signoff-2 and passed. The bank partition has no figures
