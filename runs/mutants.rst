@@ -16,7 +16,7 @@ Results
 
 Rows marked first come from the eleven runs of the first bench, and rows marked now from the twelve
 runs of the bench before the reset release checks. Rows marked release come from the bench with
-those checks (commit f0de350), run with ``-j 3`` and an own ``--out`` folder for each draw, for
+those checks (commit 955c1b5), run with ``-j 3`` and an own ``--out`` folder for each draw, for
 example::
 
     signoff run signoff/kopje_vxp.toml --only coverage,mutants -j 3 --seed 1 --out build/mut_top_1
