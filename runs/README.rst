@@ -330,3 +330,13 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - top's LEF and models read back, ``handoff.rst``
+   * - release-1
+     - 359a7ac
+     - all three, both revisions
+     - whole sign-off with the release bars, clean checkout
+     - +144.5, +89.7, +207.6 (A); +105.3, +50.5, +173.1 (B) (sign-off)
+     - 0
+     - +12.3, +12.1, +9.9 (sign-off)
+     - 0
+     - 0
+     - release 1.0: A SIGNOFF PASS at every level; B SIGNOFF FAIL on the frozen tool rows alone (and levels at the top), ``release.rst``

@@ -1,0 +1,197 @@
+Release 1.0
+===========
+
+Release 1.0 is commit 359a7ac. Run release-1 built it from a fresh clone of that commit with an
+empty build folder and ran the whole sign-off of every level of both revisions with the release
+bars, then the scan flush of both revisions' final netlists and the project's own checks::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=4 CHECK_THREADS=3 SIGNOFF_FLAGS=--release
+
+``SIGNOFF_FLAGS`` passes ``--release`` to each of the six runs, so each is
+``signoff run signoff/LEVEL.toml --release`` (revision A) or
+``signoff run signoff/LEVEL.revb.toml --release`` (revision B), one at a time with four jobs. The
+sign-off command was version 1.6d. The layout of both revisions took under ten minutes and the
+whole target 100 minutes.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision A
+     - Revision B
+   * - ``vxp_bank``
+     - SIGNOFF PASS, 29 checks passed
+     - SIGNOFF FAIL, 28 passed, failed: frozen, goals
+   * - ``vxp_keysort``
+     - SIGNOFF PASS, 27 checks passed
+     - SIGNOFF FAIL, 27 passed, failed: frozen, goals
+   * - ``kopje_vxp``
+     - SIGNOFF PASS, 30 checks passed
+     - SIGNOFF FAIL, 28 passed, failed: frozen, levels, goals
+
+The verdict lines of revision A::
+
+    SIGNOFF PASS vxp_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS kopje_vxp: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+Revision A passes the release bars at every level with nothing open. The pending list holds only
+revision B's rows.
+
+The verdict lines of revision B, with the two failing checks of the bank::
+
+    ERROR frozen       0 of 1 items passed, 4 s
+            error run: frozen.start is the final layout itself [open: tool: ...]
+    ERROR goals        3 of 4 items passed, 0 s
+            error changed_cells_pct: this run measured no figure cells_added; ... [open: tool: ...]
+    SIGNOFF FAIL vxp_bank-revb (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL vxp_keysort-revb (not signed off): 27 passed; failed: frozen, goals; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL kopje_vxp-revb (not signed off): 28 passed; failed: frozen, levels, goals; not applicable: antenna, rebuilt, faults
+
+The top's ``levels`` check fails only because it reads the partitions' revision B verdicts::
+
+    vxp_bank: build/signoff/vxp_bank-revb/report.json says FAIL
+    vxp_keysort: build/signoff/vxp_keysort-revb/report.json says FAIL
+
+With ``--release`` a row of the pending list no longer turns a failure into an open item, so
+revision B's two tool rows give SIGNOFF FAIL where run signoff-3 gave SIGNOFF OPEN. No other check
+fails in revision B. Its timing ECO changed no instance, so every final DEF equals its start byte
+for byte, the frozen check stops on that, and the goal on the share of changed cells has no figure
+from it. ``make check-frozen-revb`` stands in and finds no cell changed at any level.
+
+Figures
+-------
+
+Timing is the sign-off's own, from extracted parasitics at SS for setup and at FF for hold. The
+changed instances are those of the timing ECO, against the 4% that revision B allows. The SLVT
+share is the project's level check, fill and taps left out. The drop is the larger of the two
+rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Setup (ps)
+     - Hold (ps)
+     - Changed instances
+     - SLVT share
+     - IR drop
+     - Power (mW)
+   * - ``vxp_bank``
+     - A
+     - +144.5
+     - +12.3
+     - not an ECO
+     - 0.4%
+     - 0.31%
+     - 14.13
+   * - ``vxp_keysort``
+     - A
+     - +89.7
+     - +12.1
+     - not an ECO
+     - 2.2%
+     - 0.25%
+     - 3.04
+   * - ``kopje_vxp``
+     - A
+     - +207.6
+     - +9.9
+     - not an ECO
+     - 2.9% (1.6% of the block)
+     - 1.37%
+     - 63.27
+   * - ``vxp_bank``
+     - B
+     - +105.3
+     - +12.3
+     - 0 of 7,180 (0.00%)
+     - 0.4%
+     - 0.32%
+     - 14.26
+   * - ``vxp_keysort``
+     - B
+     - +50.5
+     - +12.1
+     - 0 of 16,873 (0.00%)
+     - 2.2%
+     - 0.26%
+     - 3.14
+   * - ``kopje_vxp``
+     - B
+     - +173.1
+     - +9.9
+     - 0 of 17,287 (0.00%)
+     - 2.9% (1.6% of the block)
+     - 1.41%
+     - 64.00
+
+The figures equal those of run signoff-3, as the record check against ``runs/signoff.csv`` also
+found at every level of revision A.
+
+Release bars of the function checks at revision A, from the main bench alone (an extra bench does
+not count at a release):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Lines
+     - Branches
+     - Mutants, all
+     - Mutants, control
+   * - ``vxp_bank``
+     - 188 of 188
+     - 64 of 64
+     - 30 of 30
+     - 15 of 20
+   * - ``vxp_keysort``
+     - 176 of 176
+     - 74 of 74
+     - 30 of 30
+     - 19 of 20
+   * - ``kopje_vxp``
+     - 668 of 669
+     - 249 of 250
+     - 30 of 30
+     - 20 of 20
+
+The bars are 90% of lines and of branches, 85% of all mutants and 70% of the control mutants. The
+gate-level check passed every run of the bench on the synthesized and final netlists of each level
+from three random starts and from all ones.
+
+Own checks
+----------
+
+Every own check that ``make signoff`` runs passed on both revisions:
+
+- The scan flush passed all 16 chains of the final netlists at the top (2 in the bank, 4 in the
+  key-and-sort partition), in both revisions.
+- Flat timing across the hierarchy met setup and hold in both modes at SS and FF. Revision A: func
+  setup +74.4 ps at SS, hold +9.7 ps at FF; shift setup +845.5 ps, hold +9.7 ps. Revision B: func
+  setup +35.2 ps, hold +9.7 ps; shift setup +806.3 ps, hold +9.7 ps. The worst risk class at SS is
+  the sort network in both (+74.4 and +35.2 ps).
+- The level checks passed 10 of 10 in both revisions, the four-state reset run ended with
+  ``RESET X PASS``, and the exception coverage passed in both modes at SS and FF.
+- ``make check-frozen-revb`` found no cell resized, moved, removed or added at any level, and the
+  pins and outline kept. The top's lines::
+
+      eco_frozen: 17287 cells at the start, fill and taps aside; kept 17287, resized 0, moved 0, removed 0, added 0; 0.00% changed
+      eco_frozen: pass, pins, outline and every start cell kept apart from the counted changes
+
+``make`` ended with an error, because the three revision B runs failed with the release bars, as
+above. No other target failed.
+
+Not run or not judged
+---------------------
+
+- Revision B is not signed off by the command, because its frozen check cannot judge an unchanged
+  layout. Every limit that the sign-off judges passes in revision B.
+- The SRAM has only a typical timing view and no layout, so every figure that involves it is an
+  estimate, and it is a black box in DRC and LVS. The sign-off's DRC runs on sampled windows.
+- The key-and-sort and bank partition benches are extra benches, which the release bars leave out.
+  Their draws are in the mutation record.
