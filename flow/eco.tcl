@@ -60,18 +60,38 @@ if {$setup_short || $hold_short} {
   remove_fillers
   global_route -start_incremental
 
-  # Repair by sizing, threshold swap and buffering
-  # Buffer removal is barred, because the frozen placement counts every removed cell, and so are
-  # pin swaps and the last steps, which rebuild logic and touch the clock tree.
+  # Repair setup in three steps
+  # Each step runs only while setup is short, so that a path gets a threshold swap before a larger
+  # cell, and a larger cell before a buffer. Buffer removal, pin swaps, gate and register copies
+  # and the last steps of the repair are barred, because these remove cells, rebuild logic or
+  # touch the clock tree.
   set_dont_use $dont_use
   if {$setup_short} {
-    repair_timing -setup -setup_margin $eco_setup_margin -skip_buffer_removal -skip_pin_swap \
-      -skip_last_gasp -max_passes 6
+    foreach moves {vt_swap {vt_swap size} {vt_swap size buffer}} {
+      # The repair stops a few femtoseconds short of its margin, which counts as reached.
+      set setup_now [sta::worst_slack -max]
+      if {$setup_now >= $eco_setup_margin - 0.1} {
+        break
+      }
+      puts [format "eco: setup %.1f ps, repair by %s" $setup_now [join $moves {, }]]
+      repair_timing -setup -setup_margin $eco_setup_margin -sequence $moves -skip_last_gasp \
+        -skip_gate_cloning -copy_registers off -max_passes 6
+    }
+    puts [format "eco: setup %.1f ps after repair" [sta::worst_slack -max]]
   }
-  if {$hold_short} {
+
+  # Check hold at FF after the setup repair
+  # Faster cells shorten hold paths too, so hold is judged again in both modes.
+  set hold_func [sta::worst_slack -min -scene ff]
+  puts [format "eco: functional hold %.1f ps at FF" $hold_func]
+  if {$hold_func < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
-    set_mode shift
-    read_constraints $shift_sdc 1
+  }
+  set_mode shift
+  read_constraints $shift_sdc 1
+  set hold_shift [sta::worst_slack -min -scene ff]
+  puts [format "eco: shift hold %.1f ps at FF" $hold_shift]
+  if {$hold_shift < $eco_hold_margin} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
 
@@ -129,6 +149,7 @@ if {$setup_short || $hold_short} {
 # Fill and taps are not logic and are left out of the count.
 set added 0
 set resized 0
+set swapped 0
 set moved 0
 set kept 0
 set logic 0
@@ -146,6 +167,9 @@ foreach inst [$block getInsts] {
   incr logic
   if {[dict get $masters $name] ne [$master getName]} {
     incr resized
+    if {[regsub {_ASAP7_75t_[A-Z]+$} [dict get $masters $name] {}] eq [regsub {_ASAP7_75t_[A-Z]+$} [$master getName] {}]} {
+      incr swapped
+    }
   } elseif {[dict get $places $name] ne [$inst getOrigin]} {
     incr moved
   } else {
@@ -160,9 +184,9 @@ dict for {name master} $masters {
 }
 set start_logic [expr {$logic + $removed}]
 set share [expr {100.0 * ($added + $resized + $moved + $removed) / $start_logic}]
-puts [format "eco: %d added, %d resized, %d moved, %d removed of %d logic cells (%.2f%%)" \
-  $added $resized $moved $removed $start_logic $share]
-foreach {name value} [list cells_added $added cells_resized $resized cells_moved $moved \
+puts [format "eco: %d added, %d resized (%d of them threshold swaps), %d moved, %d removed of %d logic cells (%.2f%%)" \
+  $added $resized $swapped $moved $removed $start_logic $share]
+foreach {name value} [list cells_added $added cells_resized $resized cells_swapped $swapped cells_moved $moved \
     cells_removed $removed start_logic_cells $start_logic changed_pct $share] {
   puts $figures "$name $value"
 }
