@@ -164,8 +164,9 @@ FORCE:
 # the project's own checks beside the sign-off
 -include flow/checks.mk
 
-# revision B
+# revisions B and C
 -include flow/revb.mk
+-include flow/revc.mk
 
 # hand-off views
 -include flow/handoff.mk
@@ -175,19 +176,21 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of every level of both revisions, one at a time because a run needs up to 36 GB,
-# then the project's own checks on each. The top's run reads the partitions' verdicts, so they go
-# first.
+# Whole sign-off of every level of the three revisions, one at a time because a run needs up to
+# 36 GB, then the project's own checks on each. The top's run reads the partitions' verdicts, so
+# they go first.
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
 .PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: all revb flush-final flush-final-revb
+signoff: all revb revc flush-final flush-final-revb flush-final-revc
 	status=0; \
 	for level in $(LEVELS); do $(MAKE) signoff-$$level || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) signoff-revb-$$level || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) signoff-revc-$$level || status=1; done; \
 	$(MAKE) -k checks || status=1; \
 	$(MAKE) -k checks-revb || status=1; \
+	$(MAKE) -k checks-revc || status=1; \
 	exit $$status
 
 $(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
