@@ -63,7 +63,8 @@ and the ECO of revision B takes about 40 ps from every path. If a partition miss
 its port register towards the pin before you change the budget.
 
 Revision B keeps these percentages at its 0.9412 ns clock, so the top owns 545.9 ps on the
-partitions' inputs and 583.5 ps on their outputs (``constraints/revb/``).
+partitions' inputs and 583.5 ps on their outputs (``constraints/revb/``). Revision C keeps them at
+0.8888 ns, with 515.5 ps and 551.1 ps (``constraints/revc/``).
 
 The partitions' inputs are driven by a BUFx4_ASAP7_75t_L, the top's repeater at the pin, and their
 outputs carry 10 fF, which is about 50 um of top wire (0.19 fF/um on M4) and the repeater's input.

@@ -5,8 +5,8 @@ Kopje-VXP is the Morton-order voxel packer of an automotive lidar perception SoC
 tile-ordered point stream into 11-bit Morton keys, sorts each batch of points by key, fills four bank
 partitions of SRAM by read-modify-write, and drains the banks into a dense 16 x 16 x 8 voxel tile, one
 voxel per cycle. The block is built in ASAP7 as a hierarchy of four bank partitions, one key-and-sort
-partition and a top. Revision A runs at 1.02 GHz and revision B, made by timing ECO on revision A's
-routed database, at 1.0625 GHz.
+partition and a top. Revision A runs at 1.02 GHz, and revisions B and C, made by timing ECO on
+revision A's routed database, at 1.0625 GHz and 1.125 GHz.
 
 What is seen at the pins and registers is specified in the Kopje-VXP interface document. This document
 is the plan behind it: units, partition interfaces, clocking, floorplan and the sizes and margins that
@@ -311,7 +311,7 @@ Clocks, resets and modes
      - func
      - shift
    * - ``clk``
-     - 0.9804 ns (revision A), 0.9412 ns (revision B)
+     - 0.9804 ns (revision A), 0.9412 ns (revision B), 0.8888 ns (revision C)
      - 10 ns
    * - ``reg_clk``
      - 20 ns, asynchronous to ``clk``
@@ -531,6 +531,30 @@ slack is negative. Hold is not padded, because the period does not move a hold c
 Because the logic was sized for about 40 ps inside the revision A period, every level already meets
 revision B on revision A's layout, with 35 ps of flat setup slack left on the sort network. The ECO
 therefore changes no instance at any level. The run record of revision B gives the paths by class.
+
+Revision C
+----------
+
+Revision C runs ``clk`` at 0.8888 ns (1.125 GHz) by a timing ECO on the same routed databases of
+revision A, under the rules of revision B. Its constraints (``constraints/revc/``) keep every budget
+at its percentage of the new period. The point stream has 355.6 ps and the voxel stream 400.0 ps,
+each rounded up to the next 0.1 ps so that the budget is never smaller than its share. The setup
+uncertainty stays at 29.5 ps and the hold uncertainty at 8 ps, and the register port and scan shift
+keep their clocks.
+
+The ECO stage repairs setup in three steps, each only while the level is still short of its 10 ps
+margin. It first swaps cells on the failing paths to SLVT, then sizes them, and only then adds
+buffers. Hold is checked again at FF in both modes after the repair, because a faster cell also
+shortens the hold paths that start behind it, and is repaired where it is negative. The setup
+repair itself keeps hold on the paths that it speeds up, and adds a hold buffer where a swapped
+register would bring a scan input under about 10 ps. The margin is read by the layout tools' own timer on
+the flow's extraction, which reads like flat timing across the hierarchy and up to 22 ps worse than
+the sign-off.
+
+Revision A's layout misses revision C only in the key-and-sort partition, on the sort network's
+cross-stage paths, by 17 ps in flat timing. The ECO changes that partition alone, and the banks and
+the top keep revision A's layout. The run record of revision C gives the paths, the changes and the
+cause of the gap between the sign-off and flat timing.
 
 Sizes
 -----

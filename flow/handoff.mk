@@ -4,15 +4,23 @@ HANDOFF := build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff
 HANDOFF_PROGRESS := { grep --line-buffered -E '^(abstract|handoff|lef|model|Error):' || true; }
+HANDOFF_REVISIONS := A B C
+
+# build folder, settings and constraints of each revision
+revision_build = $(if $(filter B,$(1)),$(REVB),$(if $(filter C,$(1)),$(REVC),build))
+revision_env = $(if $(filter B,$(1)),$(REVB_ENV),$(if $(filter C,$(1)),$(REVC_ENV)))
+revision_constraints = $(if $(filter B,$(1)),constraints/revb,$(if $(filter C,$(1)),constraints/revc,constraints))
 
 # The top's views come from its routed layout and the partitions' views of the same revision,
 # each corner in a session of its own. The SoC times the top at SS and FF only.
 build/kopje_vxp/abstract/inputs.sha: $(ABSTRACTS)
 $(REVB)/kopje_vxp/abstract/inputs.sha: $(REVB_ABSTRACTS)
+$(REVC)/kopje_vxp/abstract/inputs.sha: $(REVC_ABSTRACTS)
 
 # Run these sessions on the check thread count. The variable is private, so that the layout
 # stages below keep the command line that their stamps hold.
-build/kopje_vxp/abstract/views.sha $(REVB)/kopje_vxp/abstract/views.sha: private THREADS = $(CHECK_THREADS)
+build/kopje_vxp/abstract/views.sha $(REVB)/kopje_vxp/abstract/views.sha $(REVC)/kopje_vxp/abstract/views.sha: \
+	private THREADS = $(CHECK_THREADS)
 
 build/kopje_vxp/abstract/views.sha: build/kopje_vxp/abstract/inputs.sha
 	@echo "layout: abstract of kopje_vxp"
@@ -26,12 +34,17 @@ $(REVB)/kopje_vxp/abstract/views.sha: $(REVB)/kopje_vxp/abstract/inputs.sha
 	$(REVB_ENV) LEVEL=kopje_vxp CORNER=ff $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ff.log | $(HANDOFF_PROGRESS)
 	cd $(@D) && sha256sum kopje_vxp.lef ss.lib ff.lib > views.sha
 
-# Hand-off folders of both revisions: routed database, GDS, LEF, Liberty, netlist, SPEF and the
+$(REVC)/kopje_vxp/abstract/views.sha: $(REVC)/kopje_vxp/abstract/inputs.sha
+	@echo "layout: abstract of kopje_vxp for revision C"
+	$(REVC_ENV) LEVEL=kopje_vxp CORNER=ss $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ss.log | $(HANDOFF_PROGRESS)
+	$(REVC_ENV) LEVEL=kopje_vxp CORNER=ff $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ff.log | $(HANDOFF_PROGRESS)
+	cd $(@D) && sha256sum kopje_vxp.lef ss.lib ff.lib > views.sha
+
+# Hand-off folders of every revision: routed database, GDS, LEF, Liberty, netlist, SPEF and the
 # standalone SDC of every level. The views are then read back and timed.
 .PHONY: handoff handoff-sdc handoff-check handoff-check-sdc handoff-check-lef handoff-check-model
-handoff: all revb $(addprefix abstract-,$(LEVELS)) $(addprefix abstract-revb-,$(LEVELS))
-	@for revision in A B; do \
-	  source=$$([ $$revision = A ] && echo build || echo $(REVB)); \
+handoff: all revb revc $(foreach prefix,abstract- abstract-revb- abstract-revc-,$(addprefix $(prefix),$(LEVELS)))
+	@$(foreach revision,$(HANDOFF_REVISIONS),source=$(call revision_build,$(revision)); revision=$(revision); \
 	  for level in $(LEVELS); do \
 	    folder=$(HANDOFF)/rev$$revision/$$level; \
 	    rm -rf $$folder; \
@@ -42,16 +55,15 @@ handoff: all revb $(addprefix abstract-,$(LEVELS)) $(addprefix abstract-revb-,$(
 	    corners=$$([ $$level = kopje_vxp ] && echo "ss ff" || echo "ss tt ff"); \
 	    for corner in $$corners; do cp $$source/$$level/abstract/$$corner.lib $$folder/$$level.$$corner.lib; done; \
 	    echo "handoff: revision $$revision, $$level"; \
-	  done; \
-	done
+	  done;)
 	$(MAKE) handoff-sdc
 	$(MAKE) handoff-check
 
 handoff-sdc handoff-check handoff-check-sdc handoff-check-lef handoff-check-model: THREADS = $(CHECK_THREADS)
 
 # settings of a revision's sessions
-handoff_env = $(if $(filter B,$(1)),$(REVB_ENV) CHECK_DIR=$(REVB)/checks,CHECK_DIR=build/checks) HANDOFF_DIR=$(HANDOFF)/rev$(1)
-handoff_flat = $(if $(filter B,$(1)),$(REVB)/checks,build/checks)/flat
+handoff_env = $(call revision_env,$(1)) CHECK_DIR=$(call revision_build,$(1))/checks HANDOFF_DIR=$(HANDOFF)/rev$(1)
+handoff_flat = $(call revision_build,$(1))/checks/flat
 handoff_logs = $(HANDOFF)/rev$(1)/checks/logs
 
 # One standalone SDC session: revision, level, mode, corner and step
@@ -61,7 +73,7 @@ define handoff_sdc_session
 		| tee $(call handoff_logs,$(1))/sdc_$(2)_$(3)_$(4)_$(5).log | $(HANDOFF_PROGRESS)
 
 endef
-handoff_sdc_sessions = $(foreach revision,A B,$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+handoff_sdc_sessions = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),\
 	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_sdc_session,$(revision),$(level),$(mode),$(corner),$(1))))))
 
 # Write the standalone SDC of every level, mode and corner from the final layout. The top is
@@ -69,6 +81,7 @@ handoff_sdc_sessions = $(foreach revision,A B,$(foreach level,$(LEVELS),$(foreac
 handoff-sdc:
 	$(MAKE) check-parasitics
 	$(REVB_ENV) $(MAKE) check-parasitics CHECK_DIR=$(REVB)/checks
+	$(REVC_ENV) $(MAKE) check-parasitics CHECK_DIR=$(REVC)/checks
 	$(call handoff_sdc_sessions,write)
 
 # Read each view back: the standalone SDC against the project's constraints, the top's LEF in a
@@ -79,20 +92,17 @@ handoff-check:
 	$(MAKE) handoff-check-model
 	$(MAKE) handoff-check-sdc
 	$(MAKE) handoff-check-lef
-	for revision in A B; do \
-	  checks=$$([ $$revision = A ] && echo build/checks || echo $(REVB)/checks); \
-	  for corner in ss ff; do \
-	    HANDOFF_DIR=$(HANDOFF)/rev$$revision CORNER=$$corner FLAT_FIGURES=$$checks/flat/func_$$corner/figures.txt \
-	      $(PNR_RUN) scripts/model_timing.tcl 2>&1 | tee $(HANDOFF)/rev$$revision/model_$$corner.log \
-	      | $(HANDOFF_PROGRESS) || exit 1; \
-	  done; \
-	done
+	$(foreach revision,$(HANDOFF_REVISIONS),for corner in ss ff; do \
+	  HANDOFF_DIR=$(HANDOFF)/rev$(revision) CORNER=$$corner FLAT_FIGURES=$(call handoff_flat,$(revision))/func_$$corner/figures.txt \
+	    $(PNR_RUN) scripts/model_timing.tcl 2>&1 | tee $(HANDOFF)/rev$(revision)/model_$$corner.log \
+	    | $(HANDOFF_PROGRESS) || exit 1; \
+	done;)
 
 handoff-check-sdc:
 	$(call handoff_sdc_sessions,read)
 
 handoff-check-lef:
-	$(foreach revision,A B,$(call handoff_lef_session,$(revision)))
+	$(foreach revision,$(HANDOFF_REVISIONS),$(call handoff_lef_session,$(revision)))
 
 define handoff_lef_session
 	@mkdir -p $(call handoff_logs,$(1))
@@ -106,12 +116,13 @@ endef
 handoff-check-model:
 	$(MAKE) check-flat
 	$(REVB_ENV) $(MAKE) check-flat CHECK_DIR=$(REVB)/checks
-	$(foreach revision,A B,$(foreach corner,ss ff,$(call handoff_model_session,$(revision),$(corner))))
+	$(REVC_ENV) $(MAKE) check-flat CHECK_DIR=$(REVC)/checks
+	$(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,ss ff,$(call handoff_model_session,$(revision),$(corner))))
 
 define handoff_model_session
 	@mkdir -p $(call handoff_logs,$(1))
 	HANDOFF_DIR=$(HANDOFF)/rev$(1) CORNER=$(2) \
-		PROJECT_SDC=$(if $(filter B,$(1)),constraints/revb,constraints)/kopje_vxp.func.sdc \
+		PROJECT_SDC=$(call revision_constraints,$(1))/kopje_vxp.func.sdc \
 		FLAT_FIGURES=$(call handoff_flat,$(1))/func_$(2)/figures.txt $(PNR_RUN) scripts/handoff_model.tcl 2>&1 \
 		| tee $(call handoff_logs,$(1))/model_$(2).log | $(HANDOFF_PROGRESS)
 
