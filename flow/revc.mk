@@ -62,8 +62,18 @@ $(REVC)/%/final.gds: $(REVC)/%/gds/inputs.sha
 		$(addprefix --gds ,$(if $(filter kopje_vxp,$*),$(REVC_PARTITION_GDS)) $(LAYOUT_GDS)) \
 		2>&1 | tee $(REVC)/$*/gds/gds.log | $(REVC_PROGRESS)
 
+# RTL of revision C's sign-off: a copy of the frozen RTL with the patches in eco/revc/ applied.
+# They change assertions only, so the netlists of revision A stay its implementation.
+REVC_SOURCE := $(REVC)/src/rtl/patched
+$(REVC_SOURCE): $(shell find rtl -type f) $(wildcard eco/revc/*.patch)
+	rm -rf $(REVC)/src
+	mkdir -p $(REVC)/src
+	cp -r rtl $(REVC)/src/rtl
+	for patch in $(sort $(wildcard eco/revc/*.patch)); do patch -d $(REVC)/src -p1 < $$patch || exit 1; done
+	touch $@
+
 # whole sign-off of one level of revision C
-$(addprefix signoff-revc-,$(LEVELS)): signoff-revc-%: gds-revc-%
+$(addprefix signoff-revc-,$(LEVELS)): signoff-revc-%: gds-revc-% $(REVC_SOURCE)
 	signoff run signoff/$*.revc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*-revc
 
 # the project's own checks on revision C
