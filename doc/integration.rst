@@ -42,11 +42,12 @@ while ``scan_en`` is high.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of both revisions under ``build/handoff/revA/`` and
-``build/handoff/revB/``, one folder per level, and then runs ``make handoff-check``, which reads
-them back. Revision A runs ``clk`` at 0.9804 ns and revision B at 0.9412 ns. Revision B is a timing
-ECO of revision A with the same pins, outline and function, so either can be placed in the same
-slot.
+``make handoff`` builds the views of the three revisions under ``build/handoff/revA/``,
+``build/handoff/revB/`` and ``build/handoff/revC/``, one folder per level, and then runs ``make
+handoff-check``, which reads them back (``HANDOFF_REVISIONS=C`` limits both to one revision).
+Revision A runs ``clk`` at 0.9804 ns, revision B at 0.9412 ns and revision C at 0.8888 ns.
+Revisions B and C are timing ECOs of revision A with the same pins, outline and function, so any
+of them can be placed in the same slot.
 
 .. list-table::
    :header-rows: 1
@@ -86,7 +87,8 @@ slot.
      - timing the level alone in functional and scan shift mode
 
 The figures below are the project's own timing of the final layouts, not the sign-off's. They come
-from ``make handoff`` at commit eff44db (run handoff-1 in ``runs/handoff.rst``).
+from ``make handoff`` at commit eff44db (run handoff-1 in ``runs/handoff.rst``), and those of
+revision C from ``make handoff HANDOFF_REVISIONS=C`` at commit 41bccf5 (run handoff-2).
 
 The top's LEF abstract
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -187,7 +189,9 @@ otherwise, less the clock path pessimism that the reference register shares with
 path. The rest is the difference between model and flat slack once that arrival is taken out, and
 it stays within 1.6 ps in every group, corner and revision. The negative slack with the model
 therefore shows the budgets counted from the ``clk`` pin, not a miss of the block. Revision B's
-hold figures equal revision A's, because the ECO changed no instance.
+hold figures equal revision A's, because the ECO changed no instance. Revision C's top keeps
+revision A's layout as well, and its port groups differ from revision A's only by the shorter
+period (the rest stays within 1.6 ps there too).
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -215,36 +219,50 @@ table gives setup at SS and hold at FF.
      - Mode
      - Setup at SS, A
      - Setup at SS, B
+     - Setup at SS, C
      - Hold at FF, A and B
+     - Hold at FF, C
    * - ``vxp_bank``
      - func
      - +138.83
      - +100.51
+     - +48.11
+     - +12.35
      - +12.35
    * - ``vxp_bank``
      - shift
      - +4495.73
      - +4495.73
+     - +4495.73
+     - +12.35
      - +12.35
    * - ``vxp_keysort``
      - func
      - +74.35
      - +35.15
+     - +9.55
      - +12.28
+     - +11.25
    * - ``vxp_keysort``
      - shift
      - +4477.89
      - +4477.89
+     - +4473.14
      - +12.28
+     - +11.25
    * - ``kopje_vxp`` (flat)
      - func
      - +74.36
      - +35.16
+     - +9.55
+     - +9.71
      - +9.71
    * - ``kopje_vxp`` (flat)
      - shift
      - +845.49
      - +806.28
+     - +753.88
+     - +9.71
      - +9.71
 
 The top from the partitions' views
@@ -266,13 +284,28 @@ constraints, and compares the worst paths across the partitions' edges with flat
    * - B
      - +389.1 / +388.5
      - +37.4 / +36.9
+   * - C
+     - +336.7 / +336.1
+     - +37.4 / +36.9
 
 The views read 0.5 to 0.6 ps more slack than flat timing, which is within the models' rounding.
+
+The project's timing and the sign-off
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every figure in this section, the timing models and flat timing come from the layout tools' timer
+on the flow's own extraction. The sign-off extracts the layout again and times it with OpenROAD's
+timer, and it reads setup better by an amount that depends on the path, not by a fixed offset. On
+the key-and-sort partition's 400 worst setup endpoints it read 11.9 ps more slack on average, 0.3
+to 21.8 ps (about 6 ps from the delay calculation and about 6 ps from the extraction), and hold at
+FF within 0.9 ps. Inside a partition, flat timing reads like the partition alone, within 0.1 ps on
+the sort network. Take the models' figures as the block's timing, and expect the sign-off's
+reports to read up to 22 ps better in setup.
 
 Estimates
 ~~~~~~~~~
 
 The SRAM has no layout in the kit, so every GDS holds it as an empty cell that you replace with the
 memory's own layout. The SRAM also has only a typical timing view, which the sign-off derates by
-10%. Every timing, power and drop figure that involves the SRAM is therefore an estimate, in both
-revisions, and so are the timing models that contain it.
+10%. Every timing, power and drop figure that involves the SRAM is therefore an estimate, in every
+revision, and so are the timing models that contain it.

@@ -340,3 +340,93 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - release 1.0: A SIGNOFF PASS at every level; B SIGNOFF FAIL on the frozen tool rows alone (and levels at the top), ``release.rst``
+   * - revc-start
+     - 9c34298
+     - ``vxp_bank``
+     - revision A layout timed at 0.8888 ns
+     - +52.9 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - nothing misses, ``eco_revc.rst``
+   * - revc-start
+     - 9c34298
+     - ``vxp_keysort``
+     - revision A layout timed at 0.8888 ns
+     - -1.9 (sign-off), -17.3
+     - -439.6
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - sort network misses, 171 endpoints, ``eco_revc.rst``
+   * - revc-start
+     - 9c34298
+     - ``kopje_vxp``
+     - revision A layout timed at 0.8888 ns
+     - +120.7 (sign-off), flat -17.2
+     - -438.5 (flat)
+     - +9.9 (sign-off), flat +9.7
+     - 0
+     - 0
+     - minimum period of the key-and-sort view misses by 17.5 ps, ``eco_revc.rst``
+   * - eco-revc-1
+     - 9c34298
+     - ``vxp_keysort`` rev. C
+     - ECO round 1: 48 threshold swaps, 3 hold buffers
+     - +9.5, +16.3 (sign-off)
+     - 0
+     - +10.3, +11.1 (sign-off)
+     -
+     - 0
+     - 0.30% changed, SLVT 2.5%, equivalence proved, ``eco_revc.rst``
+   * - eco-revc-1
+     - 9c34298
+     - ``vxp_bank``, ``kopje_vxp`` rev. C
+     - ECO round 1, nothing to repair
+     - +48.1, +113.3
+     - 0
+     - +12.4, +10.3
+     -
+     - 0
+     - 0 changed; flat timing +9.5 / +9.7, ``eco_revc.rst``
+   * - handoff-2
+     - 41bccf5
+     - ``kopje_vxp`` rev. C
+     - hand-off views
+     - +9.55, flat with the standalone SDC
+     - 0
+     - +9.7
+     -
+     -
+     - top's LEF and models of revision C read back, ``handoff.rst``
+   * - signoff-4
+     - c9b6997
+     - ``vxp_bank`` rev. C
+     - whole sign-off, ``--record``
+     - +52.9 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN, 27 passed, open: frozen and goals tool rows, ``eco_revc.rst``
+   * - signoff-4
+     - c9b6997
+     - ``vxp_keysort`` rev. C
+     - whole sign-off, ``--record``
+     - +16.3 (sign-off)
+     - 0
+     - +11.1 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 28 checks, FIFO assertions patched, ``eco_revc.rst``
+   * - signoff-4
+     - c9b6997
+     - ``kopje_vxp`` rev. C
+     - whole sign-off, ``--record``
+     - +120.7 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN, 27 passed, open: frozen, goals tool rows and levels, IR 1.47%, ``eco_revc.rst``

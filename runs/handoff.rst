@@ -100,3 +100,21 @@ What was not run or checked
   straps stand 9 nm past the north and south edges. Both are as the layout has them, and neither
   was tried in an SoC floorplan.
 - The comparisons use the project's own timing of the final layouts, not a sign-off run.
+
+Revision C (run handoff-2)
+--------------------------
+
+Run handoff-2 is ``make handoff HANDOFF_REVISIONS=C THREADS=4 CHECK_THREADS=3`` at commit 41bccf5,
+on revision C's final layouts of run eco-revc-1. It wrote the top's LEF and SS and FF models of
+revision C from the top's layout and the partitions' revision C views, each corner in a session of
+its own, wrote the standalone SDC of every level, mode and corner, and ran ``make handoff-check``,
+which passed. Revisions A and B were not written again, though their flat timing and parasitics
+were run again as part of the target.
+
+The standalone SDC gave the same worst slack as the project's constraints in all 12 sessions of
+revision C, to 0.01 ps, with 890 figures compared at the top in each. The LEF read back as a block
+of 362.880 x 192.510 um with 442 pins (330 on the north edge, 110 on the west edge) and placed on
+the site grid. The models differ from flat timing by the clock arrival of each port group (92 to
+332 ps) and by at most 1.54 ps besides. The top from the partitions' views read +336.7 ps setup at SS
+across the partitions' edges (flat +336.1 ps) and +37.4 ps hold at FF (flat +36.9 ps). The tables
+are in the integration notes.

@@ -183,8 +183,9 @@ Every own check that ``make signoff`` runs passed on both revisions:
       eco_frozen: 17287 cells at the start, fill and taps aside; kept 17287, resized 0, moved 0, removed 0, added 0; 0.00% changed
       eco_frozen: pass, pins, outline and every start cell kept apart from the counted changes
 
-``make`` ended with an error, because the three revision B runs failed with the release bars, as
-above. No other target failed.
+``make signoff`` ended with exit status 1, because the three revision B runs failed with the
+release bars, as above. The target runs every level and check and then returns 1 if any run failed.
+No other target failed.
 
 Not run or not judged
 ---------------------
