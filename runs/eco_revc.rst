@@ -167,8 +167,7 @@ key-and-sort partition is repaired.
 
     eco: before, func mode at SS: setup WNS -17.3 ps, TNS -439.6 ps, hold WNS 32.7 ps
     eco: setup -17.3 ps, repair by vt_swap
-    [INFO RSZ-0051] Resized 48 instances: 0 up, 0 up match, 0 down, 48 VT
-    [INFO RSZ-0032] Inserted 3 hold buffers.
+    (the repair reports 48 instances resized, all by threshold, and 3 hold buffers inserted)
     eco: functional hold 11.3 ps at FF
     eco: shift hold 11.3 ps at FF
     eco: 3 added, 48 resized (48 of them threshold swaps), 0 moved, 0 removed of 16873 logic cells (0.30%)
@@ -311,8 +310,9 @@ partition's valid all hold their power-up values. The assertion is guarded by ``
 checks that state.
 
 Probe runs in the project's simulator showed that the ECO does not cause this. The top bench was
-run on the RTL alone with 60 random start states of the design (``--two-state=random:N``, test
-``static`` at 0.8888 ns). Start states 7, 51 and 57 failed on the same bank FIFO assertion at the
+run on the RTL alone with 60 random start states of the design's registers, drawn by the simulator
+from 60 seeds, in test ``static`` at 0.8888 ns. The probe runs were made by hand in a scratch folder
+and are not kept in the repository. Start states 7, 51 and 57 failed on the same bank FIFO assertion at the
 first or second clock edge, and 15 and 19 on the key-and-sort partition's receive FIFO assertion
 (``vxp_ks_fifo.sv``, guarded by ``disable iff (rst)``) at the first edge. The same bench with the
 partition's final netlist of revision A and of revision C, 40 start states each, failed on start
