@@ -430,3 +430,13 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - SIGNOFF OPEN, 27 passed, open: frozen, goals tool rows and levels, IR 1.47%, ``eco_revc.rst``
+   * - release-2
+     - 39d42c8
+     - all three, three revisions
+     - whole sign-off with the release bars, clean checkout
+     - +144.5, +89.7, +207.6 (A); +105.3, +50.5, +173.1 (B); +52.9, +16.3, +120.7 (C) (sign-off)
+     - 0
+     - +12.3, +12.1, +9.9 (A, B); +12.3, +11.1, +9.9 (C) (sign-off)
+     - 0
+     - 0
+     - release 1.1: A SIGNOFF PASS at every level; B, and C's bank and top, SIGNOFF FAIL on the frozen tool rows alone (and levels at the top); C's key-and-sort SIGNOFF PASS; make exit status 2, ``release.rst``

@@ -1,3 +1,197 @@
+Release 1.1
+===========
+
+Release 1.1 is commit 39d42c8. It adds revision C (1.125 GHz, a 0.8888 ns clock) beside revisions
+A and B. Run release-2 built it from a fresh clone of that commit with an empty build folder and ran
+the whole sign-off of every level of the three revisions with the release bars, then the project's
+own checks on each revision, after the scan flush of each revision's final netlists::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release
+
+``SIGNOFF_FLAGS`` passes ``--release`` to each of the nine runs: ``signoff run signoff/LEVEL.toml``
+(revision A), ``signoff/LEVEL.revb.toml`` (revision B) and ``signoff/LEVEL.revc.toml`` (revision C),
+one at a time with eight jobs, where release 1.0 ran four. The sign-off command was version 1.6d.
+The layout of the three revisions and the scan flushes took ten minutes, and the whole target 2 hours
+25 minutes (08:37 to 11:02 UTC); the most memory in use at once, sampled every 20 s, was 12.5 GB.
+
+``make signoff`` ended with ``make: *** [Makefile:187: signoff] Error 1`` and exit status 2. The
+target's recipe runs every level and check, and returns 1 if any run failed; make then exits with 2.
+With ``--release`` a row of the pending list no longer turns a failing check into an open item, so
+every run that stops on a 'tool:' row gives SIGNOFF FAIL, and ``make signoff`` with the release
+bars fails for as long as such a row stands. Without ``--release`` those runs give SIGNOFF OPEN, and
+the target passes if nothing else fails.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision A
+     - Revision B
+     - Revision C
+   * - ``vxp_bank``
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF FAIL, 28 passed, failed: frozen, goals
+     - SIGNOFF FAIL, 28 passed, failed: frozen, goals
+   * - ``vxp_keysort``
+     - SIGNOFF PASS, 27 passed
+     - SIGNOFF FAIL, 27 passed, failed: frozen, goals
+     - SIGNOFF PASS, 29 passed
+   * - ``kopje_vxp``
+     - SIGNOFF PASS, 30 passed
+     - SIGNOFF FAIL, 28 passed, failed: frozen, levels, goals
+     - SIGNOFF FAIL, 28 passed, failed: frozen, levels, goals
+
+The verdict lines of revision C::
+
+    SIGNOFF FAIL vxp_bank-revc (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort-revc: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL kopje_vxp-revc (not signed off): 28 passed; failed: frozen, levels, goals; not applicable: antenna, rebuilt, faults
+
+Revision A passes the release bars at every level with nothing open, and revision B gives the
+verdicts of release 1.0. In revision C the key-and-sort partition, the only level that the ECO
+changed, passes. The bank and the top fail only on the frozen check and the changed-cell goal, the
+'tool:' rows of an unchanged layout, and the top also on ``levels``, which reads the bank's FAIL and
+the key-and-sort partition's PASS. The frozen checks stop with "frozen.start is the final layout
+itself"; ``make check-frozen-revb`` and ``make check-frozen-revc`` stand in.
+
+Figures
+-------
+
+Timing is the sign-off's own, from extracted parasitics at SS for setup and at FF for hold. The
+changed instances are those of the ECO stage and the project's frozen comparison, against the 4%
+that revisions B and C allow; the sign-off's changed-cell goal gave 0.40% for the key-and-sort
+partition of revision C, where it counts against the 12,767 logic cells of its netlist. The SLVT
+share is the project's level check, fill and taps left out. The drop is the larger of the two
+rails.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Revision
+     - Setup (ps)
+     - Hold (ps)
+     - Changed instances
+     - SLVT share
+     - IR drop
+     - Power (mW)
+   * - ``vxp_bank``
+     - A
+     - +144.5
+     - +12.3
+     - not an ECO
+     - 0.4%
+     - 0.31%
+     - 14.13
+   * - ``vxp_keysort``
+     - A
+     - +89.7
+     - +12.1
+     - not an ECO
+     - 2.2%
+     - 0.25%
+     - 3.04
+   * - ``kopje_vxp``
+     - A
+     - +207.6
+     - +9.9
+     - not an ECO
+     - 2.9% (1.6% of the block)
+     - 1.37%
+     - 63.27
+   * - ``vxp_bank``
+     - B
+     - +105.3
+     - +12.3
+     - 0 of 7,180 (0.00%)
+     - 0.4%
+     - 0.32%
+     - 14.26
+   * - ``vxp_keysort``
+     - B
+     - +50.5
+     - +12.1
+     - 0 of 16,873 (0.00%)
+     - 2.2%
+     - 0.26%
+     - 3.14
+   * - ``kopje_vxp``
+     - B
+     - +173.1
+     - +9.9
+     - 0 of 17,287 (0.00%)
+     - 2.9% (1.6% of the block)
+     - 1.41%
+     - 64.00
+   * - ``vxp_bank``
+     - C
+     - +52.9
+     - +12.3
+     - 0 of 7,180 (0.00%)
+     - 0.4%
+     - 0.34%
+     - 14.46
+   * - ``vxp_keysort``
+     - C
+     - +16.3
+     - +11.1
+     - 51 of 16,873 (0.30%): 48 threshold swaps, 3 hold buffers
+     - 2.5%
+     - 0.27%
+     - 3.30
+   * - ``kopje_vxp``
+     - C
+     - +120.7
+     - +9.9
+     - 0 of 17,287 (0.00%)
+     - 2.9% (1.7% of the block)
+     - 1.47%
+     - 65.12
+
+The figures of revisions A and B equal those of run release-1, and those of revision C equal run
+signoff-4's; the record check against ``runs/signoff.csv`` passed at every level of the three
+revisions. The top's VDD drop in revision C, 1.47%, is 0.03% under its limit of 1.5%.
+
+Release bars of the function checks in revision C, from the main bench alone: all mutants 30 of 30
+at every level, and control mutants 15 of 20 in the bank, 19 of 20 in the key-and-sort partition and
+20 of 20 at the top, as in revisions A and B; lines 100% in the partitions and 99.9% at the top. The
+patched assertions add four lines to the partitions' count. The gate-level check passed all 24 runs
+at every level of the three revisions.
+
+Own checks
+----------
+
+Every own check that ``make signoff`` runs passed on the three revisions:
+
+- The scan flush passed all 16 chains of the final netlists at the top (2 in the bank, 4 in the
+  key-and-sort partition) in each revision.
+- Flat timing across the hierarchy met setup and hold in both modes at SS and FF. Func setup at SS
+  and hold at FF: +74.4 and +9.7 ps (A), +35.2 and +9.7 ps (B), +9.5 and +9.7 ps (C). Shift setup
+  at SS: +845.5, +806.3 and +753.9 ps, hold +9.7 ps in each. The worst risk class at SS is the sort
+  network in each revision.
+- The level checks passed 10 of 10 in each revision, the four-state reset run ended with ``RESET X
+  PASS`` in each, and the exception coverage passed in both modes at SS and FF.
+- ``make check-frozen-revb`` found no cell changed at any level, and ``make check-frozen-revc`` 48
+  resized and 3 added in the key-and-sort partition (0.30%) and none elsewhere, with pins and
+  outline kept:
+
+      eco_frozen: 16873 cells at the start, fill and taps aside; kept 16825, resized 48, moved 0, removed 0, added 3; 0.30% changed
+
+Not run or not judged
+---------------------
+
+- Revision B, and revision C's bank and top, are not signed off by the command, because its frozen
+  check cannot judge an unchanged layout. Every limit that the sign-off judges passes there.
+- Revision C's sign-off reads a copy of the RTL whose two FIFO assertions are patched
+  (``eco/revc/``); revisions A and B read the frozen RTL, whose assertions can fire from some random
+  power-up states (``eco_revc.rst``).
+- The SRAM has only a typical timing view and no layout, so every figure that involves it is an
+  estimate, and it is a black box in DRC and LVS. The sign-off's DRC runs on sampled windows.
+- The key-and-sort and bank partition benches are extra benches, which the release bars leave out.
+
 Release 1.0
 ===========
 
@@ -183,9 +377,10 @@ Every own check that ``make signoff`` runs passed on both revisions:
       eco_frozen: 17287 cells at the start, fill and taps aside; kept 17287, resized 0, moved 0, removed 0, added 0; 0.00% changed
       eco_frozen: pass, pins, outline and every start cell kept apart from the counted changes
 
-``make signoff`` ended with exit status 1, because the three revision B runs failed with the
-release bars, as above. The target runs every level and check and then returns 1 if any run failed.
-No other target failed.
+``make`` ended with an error, because the three revision B runs failed with the release bars, as
+above. No other target failed. The exit status itself was not written down in run release-1. The
+target's recipe runs every level and check and then returns 1 if any of them failed; make reports
+that as ``Error 1`` and itself exits with status 2, as run release-2 of release 1.1 shows.
 
 Not run or not judged
 ---------------------

@@ -11,11 +11,12 @@ ASAP7 as four bank partitions (four 256x128 SRAMs each), one key-and-sort partit
 
 ## Status
 
-Release 1.0 is commit 359a7ac, run release-1 ([runs/release.rst](runs/release.rst)). Release 1.1
-adds revision C. Its release run, the whole sign-off with the release bars of every level of the
-three revisions from a fresh clone, has not been run yet. The figures of revisions A and B below
-are release-1's, and those of revision C come from run signoff-4 at commit c9b6997, the whole
-sign-off of each level without the release bars ([runs/eco_revc.rst](runs/eco_revc.rst)).
+Release 1.1 is commit 39d42c8. Run release-2 built it from a fresh clone with an empty build folder
+and ran the whole sign-off of every level of the three revisions with the release bars
+(`make signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release`, sign-off command
+1.6d), then the project's own checks on each revision, after the scan flush of each
+([runs/release.rst](runs/release.rst)). The commits after 39d42c8 change documents and records
+only. Release 1.0 is commit 359a7ac (run release-1).
 
 Revision A (1.02 GHz, a 0.9804 ns clock) is signed off. Every level gives SIGNOFF PASS with the
 release bars and nothing open.
@@ -34,15 +35,17 @@ level that its timing ECO changed (48 threshold swaps and 3 hold buffers, 0.30% 
 cells). The banks and the top meet the clock on revision A's layout and are left unchanged, so they
 stop only on the same two 'tool:' rows as revision B (and the top on `levels`), with `make
 check-frozen-revc` standing in: SIGNOFF OPEN in run signoff-4, and SIGNOFF FAIL with the release
-bars. Revision C's sign-off reads a copy of the RTL with two FIFO
+bars in run release-2. Revision C's sign-off reads a copy of the RTL with two FIFO
 assertions patched (`eco/revc/`), because they fired from a random power-up state before the reset
 reached them ([runs/eco_revc.rst](runs/eco_revc.rst)).
 
-`make signoff` with the release bars ends with exit status 1 while a 'tool:' row stands. With
-`--release` the pending list no longer turns a failing check into an open item, so each run of
-revisions B and C that stops on the frozen check gives SIGNOFF FAIL and exit status 1, and the
-target returns the failure after it has run every level and check. Release 1.0's run ended with
-exit status 1 for the same reason. Without `--release` those runs give SIGNOFF OPEN and exit 0.
+`make signoff` with the release bars fails, with exit status 2, for as long as a 'tool:' row stands.
+With `--release` the pending list no longer turns a failing check into an open item, so each run
+that stops on the frozen check of an unchanged layout gives SIGNOFF FAIL. The target's recipe runs
+every level and check, returns 1 if any run failed, and make then reports `Error 1` and exits with
+status 2. Run release-2 ended so, on the tool rows of revisions B and C alone, and release 1.0's
+run ended with the same make error for revision B. Without `--release` those runs give SIGNOFF
+OPEN, and the target passes if nothing else fails.
 
 | Level | Revision | Setup slack (SS) | Hold slack (FF) | Changed instances (at most 4%) | SLVT share (at most 35%) | Static IR drop (at most 1.5%) | Power | Verdict with the release bars |
 |---|---|---|---|---|---|---|---|---|
@@ -52,12 +55,12 @@ exit status 1 for the same reason. Without `--release` those runs give SIGNOFF O
 | `vxp_bank` | B | +105.3 ps | +12.3 ps | 0 (0.00%) | 0.4% | 0.32% | 14.26 mW | SIGNOFF FAIL on frozen and goals (tool rows) |
 | `vxp_keysort` | B | +50.5 ps | +12.1 ps | 0 (0.00%) | 2.2% | 0.26% | 3.14 mW | SIGNOFF FAIL on frozen and goals (tool rows) |
 | `kopje_vxp` | B | +173.1 ps | +9.9 ps | 0 (0.00%) | 2.9% (block 1.6%) | 1.41% | 64.00 mW | SIGNOFF FAIL on frozen, goals (tool rows) and levels |
-| `vxp_bank` | C | +52.9 ps | +12.3 ps | 0 (0.00%) | 0.4% | 0.34% | 14.46 mW | not yet run with the bars; SIGNOFF OPEN without them, on frozen and goals (tool rows) |
-| `vxp_keysort` | C | +16.3 ps | +11.1 ps | 51 (0.30%; the sign-off's goal 0.40%) | 2.5% | 0.27% | 3.30 mW | not yet run with the bars; SIGNOFF PASS without them |
-| `kopje_vxp` | C | +120.7 ps | +9.9 ps | 0 (0.00%) | 2.9% (block 1.7%) | 1.47% | 65.12 mW | not yet run with the bars; SIGNOFF OPEN without them, on frozen, goals (tool rows) and levels |
+| `vxp_bank` | C | +52.9 ps | +12.3 ps | 0 (0.00%) | 0.4% | 0.34% | 14.46 mW | SIGNOFF FAIL on frozen and goals (tool rows) |
+| `vxp_keysort` | C | +16.3 ps | +11.1 ps | 51 (0.30%; the sign-off's goal 0.40%) | 2.5% | 0.27% | 3.30 mW | SIGNOFF PASS |
+| `kopje_vxp` | C | +120.7 ps | +9.9 ps | 0 (0.00%) | 2.9% (block 1.7%) | 1.47% | 65.12 mW | SIGNOFF FAIL on frozen, goals (tool rows) and levels |
 
-Timing, drop, power and verdicts are the sign-off's own, from run release-1 (revisions A and B)
-and run signoff-4 (revision C). The changed instances
+Timing, drop, power and verdicts are the sign-off's own, from run release-2 at commit 39d42c8; the
+figures equal those of release-1 (revisions A and B) and of run signoff-4 (revision C). The changed instances
 come from the ECO stage and `make check-frozen-revb` and `make check-frozen-revc`, and the SLVT
 share from `make checks`, `make checks-revb` and `make checks-revc`.
 
@@ -98,7 +101,7 @@ Open items and known weaknesses:
   ([runs/eco_revc.rst](runs/eco_revc.rst)).
 - Supply shapes stand past the die edge: each partition's rails and strap vias by up to 23 nm, and
   the top's M7 straps by 9 nm at its north and south edges, in the GDS and the LEF alike.
-- The top's static VDD drop at revision C is 1.47% against the limit of 1.5% (run signoff-4), since
+- The top's static VDD drop at revision C is 1.47% against the limit of 1.5% (runs signoff-4 and release-2), since
   power rises with the clock; a faster grade would need a denser supply grid at the top.
 - The SRAM has no layout and only a typical timing view in the kit, so its paths, its power and the
   drop around it are estimates, and it is a black box in DRC and LVS. The kit has no LVS deck, and
