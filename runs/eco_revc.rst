@@ -256,7 +256,8 @@ Equivalence of round 1
 
 The key-and-sort partition's final netlist was proved equal to the frozen RTL by the equivalence
 tool (``make -o FILE equiv-vxp_keysort EQUIV_NETLIST=build/revc/vxp_keysort/final.v``, 128 s, exit
-0, with ``scan_en`` held at 0). The banks' and the top's final netlists are revision A's, which
+0, with ``scan_en`` held at 0). The same proof on the netlist that the ECO stage wrote again for run
+signoff-4, from an empty build folder, also ended equivalent with exit 0, in 177 s. The banks' and the top's final netlists are revision A's, which
 ``runs/equivalence.rst`` gives as proved, the top in two links. The sign-off's ``equiv`` and ``rtl``
 checks passed on the partition's netlist.
 

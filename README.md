@@ -101,8 +101,9 @@ Open items and known weaknesses:
   ([runs/eco_revc.rst](runs/eco_revc.rst)).
 - Supply shapes stand past the die edge: each partition's rails and strap vias by up to 23 nm, and
   the top's M7 straps by 9 nm at its north and south edges, in the GDS and the LEF alike.
-- The top's static VDD drop at revision C is 1.47% against the limit of 1.5% (runs signoff-4 and release-2), since
-  power rises with the clock; a faster grade would need a denser supply grid at the top.
+- The top's static VDD drop at revision C is 1.47% against the limit of 1.5% (runs signoff-4 and
+  release-2), since power rises with the clock; a faster grade would need a denser supply grid at
+  the top.
 - The SRAM has no layout and only a typical timing view in the kit, so its paths, its power and the
   drop around it are estimates, and it is a black box in DRC and LVS. The kit has no LVS deck, and
   the sign-off's DRC runs on sampled windows.
