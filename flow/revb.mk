@@ -1,7 +1,7 @@
-# Revision B: timing ECO on revision A's routed databases
+# Revision B: timing ECO on the A1 databases (revision A with its supply shapes cut to the die)
 
 REVB := build/revb
-REVB_ENV = BUILD_ROOT=$(REVB) START_ROOT=build CONSTRAINT_DIR=constraints/revb
+REVB_ENV = BUILD_ROOT=$(REVB) START_ROOT=$(A1) CONSTRAINT_DIR=constraints/revb
 REVB_ABSTRACTS := $(foreach p,$(PARTITIONS),$(REVB)/$p/abstract/views.sha)
 REVB_PROGRESS := { grep --line-buffered -E '^(constraints|eco|supplies|abstract|gds|Error):' || true; }
 
@@ -11,9 +11,9 @@ $(addprefix eco-,$(LEVELS)): eco-%: $(REVB)/%/final.odb ;
 $(addprefix gds-revb-,$(LEVELS)): gds-revb-%: $(REVB)/%/final.gds ;
 $(addprefix abstract-revb-,$(LEVELS)): abstract-revb-%: $(REVB)/%/abstract/views.sha ;
 
-# The ECO starts from revision A's final database and its parasitics. The top's round reads the
+# The ECO starts from A1's final database and its parasitics. The top's round reads the
 # partitions' revision B views.
-$(REVB)/%/eco/inputs.sha: build/%/final.odb build/%/final.spef constraints/revb/%.func.sdc \
+$(REVB)/%/eco/inputs.sha: $(A1)/%/final.odb $(A1)/%/final.spef constraints/revb/%.func.sdc \
 		constraints/revb/%.shift.sdc flow/eco.tcl flow/eco_timing.tcl flow/config.tcl flow/%.tcl FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(filter-out FORCE,$^) --word "$(PNR_RUN)"
@@ -60,7 +60,7 @@ $(REVB)/%/final.gds: $(REVB)/%/gds/inputs.sha
 		2>&1 | tee $(REVB)/$*/gds/gds.log | $(REVB_PROGRESS)
 
 # whole sign-off of one level of revision B
-$(addprefix signoff-revb-,$(LEVELS)): signoff-revb-%: gds-revb-%
+$(addprefix signoff-revb-,$(LEVELS)): signoff-revb-%: gds-revb-% $(PATCHED_SOURCE)
 	signoff run signoff/$*.revb.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*-revb
 
 # the project's own checks on revision B
@@ -68,11 +68,12 @@ $(addprefix signoff-revb-,$(LEVELS)): signoff-revb-%: gds-revb-%
 checks-revb: revb check-frozen-revb
 	$(REVB_ENV) $(MAKE) -k checks CHECK_DIR=$(REVB)/checks LEVEL_BUILD=$(REVB)
 
-# Compare each level's ECO result with its start. It stands in for the sign-off's frozen check,
-# which stops on a layout that the ECO left unchanged.
+# Compare the ECO result of each level that the ECO left unchanged with its start. It stands in
+# for the sign-off's frozen check, which stops on such a layout; the sign-off judges the others.
+REVB_FROZEN_STANDIN := vxp_bank vxp_keysort
 check-frozen-revb: revb
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(REVB_FROZEN_STANDIN); do \
 	  python3 scripts/eco_frozen.py build/$$level/final.def $(REVB)/$$level/final.def || status=1; \
 	done; \
 	exit $$status

@@ -1,10 +1,10 @@
-# Revision C: timing ECO on revision A's routed databases
+# Revision C: timing ECO on the A1 databases (revision A with its supply shapes cut to the die)
 
 REVC := build/revc
 # The ECO repairs setup to 10 ps on the layout stages' own timing, which reads like flat timing
 # across the hierarchy and up to 22 ps worse than the sign-off (runs/eco_revc.rst).
 REVC_SETUP_MARGIN := 10.0
-REVC_ENV = BUILD_ROOT=$(REVC) START_ROOT=build CONSTRAINT_DIR=constraints/revc ECO_SETUP_MARGIN=$(REVC_SETUP_MARGIN)
+REVC_ENV = BUILD_ROOT=$(REVC) START_ROOT=$(A1) CONSTRAINT_DIR=constraints/revc ECO_SETUP_MARGIN=$(REVC_SETUP_MARGIN)
 REVC_ABSTRACTS := $(foreach p,$(PARTITIONS),$(REVC)/$p/abstract/views.sha)
 REVC_PROGRESS := { grep --line-buffered -E '^(constraints|eco|supplies|abstract|gds|Error):' || true; }
 
@@ -14,9 +14,9 @@ $(addprefix eco-revc-,$(LEVELS)): eco-revc-%: $(REVC)/%/final.odb ;
 $(addprefix gds-revc-,$(LEVELS)): gds-revc-%: $(REVC)/%/final.gds ;
 $(addprefix abstract-revc-,$(LEVELS)): abstract-revc-%: $(REVC)/%/abstract/views.sha ;
 
-# The ECO starts from revision A's final database and its parasitics. The top's round reads the
+# The ECO starts from A1's final database and its parasitics. The top's round reads the
 # partitions' revision C views.
-$(REVC)/%/eco/inputs.sha: build/%/final.odb build/%/final.spef constraints/revc/%.func.sdc \
+$(REVC)/%/eco/inputs.sha: $(A1)/%/final.odb $(A1)/%/final.spef constraints/revc/%.func.sdc \
 		constraints/revc/%.shift.sdc flow/eco.tcl flow/eco_timing.tcl flow/config.tcl flow/%.tcl FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(filter-out FORCE,$^) --word "$(PNR_RUN)" --word "$(REVC_SETUP_MARGIN)"
@@ -62,18 +62,8 @@ $(REVC)/%/final.gds: $(REVC)/%/gds/inputs.sha
 		$(addprefix --gds ,$(if $(filter kopje_vxp,$*),$(REVC_PARTITION_GDS)) $(LAYOUT_GDS)) \
 		2>&1 | tee $(REVC)/$*/gds/gds.log | $(REVC_PROGRESS)
 
-# RTL of revision C's sign-off: a copy of the frozen RTL with the patches in eco/revc/ applied.
-# They change assertions only, so the netlists of revision A stay its implementation.
-REVC_SOURCE := $(REVC)/src/rtl/patched
-$(REVC_SOURCE): $(shell find rtl -type f) $(wildcard eco/revc/*.patch)
-	rm -rf $(REVC)/src
-	mkdir -p $(REVC)/src
-	cp -r rtl $(REVC)/src/rtl
-	for patch in $(sort $(wildcard eco/revc/*.patch)); do patch -d $(REVC)/src -p1 < $$patch || exit 1; done
-	touch $@
-
 # whole sign-off of one level of revision C
-$(addprefix signoff-revc-,$(LEVELS)): signoff-revc-%: gds-revc-% $(REVC_SOURCE)
+$(addprefix signoff-revc-,$(LEVELS)): signoff-revc-%: gds-revc-% $(PATCHED_SOURCE)
 	signoff run signoff/$*.revc.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*-revc
 
 # the project's own checks on revision C
@@ -81,11 +71,12 @@ $(addprefix signoff-revc-,$(LEVELS)): signoff-revc-%: gds-revc-% $(REVC_SOURCE)
 checks-revc: revc check-frozen-revc
 	$(REVC_ENV) $(MAKE) -k checks CHECK_DIR=$(REVC)/checks LEVEL_BUILD=$(REVC)
 
-# Compare each level's ECO result with its start. It stands in for the sign-off's frozen check
-# on a level that the ECO left unchanged, where that check stops.
+# Compare the ECO result of each level that the ECO left unchanged with its start. It stands in
+# for the sign-off's frozen check, which stops on such a layout; the sign-off judges the others.
+REVC_FROZEN_STANDIN := vxp_bank
 check-frozen-revc: revc
 	status=0; \
-	for level in $(LEVELS); do \
+	for level in $(REVC_FROZEN_STANDIN); do \
 	  python3 scripts/eco_frozen.py build/$$level/final.def $(REVC)/$$level/final.def || status=1; \
 	done; \
 	exit $$status

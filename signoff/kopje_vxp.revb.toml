@@ -3,7 +3,7 @@ include = ["signoff/kopje_vxp.limits.toml", "signoff/kopje_vxp.common.toml"]
 name = "kopje_vxp-revb"
 design = "designs/revb/kopje_vxp.json"
 
-# The layout under judgement: the ECO's, or revision A's with -D build=build for its timing at the new clock.
+# The layout under judgement: the ECO's on A1, or A1's own with -D build=build/a1 for its timing at the new clock.
 [vars]
 build = "build/revb"
 

@@ -3,7 +3,7 @@ include = ["signoff/vxp_keysort.limits.toml", "signoff/vxp_keysort.common.toml"]
 name = "vxp_keysort-revc"
 design = "designs/revc/vxp_keysort.json"
 
-# The layout under judgement: the ECO's, or revision A's with -D build=build for its timing at the new clock.
+# The layout under judgement: the ECO's on A1, or A1's own with -D build=build/a1 for its timing at the new clock.
 [vars]
 build = "build/revc"
 

@@ -1,14 +1,14 @@
 {
   "top": "vxp_bank",
   "files": [
-    "rtl/vxp_pkg.sv",
-    "rtl/vxp_bank.sv",
-    "rtl/vxp_bank_ctl.sv",
-    "rtl/vxp_bank_fifo.sv",
-    "rtl/vxp_clock_gate.sv",
-    "rtl/vxp_drain.sv",
-    "rtl/vxp_rmw.sv",
-    "rtl/vxp_sram.sv"
+    "build/patched/rtl/vxp_pkg.sv",
+    "build/patched/rtl/vxp_bank.sv",
+    "build/patched/rtl/vxp_bank_ctl.sv",
+    "build/patched/rtl/vxp_bank_fifo.sv",
+    "build/patched/rtl/vxp_clock_gate.sv",
+    "build/patched/rtl/vxp_drain.sv",
+    "build/patched/rtl/vxp_rmw.sv",
+    "build/patched/rtl/vxp_sram.sv"
   ],
   "inc": [],
   "clocks": [
@@ -27,24 +27,24 @@
     "top": "kopje_vxp_tb",
     "instance": "dut.u_bank0",
     "files": [
-      "rtl/kopje_vxp.sv",
-      "rtl/vxp_batch.sv",
-      "rtl/vxp_bitonic.sv",
-      "rtl/vxp_cdc.sv",
-      "rtl/vxp_count.sv",
-      "rtl/vxp_dist.sv",
-      "rtl/vxp_in_reg.sv",
-      "rtl/vxp_keysort.sv",
-      "rtl/vxp_ks_fifo.sv",
-      "rtl/vxp_merge.sv",
-      "rtl/vxp_merge_pair.sv",
-      "rtl/vxp_morton.sv",
-      "rtl/vxp_quant.sv",
-      "rtl/vxp_regport.sv",
-      "rtl/vxp_rst_sync.sv",
-      "rtl/vxp_seq.sv",
-      "rtl/vxp_serial.sv",
-      "rtl/vxp_sync.sv",
+      "build/patched/rtl/kopje_vxp.sv",
+      "build/patched/rtl/vxp_batch.sv",
+      "build/patched/rtl/vxp_bitonic.sv",
+      "build/patched/rtl/vxp_cdc.sv",
+      "build/patched/rtl/vxp_count.sv",
+      "build/patched/rtl/vxp_dist.sv",
+      "build/patched/rtl/vxp_in_reg.sv",
+      "build/patched/rtl/vxp_keysort.sv",
+      "build/patched/rtl/vxp_ks_fifo.sv",
+      "build/patched/rtl/vxp_merge.sv",
+      "build/patched/rtl/vxp_merge_pair.sv",
+      "build/patched/rtl/vxp_morton.sv",
+      "build/patched/rtl/vxp_quant.sv",
+      "build/patched/rtl/vxp_regport.sv",
+      "build/patched/rtl/vxp_rst_sync.sv",
+      "build/patched/rtl/vxp_seq.sv",
+      "build/patched/rtl/vxp_serial.sv",
+      "build/patched/rtl/vxp_sync.sv",
       "tb/kopje_vxp_tb.sv"
     ],
     "inc": [],

@@ -1,16 +1,16 @@
 {
   "top": "vxp_keysort",
   "files": [
-    "build/revc/src/rtl/vxp_pkg.sv",
-    "build/revc/src/rtl/vxp_batch.sv",
-    "build/revc/src/rtl/vxp_bitonic.sv",
-    "build/revc/src/rtl/vxp_clock_gate.sv",
-    "build/revc/src/rtl/vxp_dist.sv",
-    "build/revc/src/rtl/vxp_keysort.sv",
-    "build/revc/src/rtl/vxp_ks_fifo.sv",
-    "build/revc/src/rtl/vxp_morton.sv",
-    "build/revc/src/rtl/vxp_quant.sv",
-    "build/revc/src/rtl/vxp_serial.sv"
+    "build/patched/rtl/vxp_pkg.sv",
+    "build/patched/rtl/vxp_batch.sv",
+    "build/patched/rtl/vxp_bitonic.sv",
+    "build/patched/rtl/vxp_clock_gate.sv",
+    "build/patched/rtl/vxp_dist.sv",
+    "build/patched/rtl/vxp_keysort.sv",
+    "build/patched/rtl/vxp_ks_fifo.sv",
+    "build/patched/rtl/vxp_morton.sv",
+    "build/patched/rtl/vxp_quant.sv",
+    "build/patched/rtl/vxp_serial.sv"
   ],
   "inc": [],
   "clocks": [
@@ -29,22 +29,22 @@
     "top": "kopje_vxp_tb",
     "instance": "dut.u_keysort",
     "files": [
-      "build/revc/src/rtl/kopje_vxp.sv",
-      "build/revc/src/rtl/vxp_bank.sv",
-      "build/revc/src/rtl/vxp_bank_ctl.sv",
-      "build/revc/src/rtl/vxp_bank_fifo.sv",
-      "build/revc/src/rtl/vxp_cdc.sv",
-      "build/revc/src/rtl/vxp_count.sv",
-      "build/revc/src/rtl/vxp_drain.sv",
-      "build/revc/src/rtl/vxp_in_reg.sv",
-      "build/revc/src/rtl/vxp_merge.sv",
-      "build/revc/src/rtl/vxp_merge_pair.sv",
-      "build/revc/src/rtl/vxp_regport.sv",
-      "build/revc/src/rtl/vxp_rmw.sv",
-      "build/revc/src/rtl/vxp_rst_sync.sv",
-      "build/revc/src/rtl/vxp_seq.sv",
-      "build/revc/src/rtl/vxp_sram.sv",
-      "build/revc/src/rtl/vxp_sync.sv",
+      "build/patched/rtl/kopje_vxp.sv",
+      "build/patched/rtl/vxp_bank.sv",
+      "build/patched/rtl/vxp_bank_ctl.sv",
+      "build/patched/rtl/vxp_bank_fifo.sv",
+      "build/patched/rtl/vxp_cdc.sv",
+      "build/patched/rtl/vxp_count.sv",
+      "build/patched/rtl/vxp_drain.sv",
+      "build/patched/rtl/vxp_in_reg.sv",
+      "build/patched/rtl/vxp_merge.sv",
+      "build/patched/rtl/vxp_merge_pair.sv",
+      "build/patched/rtl/vxp_regport.sv",
+      "build/patched/rtl/vxp_rmw.sv",
+      "build/patched/rtl/vxp_rst_sync.sv",
+      "build/patched/rtl/vxp_seq.sv",
+      "build/patched/rtl/vxp_sram.sv",
+      "build/patched/rtl/vxp_sync.sv",
       "tb/kopje_vxp_tb.sv"
     ],
     "inc": [],
