@@ -4,28 +4,38 @@ HANDOFF := build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff
 HANDOFF_PROGRESS := { grep --line-buffered -E '^(abstract|handoff|lef|model|Error):' || true; }
-HANDOFF_REVISIONS := A B C
+# The delivered layouts: metal revision 1 of each speed grade, A1, B1 and C1. HANDOFF_REVISIONS=A
+# gives revision A's views of releases 1.0 and 1.1.
+HANDOFF_REVISIONS ?= A1 B1 C1
 
 # build folder, settings and constraints of each revision
-revision_build = $(if $(filter B,$(1)),$(REVB),$(if $(filter C,$(1)),$(REVC),build))
-revision_env = $(if $(filter B,$(1)),$(REVB_ENV),$(if $(filter C,$(1)),$(REVC_ENV)))
-revision_constraints = $(if $(filter B,$(1)),constraints/revb,$(if $(filter C,$(1)),constraints/revc,constraints))
+revision_build = $(if $(filter B1,$(1)),$(REVB),$(if $(filter C1,$(1)),$(REVC),$(if $(filter A1,$(1)),$(A1),build)))
+revision_env = $(if $(filter B1,$(1)),$(REVB_ENV),$(if $(filter C1,$(1)),$(REVC_ENV),$(if $(filter A1,$(1)),$(A1_ENV))))
+revision_constraints = $(if $(filter B1,$(1)),constraints/revb,$(if $(filter C1,$(1)),constraints/revc,constraints))
 
 # The top's views come from its routed layout and the partitions' views of the same revision,
 # each corner in a session of its own. The SoC times the top at SS and FF only.
 build/kopje_vxp/abstract/inputs.sha: $(ABSTRACTS)
+$(A1)/kopje_vxp/abstract/inputs.sha: $(A1_ABSTRACTS)
 $(REVB)/kopje_vxp/abstract/inputs.sha: $(REVB_ABSTRACTS)
 $(REVC)/kopje_vxp/abstract/inputs.sha: $(REVC_ABSTRACTS)
 
 # Run these sessions on the check thread count. The variable is private, so that the layout
 # stages below keep the command line that their stamps hold.
-build/kopje_vxp/abstract/views.sha $(REVB)/kopje_vxp/abstract/views.sha $(REVC)/kopje_vxp/abstract/views.sha: \
+build/kopje_vxp/abstract/views.sha $(A1)/kopje_vxp/abstract/views.sha $(REVB)/kopje_vxp/abstract/views.sha \
+		$(REVC)/kopje_vxp/abstract/views.sha: \
 	private THREADS = $(CHECK_THREADS)
 
 build/kopje_vxp/abstract/views.sha: build/kopje_vxp/abstract/inputs.sha
 	@echo "layout: abstract of kopje_vxp"
 	LEVEL=kopje_vxp CORNER=ss $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ss.log | $(HANDOFF_PROGRESS)
 	LEVEL=kopje_vxp CORNER=ff $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ff.log | $(HANDOFF_PROGRESS)
+	cd $(@D) && sha256sum kopje_vxp.lef ss.lib ff.lib > views.sha
+
+$(A1)/kopje_vxp/abstract/views.sha: $(A1)/kopje_vxp/abstract/inputs.sha
+	@echo "layout: abstract of kopje_vxp for A1"
+	$(A1_ENV) LEVEL=kopje_vxp CORNER=ss $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ss.log | $(HANDOFF_PROGRESS)
+	$(A1_ENV) LEVEL=kopje_vxp CORNER=ff $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ff.log | $(HANDOFF_PROGRESS)
 	cd $(@D) && sha256sum kopje_vxp.lef ss.lib ff.lib > views.sha
 
 $(REVB)/kopje_vxp/abstract/views.sha: $(REVB)/kopje_vxp/abstract/inputs.sha
@@ -42,8 +52,8 @@ $(REVC)/kopje_vxp/abstract/views.sha: $(REVC)/kopje_vxp/abstract/inputs.sha
 
 # Hand-off folders of every revision: routed database, GDS, LEF, Liberty, netlist, SPEF and the
 # standalone SDC of every level. The views are then read back and timed.
-.PHONY: handoff handoff-sdc handoff-check handoff-check-sdc handoff-check-lef handoff-check-model
-handoff: all revb revc $(foreach prefix,abstract- abstract-revb- abstract-revc-,$(addprefix $(prefix),$(LEVELS)))
+.PHONY: handoff handoff-sdc handoff-check handoff-check-sdc handoff-check-lef handoff-check-model handoff-check-die-shapes
+handoff: a1 revb revc $(foreach prefix,abstract-a1- abstract-revb- abstract-revc-,$(addprefix $(prefix),$(LEVELS)))
 	@$(foreach revision,$(HANDOFF_REVISIONS),source=$(call revision_build,$(revision)); revision=$(revision); \
 	  for level in $(LEVELS); do \
 	    folder=$(HANDOFF)/rev$$revision/$$level; \
@@ -79,9 +89,8 @@ handoff_sdc_sessions = $(foreach revision,$(HANDOFF_REVISIONS),$(foreach level,$
 # Write the standalone SDC of every level, mode and corner from the final layout. The top is
 # read flat, so the parasitics of every level are written first.
 handoff-sdc:
-	$(MAKE) check-parasitics
-	$(REVB_ENV) $(MAKE) check-parasitics CHECK_DIR=$(REVB)/checks
-	$(REVC_ENV) $(MAKE) check-parasitics CHECK_DIR=$(REVC)/checks
+	$(foreach revision,$(HANDOFF_REVISIONS),$(call revision_env,$(revision)) $(MAKE) check-parasitics \
+	  CHECK_DIR=$(call revision_build,$(revision))/checks || exit 1;)
 	$(call handoff_sdc_sessions,write)
 
 # Read each view back: the standalone SDC against the project's constraints, the top's LEF in a
@@ -92,6 +101,7 @@ handoff-check:
 	$(MAKE) handoff-check-model
 	$(MAKE) handoff-check-sdc
 	$(MAKE) handoff-check-lef
+	$(MAKE) handoff-check-die-shapes
 	$(foreach revision,$(HANDOFF_REVISIONS),for corner in ss ff; do \
 	  HANDOFF_DIR=$(HANDOFF)/rev$(revision) CORNER=$$corner FLAT_FIGURES=$(call handoff_flat,$(revision))/func_$$corner/figures.txt \
 	    $(PNR_RUN) scripts/model_timing.tcl 2>&1 | tee $(HANDOFF)/rev$(revision)/model_$$corner.log \
@@ -114,9 +124,8 @@ endef
 # The top's models against flat timing of the same paths, whose port figures come from the
 # functional sessions of the flat check
 handoff-check-model:
-	$(MAKE) check-flat
-	$(REVB_ENV) $(MAKE) check-flat CHECK_DIR=$(REVB)/checks
-	$(REVC_ENV) $(MAKE) check-flat CHECK_DIR=$(REVC)/checks
+	$(foreach revision,$(HANDOFF_REVISIONS),$(call revision_env,$(revision)) $(MAKE) check-flat \
+	  CHECK_DIR=$(call revision_build,$(revision))/checks || exit 1;)
 	$(foreach revision,$(HANDOFF_REVISIONS),$(foreach corner,ss ff,$(call handoff_model_session,$(revision),$(corner))))
 
 define handoff_model_session
@@ -127,3 +136,15 @@ define handoff_model_session
 		| tee $(call handoff_logs,$(1))/model_$(2).log | $(HANDOFF_PROGRESS)
 
 endef
+
+# Every shape of each level's hand-off GDS and LEF within its die. Each level is checked, and the
+# target fails if any shape stands outside.
+handoff-check-die-shapes:
+	status=0; \
+	$(foreach revision,$(HANDOFF_REVISIONS),for level in $(LEVELS); do \
+	  folder=$(HANDOFF)/rev$(revision)/$$level; \
+	  echo "handoff: die shapes of revision $(revision), $$level"; \
+	  $(KLAYOUT_PYTHON) scripts/check_die_shapes.py --def $$folder/$$level.def --gds $$folder/$$level.gds \
+	    --lef $$folder/$$level.lef --macro $$level || status=1; \
+	done;) \
+	exit $$status
