@@ -1,8 +1,4 @@
-# Metal revision 1 of revision A (A1): a metal-only ECO on revision A's routed databases
-#
-# The stage cuts back the supply wires that stand past the die and keeps every other shape
-# (runs/eco_metal.rst). The partitions run first; the top then reads their A1 views. Revisions B
-# and C start their timing ECOs from these databases.
+# A1: metal-only ECO on revision A's routed databases
 
 A1 := build/a1
 A1_ENV = BUILD_ROOT=$(A1) START_ROOT=build
@@ -15,8 +11,8 @@ $(addprefix trim-a1-,$(LEVELS)): trim-a1-%: $(A1)/%/final.odb ;
 $(addprefix gds-a1-,$(LEVELS)): gds-a1-%: $(A1)/%/final.gds ;
 $(addprefix abstract-a1-,$(LEVELS)): abstract-a1-%: $(A1)/%/abstract/views.sha ;
 
-# The stage starts from revision A's final database. Its timing before and after comes from the
-# same script as the timing ECOs'.
+# The stage starts from revision A's final database, and the top reads the partitions' A1 views.
+# Its timing before and after comes from the timing ECOs' script.
 $(A1)/%/trim/inputs.sha: build/%/final.odb build/%/final.spef constraints/%.func.sdc constraints/%.shift.sdc \
 		flow/trim_supply.tcl flow/eco_timing.tcl flow/config.tcl flow/%.tcl FORCE
 	@mkdir -p $(@D)

@@ -1,9 +1,4 @@
-# Metal-only ECO: supply shapes at the die edge
-#
-# Cuts back each supply wire that stands past the die to the die edge, where the cut keeps the
-# layer's minimum width and the part outside is not also drawn by a via of the same net. Every other
-# supply shape outside the die is kept and listed with its reason. No cell, signal wire, signal pin
-# or clock tree cell is touched.
+# Supply shapes cut to the die
 
 source [file join [file dirname [info script]] config.tcl]
 
@@ -19,7 +14,7 @@ set die [$block getDieArea]
 lassign [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] die_x0 die_y0 die_x1 die_y1
 puts "supplies: $level from $start_dir/final.odb"
 
-# How far a box stands past the die, and the box cut to the die
+# Measure how far a box stands past the die, and cut a box to the die
 proc overhang {box} {
   global die_x0 die_y0 die_x1 die_y1
   return [tcl::mathfunc::max 0 [expr {$die_x0 - [$box xMin]}] [expr {$die_y0 - [$box yMin]}] \
@@ -31,7 +26,7 @@ proc clipped {box} {
     [expr {min([$box xMax], $die_x1)}] [expr {min([$box yMax], $die_y1)}]]
 }
 
-# The parts of a box outside the die, as rectangles
+# List the parts of a box outside the die
 proc outside_parts {box} {
   global die_x0 die_y0 die_x1 die_y1
   lassign [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] x0 y0 x1 y1
@@ -47,7 +42,7 @@ proc outside_parts {box} {
   return $parts
 }
 
-# Does one of the boxes contain the rectangle?
+# Find a box that contains the rectangle
 proc contained {rect boxes} {
   lassign $rect x0 y0 x1 y1
   foreach box $boxes {
@@ -80,7 +75,8 @@ foreach net [$block getNets] {
 }
 
 # Decide for each supply shape outside the die
-# Each kept shape is counted under its reason, with its layer and how far it stands out.
+# A wire is cut only where the cut keeps the layer's width and no via pad of the same net draws the
+# part outside, because cutting the outer rails and their stacks would leave the outer rows unfed.
 set log [open $reports/shapes.txt w]
 puts $log "# level $level, die $die_x0 $die_y0 $die_x1 $die_y1 (database units)"
 puts $log "# action net kind layer shape x0 y0 x1 y1 overhang"
@@ -220,7 +216,7 @@ puts $out "pins_cut $pins_cut"
 close $out
 puts "supplies: [llength $cuts] wires and $pins_cut pins cut to the die edge"
 
-# The grids must still join every supply pin
+# Check that both grids still reach every supply pin
 check_supplies
 
 # Write the database, DEF and netlist
@@ -229,7 +225,7 @@ write_def $build_dir/final.def
 write_verilog $build_dir/final.v
 puts "saved $build_dir/final.odb"
 
-# The router's rule check on the result
+# Run the router's rule check
 drt::check_drc -output_file $reports/drc.rpt
 set file [open $reports/drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $file]]

@@ -1,13 +1,5 @@
 #!/usr/bin/env python3
-"""Check that every shape of a level's GDS and abstract LEF lies within its die.
-
-The die is the DIEAREA of the level's DEF. In the GDS every shape of the top cell and of every cell
-below it is taken at its place in the top cell; in the LEF every pin port and obstruction rectangle
-or polygon is compared with the macro's SIZE, whose origin is the die's lower left corner.
-
-Exit status 0 when every shape lies within the die, 1 when any stands outside it, and 2 when an
-input cannot be read or holds nothing to check.
-"""
+"""Shapes of a level's GDS and LEF against its die."""
 
 import argparse
 import re
@@ -145,7 +137,8 @@ def describe(box, die):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.split("\n")[0])
+    parser = argparse.ArgumentParser(description="Check that every shape of a level's GDS and LEF lies within its die. "
+                                     "Exit status 1 if any stands outside, 2 if an input cannot be read.")
     parser.add_argument("--def", dest="def_path", required=True, help="the level's DEF, for its die")
     parser.add_argument("--gds", help="the level's GDS")
     parser.add_argument("--lef", help="the level's abstract LEF")
