@@ -42,12 +42,14 @@ while ``scan_en`` is high.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the three revisions under ``build/handoff/revA/``,
-``build/handoff/revB/`` and ``build/handoff/revC/``, one folder per level, and then runs ``make
-handoff-check``, which reads them back (``HANDOFF_REVISIONS=C`` limits both to one revision).
-Revision A runs ``clk`` at 0.9804 ns, revision B at 0.9412 ns and revision C at 0.8888 ns.
-Revisions B and C are timing ECOs of revision A with the same pins, outline and function, so any
-of them can be placed in the same slot.
+``make handoff`` builds the views of the delivered layouts under ``build/handoff/revA1/``,
+``build/handoff/revB1/`` and ``build/handoff/revC1/``, one folder per level, and then runs ``make
+handoff-check``, which reads them back (``HANDOFF_REVISIONS=C1`` limits both to one revision, and
+``HANDOFF_REVISIONS=A`` gives revision A's views of releases 1.0 and 1.1). A1, B1 and C1 are metal
+revision 1 of revisions A, B and C: A1 is revision A with its supply straps and supply pins cut back
+to the die edges by a metal-only ECO, and B1 and C1 are the timing ECOs of revisions B and C made
+on A1 (``runs/eco_metal.rst``). A1 runs ``clk`` at 0.9804 ns, B1 at 0.9412 ns and C1 at 0.8888 ns.
+All three have the same pins, outline and function, so any of them can be placed in the same slot.
 
 .. list-table::
    :header-rows: 1
@@ -96,9 +98,24 @@ The top's LEF abstract
 The abstract is a block of 362.88 x 192.51 um. The stream pins are on M5 on the north edge, in the
 order of ``flow/stream_pins.txt``. The clocks, resets, register port and scan pins are on M4 on the
 west edge. M1 to M7 are blocked over the whole outline, and no layer above M7 is blocked. ``VDD``
-and ``VSS`` are pins on 34 M7 straps each, at a 10.8 um pitch, which you connect from M8. The
-straps stand 9 nm past the north and south edges, as they do in the GDS. Each supply pin also has
-small shapes on M1, M2 and M6 where the rails and the M6 straps end at the east and west edges.
+and ``VSS`` are pins on 34 M7 straps each, at a 10.8 um pitch, which you connect from M8. In A1, B1
+and C1 the straps, and their pin shapes in the LEF and the GDS, end on the north and south edges of
+the die; in revision A they stood 9 nm past both edges. Each supply pin also has small shapes on
+M1, M2 and M6 where the rails and the M6 straps end at the east and west edges.
+
+Some shapes still stand past the die, in every revision, and a neighbour placed against the block
+must leave room for them (``make handoff-check-die-shapes`` lists them):
+
+- North edge: the top's last row of cells, its VDD rails on M1 and M2 with their V1 cuts (9 nm), and
+  the via stacks from that rail to the VDD M5 straps (up to 23 nm, on M2 to M5 and V1 to V4).
+- South edge: each partition's first row, with its VSS rails, V1 cuts and via stacks, at the same
+  distances.
+- Every outer row: the standard cells' own drawing, which the kit draws past the cell boundary on
+  its rail side (gate cut 22 nm, M1 rail 9 nm, and base layers).
+
+No shape stands past the west or east edge. These shapes cannot be cut back by a change to the
+metal alone: the outer row's supply reaches the grid only through them. Holding them inside needs
+a floorplan whose rows stop short of the die edges.
 
 ``make handoff-check`` places one instance of ``kopje_vxp`` in a scratch floorplan and checks the
 outline against the routed die, a pin for every port, the edge of every pin and the stream pin

@@ -440,3 +440,53 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - release 1.1: A SIGNOFF PASS at every level; B, and C's bank and top, SIGNOFF FAIL on the frozen tool rows alone (and levels at the top); C's key-and-sort SIGNOFF PASS; make exit status 2, ``release.rst``
+   * - overhang-1
+     - 65982be
+     - all three, rev. A
+     - supply shapes and GDS and LEF shapes past the die
+     -
+     -
+     -
+     -
+     -
+     - bank 23 nm, key-and-sort 23 nm, top 23 nm (M7 straps 9 nm), cells 22 nm, ``eco_metal.rst``
+   * - metal-1
+     - a99d38a
+     - all three, A1, B1, C1
+     - metal-only ECO (supply shapes cut to the die), then the timing ECOs of B and C on it
+     - +138.7, +74.3, +204.9 (A1)
+     - 0
+     - +12.4, +10.3, +10.3 (A1)
+     -
+     - 0
+     - top: 68 M7 straps and pins cut; partitions unchanged; C1 key-and-sort 51 changed, ``eco_metal.rst``
+   * - signoff-5
+     - a99d38a
+     - ``vxp_bank`` A1
+     - whole sign-off, ``--record``
+     - +144.5 (sign-off)
+     - 0
+     - +12.3 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN, 27 passed, open: frozen and goals tool rows, IR 0.31%, ``eco_metal.rst``
+   * - signoff-5
+     - a99d38a
+     - ``vxp_keysort`` A1
+     - whole sign-off, ``--record``
+     - +89.7 (sign-off)
+     - 0
+     - +12.1 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN, 26 passed, open: frozen and goals tool rows, IR 0.25%, ``eco_metal.rst``
+   * - signoff-5
+     - a99d38a
+     - ``kopje_vxp`` A1
+     - whole sign-off, ``--record``
+     - +207.6 (sign-off)
+     - 0
+     - +9.9 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN, 29 passed, open: levels; frozen passes, IR 1.37% VDD, ``eco_metal.rst``
