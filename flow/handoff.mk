@@ -94,19 +94,20 @@ handoff-sdc:
 	$(call handoff_sdc_sessions,write)
 
 # Read each view back: the standalone SDC against the project's constraints, the top's LEF in a
-# scratch floorplan, the top's models against flat timing, and the top from the partitions' views
+# scratch floorplan, the top's models against flat timing, the top from the partitions' views, and
+# the die shapes of every level
 # The sessions run one after the other, because the flat check writes the parasitics that the
 # top's SDC sessions read.
 handoff-check:
 	$(MAKE) handoff-check-model
 	$(MAKE) handoff-check-sdc
 	$(MAKE) handoff-check-lef
-	$(MAKE) handoff-check-die-shapes
 	$(foreach revision,$(HANDOFF_REVISIONS),for corner in ss ff; do \
 	  HANDOFF_DIR=$(HANDOFF)/rev$(revision) CORNER=$$corner FLAT_FIGURES=$(call handoff_flat,$(revision))/func_$$corner/figures.txt \
 	    $(PNR_RUN) scripts/model_timing.tcl 2>&1 | tee $(HANDOFF)/rev$(revision)/model_$$corner.log \
 	    | $(HANDOFF_PROGRESS) || exit 1; \
 	done;)
+	$(MAKE) handoff-check-die-shapes
 
 handoff-check-sdc:
 	$(call handoff_sdc_sessions,read)
