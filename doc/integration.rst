@@ -89,8 +89,11 @@ All three have the same pins, outline and function, so any of them can be placed
      - timing the level alone in functional and scan shift mode
 
 The figures below are the project's own timing of the final layouts, not the sign-off's. They come
-from ``make handoff`` at commit eff44db (run handoff-1 in ``runs/handoff.rst``), and those of
-revision C from ``make handoff HANDOFF_REVISIONS=C`` at commit 41bccf5 (run handoff-2).
+from ``make handoff`` on revisions A and B at commit eff44db (run handoff-1 in ``runs/handoff.rst``)
+and on revision C at commit 41bccf5 (run handoff-2). Run handoff-3 wrote the views of A1, B1 and C1
+at commit f15e453 and read them back with the same results: the timing models and parasitics of A1,
+B1 and C1 equal those of revisions A, B and C byte for byte, and only the top's supply pins in its
+LEF differ.
 
 The top's LEF abstract
 ~~~~~~~~~~~~~~~~~~~~~~

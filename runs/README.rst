@@ -490,3 +490,23 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - SIGNOFF OPEN, 29 passed, open: levels; frozen passes, IR 1.37% VDD, ``eco_metal.rst``
+   * - ir-1
+     - f15e453
+     - ``kopje_vxp`` rev. A
+     - sign-off power and drop only, for the comparison with A1
+     -
+     -
+     -
+     -
+     -
+     - VDD 1.3652%, VSS 0.3606%, equal to A1's, ``eco_metal.rst``
+   * - handoff-3
+     - f15e453
+     - all three, A1, B1, C1
+     - hand-off views
+     - +428.3, +389.1, +336.7 from the views
+     - 0
+     - +37.4 from the views
+     -
+     -
+     - views read back; die-shape check fails at every level, ``handoff.rst``

@@ -194,7 +194,10 @@ stage would fail it. The partitions' layouts equal revision A's, so their frozen
 figure. Both stand as 'tool:' rows in ``signoff/pending``, with ``make check-frozen-a1`` standing
 in (0 of 7,180 and 0 of 16,873 cells changed). The top's ``levels`` check reads those two verdicts.
 
-The top's timing, power and drop equal revision A's: setup +207.6 ps, hold +9.9 ps, 63.27 mW, and a
-static drop of 1.3652% on VDD and 0.3606% on VSS. Cutting the M7 straps by 9 nm at each end
-removed no via. The DRC (on sampled windows) and the LVS trace passed at every level, as they did
+The top's timing and power equal revision A's of run release-2: setup +207.6 ps, hold +9.9 ps,
+63.27 mW. Its static drop is 1.3652% on VDD and 0.3606% on VSS, the same to the last digit as
+revision A's top in run ir-1 (``signoff run signoff/kopje_vxp.toml --only power,ir`` on revision A's
+layout, at commit f15e453), with the worst points at the same cells. Cutting the M7 straps by 9 nm
+at each end removed no via, and the sign-off feeds each rail over its 34 M7 pin shapes in both. The
+partitions' drops equal revision A's, since their layouts do (0.31% and 0.25%). The DRC (on sampled windows) and the LVS trace passed at every level, as they did
 on revision A.

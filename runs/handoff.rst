@@ -118,3 +118,39 @@ the site grid. The models differ from flat timing by the clock arrival of each p
 332 ps) and by at most 1.54 ps besides. The top from the partitions' views read +336.7 ps setup at SS
 across the partitions' edges (flat +336.1 ps) and +37.4 ps hold at FF (flat +36.9 ps). The tables
 are in the integration notes.
+
+A1, B1 and C1 (run handoff-3)
+-----------------------------
+
+Run handoff-3 is ``make handoff THREADS=4 CHECK_THREADS=3`` at commit f15e453, on the layouts of
+run metal-1: A1, and revisions B and C made on it (B1 and C1). It wrote the views of every level of
+the three into ``build/handoff/revA1/``, ``revB1/`` and ``revC1/``, the top's LEF and SS and FF
+models from the top's layout and the partitions' views of the same revision, each corner in a
+session of its own, and the standalone SDC of every level, mode and corner. It took 15 minutes and
+ended with exit status 2, on the die-shape check below.
+
+The read-back passed apart from that check:
+
+- The standalone SDC gave the same worst slack as the project's constraints in all 36 sessions, to
+  0.01 ps, with 358, 540 and 890 figures compared in each session of the bank, the key-and-sort
+  partition and the top.
+- Each revision's top LEF read back as a block of 362.880 x 192.510 um with 442 pins (330 on the
+  north edge, 110 on the west edge), ``VDD`` and ``VSS`` with 34 shapes each on M7, and placed on the
+  site grid.
+- The top's models differ from flat timing by the clock arrival of each port group (92 to 332 ps)
+  and by at most 1.54 ps besides, in each revision.
+- The top timed from the partitions' views read setup across the partitions' edges at SS of
+  +428.3, +389.1 and +336.7 ps (flat +427.7, +388.5 and +336.1 ps) for A1, B1 and C1, and hold at
+  FF of +37.4 ps in each (flat +36.9 ps).
+
+The die-shape check (``make handoff-check-die-shapes``) failed on every level of the three
+revisions, as it does on revision A's views. In the top's LEF the 68 M7 pin shapes now end on the
+die edges, but the outer rails, their V1 cuts and via stacks, and the standard cells' own drawing
+still stand up to 23 nm past the north and south edges (``eco_metal.rst``)::
+
+    die-shapes: build/handoff/revA1/kopje_vxp/kopje_vxp.gds: 443857 shapes in its cells, 45499 placed shapes outside the die (362.880 x 192.510 um)
+    die-shapes: build/handoff/revA1/kopje_vxp/kopje_vxp.lef: 11803 shapes, 10928 outside the macro's 362.880 x 192.510 um
+
+The target ran that check before timing the top from the partitions' views, so its failure stopped
+those six sessions. They were run afterwards by hand with the target's commands, on the same
+views, and gave the figures above; commit 4213439 puts the check last.
