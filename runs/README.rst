@@ -510,3 +510,13 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - views read back; die-shape check fails at every level, ``handoff.rst``
+   * - signoff-6
+     - f2e444c
+     - ``kopje_vxp`` B1 and C1
+     - sign-off frozen, size and goals, ``--record``
+     -
+     -
+     -
+     -
+     -
+     - changed_cells_pct 0 recorded at both tops, missing from the record in release-3, ``release.rst``

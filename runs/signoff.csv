@@ -30,6 +30,7 @@ kopje_vxp-a1,timed_endpoints,21054
 kopje_vxp-a1,wire_length_um,165399
 kopje_vxp-revb,bench_tile_cycles,2050
 kopje_vxp-revb,cell_area_um2,2911.03
+kopje_vxp-revb,changed_cells_pct,0
 kopje_vxp-revb,core_area_um2,8328.1
 kopje_vxp-revb,die_area_um2,69858
 kopje_vxp-revb,excepted_endpoints,1868
@@ -44,6 +45,7 @@ kopje_vxp-revb,timed_endpoints,21054
 kopje_vxp-revb,wire_length_um,165399
 kopje_vxp-revc,bench_tile_cycles,2050
 kopje_vxp-revc,cell_area_um2,2911.03
+kopje_vxp-revc,changed_cells_pct,0
 kopje_vxp-revc,core_area_um2,8328.1
 kopje_vxp-revc,die_area_um2,69858
 kopje_vxp-revc,excepted_endpoints,1868
