@@ -520,3 +520,13 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - changed_cells_pct 0 recorded at both tops, missing from the record in release-3, ``release.rst``
+   * - release-3
+     - f15e453
+     - all three, A1, B1, C1
+     - whole sign-off with the release bars, clean checkout
+     - +144.5, +89.7, +207.6 (A1); +105.3, +50.5, +173.1 (B1); +52.9, +16.3, +120.7 (C1) (sign-off)
+     - 0
+     - +12.3, +12.1, +9.9 (A1, B1); +12.3, +11.1, +9.9 (C1) (sign-off)
+     - 0
+     - 0
+     - release 1.2: C1's key-and-sort SIGNOFF PASS; the other partitions FAIL on the frozen tool rows, the tops on levels (B1 and C1 also record); make exit status 2, ``release.rst``

@@ -201,3 +201,21 @@ layout, at commit f15e453), with the worst points at the same cells. Cutting the
 at each end removed no via, and the sign-off feeds each rail over its 34 M7 pin shapes in both. The
 partitions' drops equal revision A's, since their layouts do (0.31% and 0.25%). The DRC (on sampled windows) and the LVS trace passed at every level, as they did
 on revision A.
+
+Release (run release-3)
+-----------------------
+
+Run release-3 signed off A1, B1 and C1 from a clean checkout of commit f15e453 with the release
+bars (``release.rst``). C1's key-and-sort partition gives SIGNOFF PASS. The other partitions stop
+on the frozen check of an unchanged layout, and the tops pass their frozen checks and goals and
+fail on ``levels`` (and, in B1 and C1, on a figure missing from the record, added in commit
+6c2df8a). Timing, drop and power equal release 1.1's at every level.
+
+What was not done
+-----------------
+
+- No supply shape of the partitions was cut, and the top keeps its north rail and stacks: the
+  outer rows' supply runs through them. The die-shape check fails on every delivered view.
+- Rows held back from the die edge, which would keep every shape inside, need a new floorplan and
+  placement, so they are outside a metal-only change.
+- No SoC floorplan placed the block against a neighbour.

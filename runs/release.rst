@@ -1,3 +1,182 @@
+Release 1.2
+===========
+
+Release 1.2 is commit f15e453. It delivers metal revision 1 of the three speed grades: A1, revision
+A with its supply straps and supply pins cut back to the die by a metal-only ECO, and B1 and C1, the
+timing ECOs of revisions B and C made on A1 (``eco_metal.rst``). Run release-3 built it from a fresh
+clone of that commit with an empty build folder and ran::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release
+
+The target built every level of A1, B1 and C1, flushed their scan chains, ran the whole sign-off of
+every level of each (sign-off command 1.6d) and then the project's own checks on each. It took
+2 hours 39 minutes (13:52 to 16:31), and its largest process held 5.6 GB. ``make`` exited with
+status 2: the recipe returns 1 once everything has run, because some runs failed.
+
+Verdicts
+--------
+
+Only C1's key-and-sort partition is signed off::
+
+    SIGNOFF FAIL vxp_bank-a1 (not signed off): 28 passed; failed: frozen, goals
+    SIGNOFF FAIL vxp_keysort-a1 (not signed off): 27 passed; failed: frozen, goals
+    SIGNOFF FAIL kopje_vxp-a1 (not signed off): 30 passed; failed: levels
+    SIGNOFF FAIL vxp_bank-revb (not signed off): 28 passed; failed: frozen, goals
+    SIGNOFF FAIL vxp_keysort-revb (not signed off): 27 passed; failed: frozen, goals
+    SIGNOFF FAIL kopje_vxp-revb (not signed off): 29 passed; failed: levels, record
+    SIGNOFF FAIL vxp_bank-revc (not signed off): 28 passed; failed: frozen, goals
+    SIGNOFF PASS vxp_keysort-revc: 29 passed
+    SIGNOFF FAIL kopje_vxp-revc (not signed off): 29 passed; failed: levels, record
+
+Three causes account for every failure:
+
+- The partitions that no ECO changes (both in A1 and B1, the bank in C1) have a final layout equal to
+  revision A's, byte for byte. The frozen check stops on such a layout ("frozen.start is the final
+  layout itself"), and the changed-cell goal then has no figure. These are the 'tool:' rows of
+  ``signoff/pending``; ``make check-frozen-a1``, ``-revb`` and ``-revc`` stand in and find no cell
+  changed.
+- Each top reads those verdicts in ``levels``.
+- The tops of B1 and C1 failed ``record`` on one figure: ``changed_cells_pct`` was not in
+  ``runs/signoff.csv``. The frozen check now judges those tops, since their layout differs from
+  revision A's in the M7 straps, so the share is measured there for the first time, and the record
+  was not renewed before the release. Commit 6c2df8a adds it from run signoff-6 (``--only
+  frozen,size,goals --record`` on both tops). A whole run of B1's top at commit 6c2df8a then passed
+  the record's ``listed`` and ``changed_cells_pct`` items; it failed the record's power item
+  (3.81 mW against 64.00 mW), because the partitions' reports, from which the top adds their power,
+  were not in its build folder.
+
+The tops pass their own frozen check (nine kept items in A1, seven in B1 and C1, 0 changes each)
+and their goals: no cell changed, and in A1 two nets rerouted, VDD and VSS. Every other check
+passed at every level.
+
+Figures
+-------
+
+Timing, drop and power are the sign-off's own: setup at SS, hold at FF, static drop on the worse
+rail, power of the workload run at SS.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Setup (ps)
+     - Hold (ps)
+     - Changed instances
+     - SLVT
+     - Drop VDD / VSS
+     - Power (mW)
+   * - ``vxp_bank``
+     - A1
+     - +144.5
+     - +12.3
+     - 0 of 7,180
+     - 0.4%
+     - 0.29% / 0.31%
+     - 14.13
+   * - ``vxp_keysort``
+     - A1
+     - +89.7
+     - +12.1
+     - 0 of 16,873
+     - 2.2%
+     - 0.25% / 0.23%
+     - 3.04
+   * - ``kopje_vxp``
+     - A1
+     - +207.6
+     - +9.9
+     - 0
+     - 2.9% (block 1.6%)
+     - 1.37% / 0.36%
+     - 63.27
+   * - ``vxp_bank``
+     - B1
+     - +105.3
+     - +12.3
+     - 0 of 7,180
+     - 0.4%
+     - 0.30% / 0.32%
+     - 14.26
+   * - ``vxp_keysort``
+     - B1
+     - +50.5
+     - +12.1
+     - 0 of 16,873
+     - 2.2%
+     - 0.26% / 0.24%
+     - 3.14
+   * - ``kopje_vxp``
+     - B1
+     - +173.1
+     - +9.9
+     - 0 (0.00%)
+     - 2.9% (block 1.6%)
+     - 1.41% / 0.37%
+     - 64.00
+   * - ``vxp_bank``
+     - C1
+     - +52.9
+     - +12.3
+     - 0 of 7,180
+     - 0.4%
+     - 0.32% / 0.34%
+     - 14.46
+   * - ``vxp_keysort``
+     - C1
+     - +16.3
+     - +11.1
+     - 51 (0.30%; the sign-off's goal 0.40%)
+     - 2.5%
+     - 0.27% / 0.25%
+     - 3.30
+   * - ``kopje_vxp``
+     - C1
+     - +120.7
+     - +9.9
+     - 0 (0.00%)
+     - 2.9% (block 1.7%)
+     - 1.47% / 0.39%
+     - 65.12
+
+These equal the figures of revisions A, B and C in run release-2, since the metal-only ECO changed
+no cell and no signal wire. The changed instances of the partitions come from ``make
+check-frozen-a1``, ``-revb`` and ``-revc``, the others from the sign-off's frozen check, and the
+SLVT share from ``make checks-a1``, ``-revb`` and ``-revc``. The release bars of the function
+checks gave the same results as in release 1.1 at every level: all mutants 30 of 30, control
+mutants 15 of 20 in the bank, 19 of 20 in the key-and-sort partition and 20 of 20 at the top, lines
+100% in the partitions and 99.9% at the top, and every gate-level run passing. Every revision's
+sign-off read the RTL with the two FIFO assertions patched (``eco/rtl/``).
+
+Own checks
+----------
+
+Every own check that ``make signoff`` runs passed on A1, B1 and C1:
+
+- The scan flush passed all 16 chains of the final netlists at the top (2 in the bank, 4 in the
+  key-and-sort partition) in each revision, 66 chain runs in all.
+- Flat timing across the hierarchy met setup and hold in both modes at SS and FF. Func setup at SS
+  and hold at FF: +74.4 and +9.7 ps (A1), +35.2 and +9.7 ps (B1), +9.5 and +9.7 ps (C1). Shift setup
+  at SS: +845.5, +806.3 and +753.9 ps.
+- The level checks passed 10 of 10 in each revision, the four-state reset run ended with ``RESET X
+  PASS`` in each, and the exception coverage passed in both modes at SS and FF.
+- The frozen comparisons of the partitions that the sign-off cannot judge found no cell changed
+  (0 of 7,180 in the bank, 0 of 16,873 in the key-and-sort partition), with pins and outline kept.
+
+Not run or not judged
+---------------------
+
+- Only C1's key-and-sort partition is signed off; the other levels are not, for the causes above.
+- The die-shape check of the hand-off (``make handoff-check-die-shapes``, run handoff-3) fails on
+  every level: the outer rails, their via stacks and the standard cells' own drawing still stand
+  up to 23 nm past the north and south edges. ``make signoff`` does not run it.
+- The unfixed revision A is not judged by ``make signoff`` any more. Its record is release 1.1
+  (commit 39d42c8, run release-2).
+- The frozen RTL keeps its FIFO assertions, which can fire from some random power-up states
+  (``eco_revc.rst``); every delivered revision's sign-off reads the patched copy.
+- The SRAM has only a typical timing view and no layout, so every figure that involves it is an
+  estimate, and it is a black box in DRC and LVS. The sign-off's DRC runs on sampled windows.
+
 Release 1.1
 ===========
 
