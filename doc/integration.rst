@@ -46,8 +46,8 @@ Hand-off views
 ``build/handoff/revB1/`` and ``build/handoff/revC1/``, one folder per level, and then runs ``make
 handoff-check``, which reads them back (``HANDOFF_REVISIONS=C1`` limits both to one revision, and
 ``HANDOFF_REVISIONS=A`` gives revision A's views of releases 1.0 and 1.1). A1, B1 and C1 are metal
-revision 1 of revisions A, B and C: A1 is revision A with its supply straps and supply pins cut back
-to the die edges by a metal-only ECO, and B1 and C1 are the timing ECOs of revisions B and C made
+revision 1 of revisions A, B and C: A1 is revision A with the top's M7 supply straps and supply pins
+cut back to the die edges by a metal-only ECO, and B1 and C1 are the timing ECOs of revisions B and C made
 on A1 (``runs/eco_metal.rst``). A1 runs ``clk`` at 0.9804 ns, B1 at 0.9412 ns and C1 at 0.8888 ns.
 All three have the same pins, outline and function, so any of them can be placed in the same slot.
 

@@ -19,8 +19,8 @@ the scan flush and the project's own checks on each ([runs/release.rst](runs/rel
 commits after f15e453 change documents, records and the order of the hand-off checks only.
 
 The delivered layouts are metal revision 1 of each speed grade. A1 is revision A (1.02 GHz, a
-0.9804 ns clock) with its supply straps and supply pins cut back to the die by a metal-only ECO,
-and B1 (1.0625 GHz, 0.9412 ns) and C1 (1.125 GHz, 0.8888 ns) are the timing ECOs of revisions B and
+0.9804 ns clock) with the top's M7 supply straps and supply pins cut back to the die by a
+metal-only ECO (no partition shape could be cut without cutting the outer rows' supply), and B1 (1.0625 GHz, 0.9412 ns) and C1 (1.125 GHz, 0.8888 ns) are the timing ECOs of revisions B and
 C made on A1 ([runs/eco_metal.rst](runs/eco_metal.rst)). `make signoff` no longer judges the
 unfixed revision A. Its record is release 1.1 (commit 39d42c8, run release-2), where it gave
 SIGNOFF PASS at every level.
