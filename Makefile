@@ -36,7 +36,8 @@ gds-%: build/%/final.gds ;
 abstract-%: build/%/abstract/views.sha ;
 
 # Each stamp holds the hash of a stage's inputs, script and settings, and changes only with them.
-build/%/floorplan/inputs.sha: build/%/synth/netlist.v constraints/%.func.sdc flow/floorplan.tcl flow/config.tcl flow/%.tcl FORCE
+build/%/floorplan/inputs.sha: build/%/synth/netlist.v constraints/%.func.sdc flow/floorplan.tcl flow/config.tcl flow/%.tcl \
+		flow/pins/%.pins FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --word "$(PNR_RUN)"
 
 build/%/scan/inputs.sha: build/%/floorplan/floorplan.odb flow/scan.tcl flow/config.tcl flow/%.tcl FORCE
@@ -63,9 +64,8 @@ build/%/gds/inputs.sha: build/%/final.def flow/gds.py FORCE
 build/%/abstract/inputs.sha: build/%/final.odb build/%/final.spef constraints/%.func.sdc flow/abstract.tcl flow/config.tcl flow/%.tcl FORCE
 	@$(STAMP) $@ $(filter-out FORCE,$^) --word "$(PNR_RUN)"
 
-# The top reads the routed partitions' abstracts and places its stream pins from a list. Its GDS
-# takes the partitions' own.
-build/kopje_vxp/floorplan/inputs.sha: flow/stream_pins.txt $(ABSTRACTS)
+# The top reads the routed partitions' abstracts. Its GDS takes the partitions' own.
+build/kopje_vxp/floorplan/inputs.sha: $(ABSTRACTS)
 build/kopje_vxp/place/inputs.sha: $(ABSTRACTS)
 build/kopje_vxp/cts/inputs.sha: $(ABSTRACTS)
 build/kopje_vxp/route/inputs.sha: $(ABSTRACTS)

@@ -454,7 +454,32 @@ whole multiples of eight placement sites, so that every partition pin lands on t
 
 The point pins stand over the key-and-sort partition and the voxel pins beside them, in the stream
 switch's order (``flow/stream_pins.txt``). Clocks, resets, the register port and the scan pins are on
-the west edge. Every partition pin is on the north edge, on M5.
+the west edge. Every partition pin is on the north edge, on M5. Each level's signal pins keep the
+layer, place and size of revision A as released: the floorplan lays them from the level's pin list
+(``flow/pins/``), and ``make check-pins`` compares every final layout with that list.
+
+Row inset
+~~~~~~~~~
+
+Every shape of a level lies inside its die, so that the block and each partition abut their
+neighbours without overlap. Where a row lies on a die edge, its outer rail is centred on the edge,
+and the shapes drawn on it stand past the edge: the via stacks from the rail to the M5 straps and the
+M5 pads over them reach 23 nm out, and the cells' own drawing in that row (gate cut) 22 nm (run
+overhang-1). The rows therefore stop one row height (0.270 um) short of the north and south edges of
+each partition and of the top's north edge. One row is the least inset that keeps every row on the
+kit's grids: the M2 tracks repeat every 0.270 um from the die origin, so rows that start on a whole
+row keep the cells' pins on the same tracks, and the 23 nm shapes then end 247 nm inside the edge.
+The top's core is held back one row at its south edge as well: no row stands there, since the
+partitions do, but the grid runs its M7 straps, which are the top's supply pins, 9 nm past the
+core's north and south edges (the half width of a rail), and a core on the die edge put them past
+it. The rails, straps and supply pins then end inside the die by construction, with no step after
+the grid: the top's M7 straps run from 0.261 to 192.249 um, the partitions' M6 straps end on their
+west and east edges. No shape stands past a west or east edge, where the rows end on cell
+boundaries (run overhang-1); the SRAM columns stand flush with those edges. The dies, the partitions' places in the top, the SRAMs' places and
+orientations and every signal pin stay as revision A has them. The SRAMs and the partitions keep
+their places on the die edges, across the bands that the core keeps clear. ``make check-floorplan`` fails a
+row that comes within one row of a north or south die edge, and ``make check-die-shapes`` fails any
+shape of a level's GDS or LEF outside its die.
 
 A bank holds its four SRAMs (16.72 x 84 um, pins on M4 along one side) in two columns of two, flush
 with the bank's west and east edges. The west column is mirrored so that both columns face a logic

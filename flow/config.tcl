@@ -70,6 +70,9 @@ set partitions {vxp_bank vxp_keysort}
 set block_lefs {}
 set block_view_folders {}
 
+# signal pins as revision A was released
+set pin_list_file $flow_dir/pins/$level.pins
+
 source $flow_dir/$level.tcl
 
 # Read the technology, the cells and the macros, with the Liberty of each corner named.

@@ -62,9 +62,26 @@ if {$macro_layout eq "partition_row"} {
 puts [format "floorplan: die %.3f x %.3f um, aspect %.2f" $die_width $die_height \
   [expr {$die_width / $die_height}]]
 
+# Hold the rows back from the die edges that the level's settings name, by whole rows, so that
+# the outer rails, their via stacks and the cells' own drawing stay inside the die.
+lassign $row_inset inset_south inset_north
+set core_bottom [expr {$inset_south * $row_height}]
+set core_top [expr {$die_height - $inset_north * $row_height}]
+puts [format "floorplan: core from y %.3f to %.3f um, rows held back %d south and %d north" \
+  $core_bottom $core_top $inset_south $inset_north]
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list 0 0 $die_width $die_height] -site $site_name
+  -core_area [list 0 $core_bottom $die_width $core_top] -site $site_name
 source $platform_dir/openRoad/make_tracks.tcl
+
+# Place a macro with its lower left corner at x, y by the database. The SRAMs and the partitions
+# stand flush with the die edges, across the bands that the rows and the grid keep clear, where the
+# macro placer refuses a place outside the core.
+proc place_exact {inst x y orient} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  $inst setOrient $orient
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
+}
 
 # Place the SRAM columns
 # Both columns keep their pin edge towards the middle: the macro's pins are on its west side
@@ -80,9 +97,9 @@ if {$macro_layout eq "sram_columns"} {
     set tier [expr {$index % $column_size}]
     set y [expr {$tier == 0 ? 0.0 : $die_height - ($column_size - $tier) * $height}]
     if {$column == 0} {
-      place_macro -macro_name $name -location [list 0 $y] -orientation MY -exact
+      place_exact $inst 0 $y MY
     } else {
-      place_macro -macro_name $name -location [list [expr {$die_width - $width}] $y] -orientation R0 -exact
+      place_exact $inst [expr {$die_width - $width}] $y R0
     }
     puts "floorplan: $name at column $column, tier $tier"
     incr index
@@ -107,9 +124,8 @@ if {$macro_layout eq "partition_row"} {
   foreach name $order {
     set inst [$block findInst $name]
     lassign [master_size $inst] width height
-    place_macro -macro_name $name -location [list $x 0] -orientation R0 -exact
+    place_exact $inst $x 0 R0
     puts [format "floorplan: %s at x %.3f" $name $x]
-    set middle_x($name) [expr {$x + $width / 2.0}]
     set x [expr {$x + $width + $channel_width}]
   }
 }
@@ -122,63 +138,34 @@ lassign $macro_halo halo_x halo_y
 cut_rows -halo_width_x $halo_x -halo_width_y $halo_y -row_min_width $row_min_width
 check_macros
 
-# Place the stream pins in file order
-proc track_x {layer_name x} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set layer [[[$block getDb] getTech] findLayer $layer_name]
-  set grid [$block findTrackGrid $layer]
-  set origin [lindex [$grid getGridX] 0]
-  set pitch [expr {[lindex [$grid getGridX] 1] - $origin}]
-  set position [expr {round(($x * $dbu - $origin) / double($pitch)) * $pitch + $origin}]
-  return [expr {double($position) / $dbu}]
-}
-
-if {[info exists stream_pin_file]} {
-  set stream_pins {}
-  set file [open $stream_pin_file]
-  foreach line [split [read $file] \n] {
-    set line [string trim $line]
-    if {$line ne "" && ![string match #* $line]} {
-      lappend stream_pins $line
-    }
+# Place the signal pins from the level's pin list
+# The list holds every signal pin's layer, place and box as revision A was released, so that the
+# SoC and the top see the same pins on every layout; it stops on a port that it does not hold.
+set listed [dict create]
+set file [open $pin_list_file]
+foreach line [split [read $file] \n] {
+  if {[string trim $line] eq "" || [string match #* $line]} {
+    continue
   }
-  close $file
-  set point_pins [lsearch -all -inline -glob $stream_pins pt_*]
-  set keysort [lindex $middle 0]
-  set x [expr {$middle_x($keysort) - [llength $point_pins] * $stream_pin_pitch / 2.0}]
-  foreach pin $stream_pins {
-    if {[$block findBTerm $pin] eq "NULL"} {
-      error "flow stop: stream pin $pin is no port of $level"
-    }
-    place_pin -pin_name $pin -layer $pin_layer -location [list [track_x $pin_layer $x] $die_height] \
-      -force_to_die_boundary
-    set x [expr {$x + $stream_pin_pitch}]
+  lassign $line name direction layer x y x0 y0 x1 y1
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "flow stop: listed pin $name is no port of $level"
   }
-  puts "floorplan: [llength $stream_pins] stream pins placed in file order"
-}
-
-# Place the other pins
-if {[info exists side_pin_layer]} {
-  set band_bottom [expr {$row_top + $halo_y}]
-  place_pins -hor_layers $side_pin_layer -ver_layers $pin_layer \
-    -exclude top:* -exclude bottom:* -exclude right:* -exclude left:0-$band_bottom
-} else {
-  set logic_left 0.0
-  set logic_right $die_width
-  foreach inst $macros {
-    set box [$inst getBBox]
-    set center [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-    if {$center < $die_width / 2.0} {
-      set logic_left [expr {max($logic_left, [$box xMax] / double($dbu) + $halo_x)}]
-    } else {
-      set logic_right [expr {min($logic_right, [$box xMin] / double($dbu) - $halo_x)}]
-    }
+  if {[$bterm getIoType] ne $direction} {
+    error "flow stop: pin $name is [$bterm getIoType] in the netlist and $direction in the list"
   }
-  place_pins -hor_layers M4 -ver_layers $pin_layer \
-    -exclude left:* -exclude right:* -exclude bottom:* \
-    -exclude top:0-$logic_left -exclude top:$logic_right-$die_width
+  place_pin -pin_name $name -layer $layer -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -pin_size [list [expr {double($x1 - $x0) / $dbu}] [expr {double($y1 - $y0) / $dbu}]]
+  dict set listed $name 1
 }
+close $file
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ni {POWER GROUND} && ![dict exists $listed [$bterm getName]]} {
+    error "flow stop: port [$bterm getName] of $level is not in $pin_list_file"
+  }
+}
+puts "floorplan: [dict size $listed] signal pins placed from the pin list"
 
 report_size
 save_stage floorplan

@@ -16,8 +16,9 @@ set row_middle vxp_keysort
 set channel_width 11.6
 set band_height 24.0
 set macro_halo {1.0 1.0}
-set stream_pin_file $flow_dir/stream_pins.txt
-set stream_pin_pitch 0.192
+# core held back from the die edges, south and north: the partitions stand on the south edge, and
+# the grid's straps run to the core's edges (specification, Floorplan)
+set row_inset {1 1}
 set pin_layer M5
 set side_pin_layer M4
 set max_routing_layer M7

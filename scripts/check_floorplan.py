@@ -16,6 +16,8 @@ TOLERANCE_PCT = 0.5
 EDGE_UM = 0.5
 CHANNEL_MAX_UM = 12.0
 TAP_REACH_UM = 30.0
+# rows that the floorplan keeps clear at the north and south die edges (specification, Floorplan)
+ROW_INSET_MIN = 1
 
 # orientation of a macro against the side that its R0 pin edge turns to
 TURNS = {
@@ -196,6 +198,18 @@ def main():
         checker.check(f"utilization at the floorplan {utilization:.1f}% (target {target:.0f}%)", faults)
     else:
         print(f"info utilization at the floorplan {utilization:.1f}% with the partitions counted")
+
+    # rows held back from the north and south die edges
+    faults = []
+    for name, design in (("floorplan", floorplan), ("placement", placed)):
+        low = design["die"][1] + ROW_INSET_MIN * site[1]
+        high = design["die"][3] - ROW_INSET_MIN * site[1]
+        for row in design["rows"]:
+            if row[1] < low - 0.0005 or row[3] > high + 0.0005:
+                faults.append(f"{name}: the row from y {row[1]:.3f} to {row[3]:.3f} um lies within "
+                              f"{ROW_INSET_MIN} row of a die edge")
+    checker.check(f"rows held back {ROW_INSET_MIN} row ({ROW_INSET_MIN * site[1]:.3f} um) or more "
+                  f"from the north and south die edges", faults)
 
     # macro keep-outs
     halo_x, halo_y = (float(value) for value in settings["macro_halo"])
