@@ -164,8 +164,8 @@ FORCE:
 # the project's own checks beside the sign-off
 -include flow/checks.mk
 
-# A1, revision A with its supply shapes cut to the die, and revisions B and C built on it
--include flow/a1.mk
+# A2, layout revision 2 of revision A, and revisions B2 and C2 built on it
+-include flow/a2.mk
 -include flow/revb.mk
 -include flow/revc.mk
 
@@ -177,23 +177,20 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of every level of the delivered layouts, A1, B1 and C1, one at a time because a
+# Whole sign-off of every level of the delivered layouts, A2, B2 and C2, one at a time because a
 # run needs up to 36 GB, then the project's own checks on each. The top's run reads the
-# partitions' verdicts, so they go first. Revision A's own configurations (signoff-LEVEL) stay for
-# the record of releases 1.0 and 1.1.
+# partitions' verdicts, so they go first. Releases 1.0 to 1.2 are built and signed off at their
+# own commits (README).
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-.PHONY: signoff $(addprefix signoff-,$(LEVELS))
-signoff: a1 revb revc flush-final-a1 flush-final-revb flush-final-revc
+.PHONY: signoff
+signoff: all revb revc flush-final flush-final-revb flush-final-revc
 	status=0; \
-	for level in $(LEVELS); do $(MAKE) signoff-a1-$$level || status=1; done; \
+	for level in $(LEVELS); do $(MAKE) signoff-a2-$$level || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) signoff-revb-$$level || status=1; done; \
 	for level in $(LEVELS); do $(MAKE) signoff-revc-$$level || status=1; done; \
-	$(MAKE) -k checks-a1 || status=1; \
+	$(MAKE) -k checks-a2 || status=1; \
 	$(MAKE) -k checks-revb || status=1; \
 	$(MAKE) -k checks-revc || status=1; \
 	exit $$status
-
-$(addprefix signoff-,$(LEVELS)): signoff-%: gds-%
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/$*

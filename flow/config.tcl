@@ -48,6 +48,9 @@ set sram_gate_cell ICGx8DC_ASAP7_75t_L
 set sram_branch_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
 set sram_clock_lead 40.0
 
+# port buffers held as they are through the repairs (a level's setting)
+set keep_port_buffers 0
+
 # timing repair after the tree
 set setup_margin 10.0
 set hold_margin 10.0

@@ -13,6 +13,26 @@ file mkdir $reports
 # Every port that switches must meet a buffer, and the clock and the held scan enable are left out.
 buffer_ports -inputs -outputs
 
+# Keep the port buffers where the level's settings ask
+# Setup repair may remove a port buffer as a buffer on the path, which leaves the port on logic.
+if {$keep_port_buffers} {
+  set kept {}
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[string match BUF* [[$inst getMaster] getName]]} {
+        lappend kept [$inst getName]
+      }
+    }
+  }
+  set_dont_touch [get_cells $kept]
+  puts "cts: [llength $kept] port buffers kept from repair"
+}
+
 # Take the SRAM clock gates off the clock
 # The tree builder would balance each SRAM with the registers. The gates are hung on a branch of
 # their own once the tree stands, so that the SRAMs are clocked ahead of their registers.

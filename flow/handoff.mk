@@ -4,25 +4,24 @@ HANDOFF := build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff
 HANDOFF_PROGRESS := { grep --line-buffered -E '^(abstract|handoff|lef|model|Error):' || true; }
-# The delivered layouts: metal revision 1 of each speed grade, A1, B1 and C1. HANDOFF_REVISIONS=A
-# gives revision A's views of releases 1.0 and 1.1.
-HANDOFF_REVISIONS ?= A1 B1 C1
+# The delivered layouts: A2, layout revision 2 of revision A, and the timing ECOs B2 and C2 on it.
+# HANDOFF_REVISIONS=C2 limits the views and their checks to one revision.
+HANDOFF_REVISIONS ?= A2 B2 C2
 
 # build folder, settings and constraints of each revision
-revision_build = $(if $(filter B1,$(1)),$(REVB),$(if $(filter C1,$(1)),$(REVC),$(if $(filter A1,$(1)),$(A1),build)))
-revision_env = $(if $(filter B1,$(1)),$(REVB_ENV),$(if $(filter C1,$(1)),$(REVC_ENV),$(if $(filter A1,$(1)),$(A1_ENV))))
-revision_constraints = $(if $(filter B1,$(1)),constraints/revb,$(if $(filter C1,$(1)),constraints/revc,constraints))
+revision_build = $(if $(filter B2,$(1)),$(REVB),$(if $(filter C2,$(1)),$(REVC),build))
+revision_env = $(if $(filter B2,$(1)),$(REVB_ENV),$(if $(filter C2,$(1)),$(REVC_ENV)))
+revision_constraints = $(if $(filter B2,$(1)),constraints/revb,$(if $(filter C2,$(1)),constraints/revc,constraints))
 
 # The top's views come from its routed layout and the partitions' views of the same revision,
 # each corner in a session of its own. The SoC times the top at SS and FF only.
 build/kopje_vxp/abstract/inputs.sha: $(ABSTRACTS)
-$(A1)/kopje_vxp/abstract/inputs.sha: $(A1_ABSTRACTS)
 $(REVB)/kopje_vxp/abstract/inputs.sha: $(REVB_ABSTRACTS)
 $(REVC)/kopje_vxp/abstract/inputs.sha: $(REVC_ABSTRACTS)
 
 # Run these sessions on the check thread count. The variable is private, so that the layout
 # stages below keep the command line that their stamps hold.
-build/kopje_vxp/abstract/views.sha $(A1)/kopje_vxp/abstract/views.sha $(REVB)/kopje_vxp/abstract/views.sha \
+build/kopje_vxp/abstract/views.sha $(REVB)/kopje_vxp/abstract/views.sha \
 		$(REVC)/kopje_vxp/abstract/views.sha: \
 	private THREADS = $(CHECK_THREADS)
 
@@ -30,12 +29,6 @@ build/kopje_vxp/abstract/views.sha: build/kopje_vxp/abstract/inputs.sha
 	@echo "layout: abstract of kopje_vxp"
 	LEVEL=kopje_vxp CORNER=ss $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ss.log | $(HANDOFF_PROGRESS)
 	LEVEL=kopje_vxp CORNER=ff $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ff.log | $(HANDOFF_PROGRESS)
-	cd $(@D) && sha256sum kopje_vxp.lef ss.lib ff.lib > views.sha
-
-$(A1)/kopje_vxp/abstract/views.sha: $(A1)/kopje_vxp/abstract/inputs.sha
-	@echo "layout: abstract of kopje_vxp for A1"
-	$(A1_ENV) LEVEL=kopje_vxp CORNER=ss $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ss.log | $(HANDOFF_PROGRESS)
-	$(A1_ENV) LEVEL=kopje_vxp CORNER=ff $(PNR_RUN) flow/abstract.tcl 2>&1 | tee $(@D)/ff.log | $(HANDOFF_PROGRESS)
 	cd $(@D) && sha256sum kopje_vxp.lef ss.lib ff.lib > views.sha
 
 $(REVB)/kopje_vxp/abstract/views.sha: $(REVB)/kopje_vxp/abstract/inputs.sha
@@ -53,7 +46,7 @@ $(REVC)/kopje_vxp/abstract/views.sha: $(REVC)/kopje_vxp/abstract/inputs.sha
 # Hand-off folders of every revision: routed database, GDS, LEF, Liberty, netlist, SPEF and the
 # standalone SDC of every level. The views are then read back and timed.
 .PHONY: handoff handoff-sdc handoff-check handoff-check-sdc handoff-check-lef handoff-check-model handoff-check-die-shapes
-handoff: a1 revb revc $(foreach prefix,abstract-a1- abstract-revb- abstract-revc-,$(addprefix $(prefix),$(LEVELS)))
+handoff: all revb revc $(foreach prefix,abstract- abstract-revb- abstract-revc-,$(addprefix $(prefix),$(LEVELS)))
 	@$(foreach revision,$(HANDOFF_REVISIONS),source=$(call revision_build,$(revision)); revision=$(revision); \
 	  for level in $(LEVELS); do \
 	    folder=$(HANDOFF)/rev$$revision/$$level; \

@@ -33,3 +33,7 @@ set top_strap_pitch 10.8
 
 # placement
 set place_density 0.60
+
+# Keep the port buffers: setup repair took the buffer of reg_req out of A2's first layout, and the
+# sign-off then failed the port there (runs/layout_rev2.rst).
+set keep_port_buffers 1

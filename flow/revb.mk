@@ -1,7 +1,7 @@
-# Revision B: timing ECO on the A1 databases (revision A with its supply shapes cut to the die)
+# Revision B2: timing ECO on the A2 databases (layout revision 2 of revision A)
 
 REVB := build/revb
-REVB_ENV = BUILD_ROOT=$(REVB) START_ROOT=$(A1) CONSTRAINT_DIR=constraints/revb
+REVB_ENV = BUILD_ROOT=$(REVB) START_ROOT=build CONSTRAINT_DIR=constraints/revb
 REVB_ABSTRACTS := $(foreach p,$(PARTITIONS),$(REVB)/$p/abstract/views.sha)
 REVB_PROGRESS := { grep --line-buffered -E '^(constraints|eco|supplies|abstract|gds|Error):' || true; }
 
@@ -11,9 +11,9 @@ $(addprefix eco-,$(LEVELS)): eco-%: $(REVB)/%/final.odb ;
 $(addprefix gds-revb-,$(LEVELS)): gds-revb-%: $(REVB)/%/final.gds ;
 $(addprefix abstract-revb-,$(LEVELS)): abstract-revb-%: $(REVB)/%/abstract/views.sha ;
 
-# The ECO starts from A1's final database and its parasitics. The top's round reads the
+# The ECO starts from A2's final database and its parasitics. The top's round reads the
 # partitions' revision B views.
-$(REVB)/%/eco/inputs.sha: $(A1)/%/final.odb $(A1)/%/final.spef constraints/revb/%.func.sdc \
+$(REVB)/%/eco/inputs.sha: build/%/final.odb build/%/final.spef constraints/revb/%.func.sdc \
 		constraints/revb/%.shift.sdc flow/eco.tcl flow/eco_timing.tcl flow/config.tcl flow/%.tcl FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(filter-out FORCE,$^) --word "$(PNR_RUN)"
@@ -70,7 +70,7 @@ checks-revb: revb check-frozen-revb
 
 # Compare the ECO result of each level that the ECO left unchanged with its start. It stands in
 # for the sign-off's frozen check, which stops on such a layout; the sign-off judges the others.
-REVB_FROZEN_STANDIN := vxp_bank vxp_keysort
+REVB_FROZEN_STANDIN := vxp_bank vxp_keysort kopje_vxp
 check-frozen-revb: revb
 	status=0; \
 	for level in $(REVB_FROZEN_STANDIN); do \
@@ -78,7 +78,7 @@ check-frozen-revb: revb
 	done; \
 	exit $$status
 
-# Scan flush of revision B's final netlists, against the chain lists of the revision A placement
+# Scan flush of revision B's final netlists, against the chain lists of the A2 placement
 # that the ECO starts from
 .PHONY: flush-final-revb $(addprefix flush-final-revb-,$(SCAN_LEVELS))
 flush-final-revb: $(addprefix flush-final-revb-,$(SCAN_LEVELS))

@@ -1,10 +1,10 @@
-# Revision C: timing ECO on the A1 databases (revision A with its supply shapes cut to the die)
+# Revision C2: timing ECO on the A2 databases (layout revision 2 of revision A)
 
 REVC := build/revc
 # The ECO repairs setup to 10 ps on the layout stages' own timing, which reads like flat timing
 # across the hierarchy and up to 22 ps worse than the sign-off (runs/eco_revc.rst).
 REVC_SETUP_MARGIN := 10.0
-REVC_ENV = BUILD_ROOT=$(REVC) START_ROOT=$(A1) CONSTRAINT_DIR=constraints/revc ECO_SETUP_MARGIN=$(REVC_SETUP_MARGIN)
+REVC_ENV = BUILD_ROOT=$(REVC) START_ROOT=build CONSTRAINT_DIR=constraints/revc ECO_SETUP_MARGIN=$(REVC_SETUP_MARGIN)
 REVC_ABSTRACTS := $(foreach p,$(PARTITIONS),$(REVC)/$p/abstract/views.sha)
 REVC_PROGRESS := { grep --line-buffered -E '^(constraints|eco|supplies|abstract|gds|Error):' || true; }
 
@@ -14,9 +14,9 @@ $(addprefix eco-revc-,$(LEVELS)): eco-revc-%: $(REVC)/%/final.odb ;
 $(addprefix gds-revc-,$(LEVELS)): gds-revc-%: $(REVC)/%/final.gds ;
 $(addprefix abstract-revc-,$(LEVELS)): abstract-revc-%: $(REVC)/%/abstract/views.sha ;
 
-# The ECO starts from A1's final database and its parasitics. The top's round reads the
+# The ECO starts from A2's final database and its parasitics. The top's round reads the
 # partitions' revision C views.
-$(REVC)/%/eco/inputs.sha: $(A1)/%/final.odb $(A1)/%/final.spef constraints/revc/%.func.sdc \
+$(REVC)/%/eco/inputs.sha: build/%/final.odb build/%/final.spef constraints/revc/%.func.sdc \
 		constraints/revc/%.shift.sdc flow/eco.tcl flow/eco_timing.tcl flow/config.tcl flow/%.tcl FORCE
 	@mkdir -p $(@D)
 	@$(STAMP) $@ $(filter-out FORCE,$^) --word "$(PNR_RUN)" --word "$(REVC_SETUP_MARGIN)"
@@ -73,7 +73,7 @@ checks-revc: revc check-frozen-revc
 
 # Compare the ECO result of each level that the ECO left unchanged with its start. It stands in
 # for the sign-off's frozen check, which stops on such a layout; the sign-off judges the others.
-REVC_FROZEN_STANDIN := vxp_bank
+REVC_FROZEN_STANDIN := vxp_bank kopje_vxp
 check-frozen-revc: revc
 	status=0; \
 	for level in $(REVC_FROZEN_STANDIN); do \
@@ -81,7 +81,7 @@ check-frozen-revc: revc
 	done; \
 	exit $$status
 
-# Scan flush of revision C's final netlists, against the chain lists of the revision A placement
+# Scan flush of revision C's final netlists, against the chain lists of the A2 placement
 # that the ECO starts from
 .PHONY: flush-final-revc $(addprefix flush-final-revc-,$(SCAN_LEVELS))
 flush-final-revc: $(addprefix flush-final-revc-,$(SCAN_LEVELS))

@@ -189,8 +189,12 @@ def main():
             macro_area += width * height
         else:
             std_area += width * height
+    # over the core of a partition, the die's width and the rows' height, and over the top's die,
+    # whose rows fill the band alone
     fp_die = floorplan["die"]
-    utilization = 100.0 * (std_area + macro_area) / ((fp_die[2] - fp_die[0]) * (fp_die[3] - fp_die[1]))
+    fp_rows = floorplan["rows"] if "utilization" in settings and floorplan["rows"] else [fp_die]
+    core_height = max(row[3] for row in fp_rows) - min(row[1] for row in fp_rows)
+    utilization = 100.0 * (std_area + macro_area) / ((fp_die[2] - fp_die[0]) * core_height)
     if "utilization" in settings:
         target = 100.0 * float(settings["utilization"][0])
         faults = [] if abs(utilization - target) <= TOLERANCE_PCT else [

@@ -55,8 +55,12 @@ def areas(design, macros):
             macro_area += width * height
         elif is_logic(macro):
             std_area += width * height
+    # The core spans the die's width and the rows' height, since the rows stop short of the north
+    # and south die edges.
     die = design["die"]
-    return std_area, macro_area, (die[2] - die[0]) * (die[3] - die[1])
+    rows = design["rows"] or [die]
+    height = max(row[3] for row in rows) - min(row[1] for row in rows)
+    return std_area, macro_area, (die[2] - die[0]) * height
 
 
 def pick_def(build, level):

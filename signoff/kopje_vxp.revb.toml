@@ -3,7 +3,7 @@ include = ["signoff/kopje_vxp.limits.toml", "signoff/kopje_vxp.common.toml"]
 name = "kopje_vxp-revb"
 design = "designs/revb/kopje_vxp.json"
 
-# The layout under judgement: the ECO's on A1, or A1's own with -D build=build/a1 for its timing at the new clock.
+# The layout under judgement: the ECO's on A2, or A2's own with -D build=build for its timing at the new clock.
 [vars]
 build = "build/revb"
 
@@ -33,11 +33,11 @@ lef = "$build/vxp_keysort/abstract/vxp_keysort.lef"
 gds = "$build/vxp_keysort/final.gds"
 lib = { slow = "$build/vxp_keysort/abstract/ss.lib", typical = "$build/vxp_keysort/abstract/tt.lib", fast = "$build/vxp_keysort/abstract/ff.lib" }
 
-# The timing ECO starts from the routed revision A layout and keeps all but sizes and buffers.
+# The timing ECO starts from the routed A2 layout and keeps all but sizes and buffers.
 [frozen]
 start = "build/kopje_vxp/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-reason = "revision B is a timing ECO on the signed-off revision A layout"
+reason = "revision B is a timing ECO on the signed-off A2 layout, layout revision 2 of revision A"
 
 # Revision B's clock
 [[goal]]

@@ -3,7 +3,7 @@ include = ["signoff/vxp_keysort.limits.toml", "signoff/vxp_keysort.common.toml"]
 name = "vxp_keysort-revc"
 design = "designs/revc/vxp_keysort.json"
 
-# The layout under judgement: the ECO's on A1, or A1's own with -D build=build/a1 for its timing at the new clock.
+# The layout under judgement: the ECO's on A2, or A2's own with -D build=build for its timing at the new clock.
 [vars]
 build = "build/revc"
 
@@ -20,11 +20,11 @@ sdc = ["constraints/revc/vxp_keysort.func.sdc"]
 name = "shift"
 sdc = ["constraints/revc/vxp_keysort.shift.sdc"]
 
-# The timing ECO starts from the routed revision A layout and keeps all but sizes and buffers.
+# The timing ECO starts from the routed A2 layout and keeps all but sizes and buffers.
 [frozen]
 start = "build/vxp_keysort/final.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "logic", "placement"]
-reason = "revision C is a timing ECO on the signed-off revision A layout"
+reason = "revision C is a timing ECO on the signed-off A2 layout, layout revision 2 of revision A"
 
 # Revision C's clock
 [[goal]]
