@@ -42,14 +42,15 @@ while ``scan_en`` is high.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the delivered layouts under ``build/handoff/revA1/``,
-``build/handoff/revB1/`` and ``build/handoff/revC1/``, one folder per level, and then runs ``make
-handoff-check``, which reads them back (``HANDOFF_REVISIONS=C1`` limits both to one revision, and
-``HANDOFF_REVISIONS=A`` gives revision A's views of releases 1.0 and 1.1). A1, B1 and C1 are metal
-revision 1 of revisions A, B and C: A1 is revision A with the top's M7 supply straps and supply pins
-cut back to the die edges by a metal-only ECO, and B1 and C1 are the timing ECOs of revisions B and C made
-on A1 (``runs/eco_metal.rst``). A1 runs ``clk`` at 0.9804 ns, B1 at 0.9412 ns and C1 at 0.8888 ns.
-All three have the same pins, outline and function, so any of them can be placed in the same slot.
+``make handoff`` builds the views of the delivered layouts under ``build/handoff/revA2/``,
+``build/handoff/revB2/`` and ``build/handoff/revC2/``, one folder per level, and then runs ``make
+handoff-check``, which reads them back (``HANDOFF_REVISIONS=C2`` limits both to one revision). A2 is
+layout revision 2 of revision A: a new layout of all layers from the frozen netlist, with the rows
+held back one row from the die edges so that every shape lies inside the die (``runs/layout_rev2.rst``).
+B2 and C2 are the timing ECOs of revisions B and C made on A2. A2 runs ``clk`` at 0.9804 ns, B2 at
+0.9412 ns and C2 at 0.8888 ns. All three have the same pins, outline and function as the released
+revision A, so any of them can be placed in the same slot. Releases 1.0 to 1.2 (revisions A, B and C,
+then A1, B1 and C1) are built at their own commits, named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -89,11 +90,7 @@ All three have the same pins, outline and function, so any of them can be placed
      - timing the level alone in functional and scan shift mode
 
 The figures below are the project's own timing of the final layouts, not the sign-off's. They come
-from ``make handoff`` on revisions A and B at commit eff44db (run handoff-1 in ``runs/handoff.rst``)
-and on revision C at commit 41bccf5 (run handoff-2). Run handoff-3 wrote the views of A1, B1 and C1
-at commit f15e453 and read them back with the same results: the timing models and parasitics of A1,
-B1 and C1 equal those of revisions A, B and C byte for byte, and only the top's supply pins in its
-LEF differ.
+from ``make handoff`` on A2, B2 and C2 at commit b060781 (run handoff-4 in ``runs/handoff.rst``).
 
 The top's LEF abstract
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -101,24 +98,16 @@ The top's LEF abstract
 The abstract is a block of 362.88 x 192.51 um. The stream pins are on M5 on the north edge, in the
 order of ``flow/stream_pins.txt``. The clocks, resets, register port and scan pins are on M4 on the
 west edge. M1 to M7 are blocked over the whole outline, and no layer above M7 is blocked. ``VDD``
-and ``VSS`` are pins on 34 M7 straps each, at a 10.8 um pitch, which you connect from M8. In A1, B1
-and C1 the straps, and their pin shapes in the LEF and the GDS, end on the north and south edges of
-the die; in revision A they stood 9 nm past both edges. Each supply pin also has small shapes on
-M1, M2 and M6 where the rails and the M6 straps end at the east and west edges.
+and ``VSS`` are pins on 34 M7 straps each, at a 10.8 um pitch, which you connect from M8. In A2,
+B2 and C2 the straps, and their pin shapes in the LEF and the GDS, run from y 0.261 um to 192.249 um,
+261 nm inside the south and north edges: the top's core stops one row (0.270 um) short of both edges,
+and the grid ends its straps 9 nm past the core. Each supply pin also has small shapes on M1, M2 and
+M6 where the rails and the M6 straps end on the east and west edges.
 
-Some shapes still stand past the die, in every revision, and a neighbour placed against the block
-must leave room for them (``make handoff-check-die-shapes`` lists them):
-
-- North edge: the top's last row of cells, its VDD rails on M1 and M2 with their V1 cuts (9 nm), and
-  the via stacks from that rail to the VDD M5 straps (up to 23 nm, on M2 to M5 and V1 to V4).
-- South edge: each partition's first row, with its VSS rails, V1 cuts and via stacks, at the same
-  distances.
-- Every outer row: the standard cells' own drawing, which the kit draws past the cell boundary on
-  its rail side (gate cut 22 nm, M1 rail 9 nm, and base layers).
-
-No shape stands past the west or east edge. These shapes cannot be cut back by a change to the
-metal alone: the outer row's supply reaches the grid only through them. Holding them inside needs
-a floorplan whose rows stop short of the die edges.
+Every shape of every level lies inside its die in A2, B2 and C2 (``make check-die-shapes`` and
+``make handoff-check-die-shapes``), so a neighbour can abut the block on any edge. In releases 1.0
+to 1.2 the outer rows' rails, their via stacks and the cells' own drawing stood up to 23 nm past the
+north and south edges (``runs/eco_metal.rst``).
 
 ``make handoff-check`` places one instance of ``kopje_vxp`` in a scratch floorplan and checks the
 outline against the routed die, a pin for every port, the edge of every pin and the stream pin
@@ -140,7 +129,8 @@ when you use them:
   the model read 25.2 ps more setup slack at the voxel outputs at SS, and 11.8 ps more hold slack
   at FF, than flat timing.
 - ``clk`` and ``reg_clk`` carry the block's insertion delay as clock tree paths. At SS the late
-  insertion of a rising ``clk`` is 306 to 341 ps, depending on the slew at the pin.
+  insertion of a rising ``clk`` was 306 to 341 ps in revision A's models (run handoff-1), depending
+  on the slew at the pin; A2's models were not read for it.
 - 69 pins have no arcs: ``scan_en``, which the constraints hold low, the unused inputs
   ``pt_tdata[63:56]`` and ``reg_wdata[31:16]``, and the voxel word's constant bits, which are tied
   low.
@@ -161,57 +151,57 @@ mean arrival.
    :header-rows: 1
 
    * - Port group
-     - Setup at SS, A
-     - Setup at SS, B
-     - Hold at FF, A and B
+     - Setup at SS, A2
+     - Setup at SS, B2
+     - Hold at FF, A2 and B2
      - Clock arrival SS / FF
      - Rest SS / FF
    * - ``pt_`` inputs
-     - +573.7 / +241.4
-     - +550.2 / +217.9
-     - -151.5 / +21.9
-     - 331.6 / 172.4
-     - +0.6 / -0.9
+     - +585.9 / +241.8
+     - +562.4 / +218.3
+     - -152.5 / +26.6
+     - 343.9 / 179.0
+     - +0.1 / -0.1
    * - ``pt_tready``
-     - +14.7 / +310.3
-     - -8.8 / +286.8
-     - +233.6 / +39.8
-     - 294.5 / 193.3
-     - -1.2 / +0.5
+     - +13.6 / +320.9
+     - -9.9 / +297.4
+     - +230.8 / +31.2
+     - 307.1 / 199.8
+     - -0.2 / -0.1
    * - ``vx_tready``
-     - +532.4 / +200.2
-     - +510.9 / +178.7
-     - -138.3 / +35.0
-     - 331.6 / 172.4
-     - +0.6 / -0.9
+     - +576.6 / +232.6
+     - +555.1 / +211.1
+     - -147.1 / +32.0
+     - 343.9 / 179.0
+     - +0.1 / -0.1
    * - ``vx_`` outputs
-     - -51.2 / +244.8
-     - -72.7 / +223.3
-     - +203.7 / +9.7
-     - 294.5 / 193.3
-     - -1.5 / +0.7
+     - -24.6 / +282.8
+     - -46.0 / +261.3
+     - +211.2 / +11.5
+     - 307.1 / 199.8
+     - -0.2 / -0.1
    * - ``reg_`` inputs
-     - +9241.8 / +9061.8
-     - +9241.8 / +9061.8
-     - -68.5 / +23.9
-     - 179.9 / 92.3
-     - +0.2 / -0.2
+     - +9282.2 / +9109.8
+     - +9282.2 / +9109.8
+     - -67.3 / +21.5
+     - 172.3 / 88.7
+     - +0.1 / -0.1
    * - ``reg_`` outputs
-     - +8559.5 / +8721.7
-     - +8559.5 / +8721.7
-     - +147.8 / +47.2
-     - 161.2 / 100.5
-     - -0.9 / +0.1
+     - +8726.7 / +8881.2
+     - +8726.7 / +8881.2
+     - +143.0 / +47.2
+     - 154.0 / 95.8
+     - -0.5 / +0.1
 
 The clock arrival is what the standalone constraints add to the first port of the group. It is the
 reference register's late arrival for an input's setup and an output's hold, and its early arrival
 otherwise, less the clock path pessimism that the reference register shares with the port's worst
 path. The rest is the difference between model and flat slack once that arrival is taken out, and
-it stays within 1.6 ps in every group, corner and revision. The negative slack with the model
-therefore shows the budgets counted from the ``clk`` pin, not a miss of the block. Revision B's
-hold figures equal revision A's, because the ECO changed no instance. Revision C's top keeps
-revision A's layout as well, and its port groups differ from revision A's only by the shorter
-period (the rest stays within 1.6 ps there too).
+it stays within 0.6 ps in every group, corner and revision. The negative slack with the model
+therefore shows the budgets counted from the ``clk`` pin, not a miss of the block. B2's hold
+figures equal A2's, because the ECO changed no instance. C2's top keeps A2's layout as well, and its
+port groups differ from A2's by the shorter period and by up to 0.5 ps of clock arrival, from the
+key-and-sort partition's ECO (the rest stays within 0.6 ps there too).
 
 Standalone constraints
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -237,53 +227,53 @@ table gives setup at SS and hold at FF.
 
    * - Level
      - Mode
-     - Setup at SS, A
-     - Setup at SS, B
-     - Setup at SS, C
-     - Hold at FF, A and B
-     - Hold at FF, C
+     - Setup at SS, A2
+     - Setup at SS, B2
+     - Setup at SS, C2
+     - Hold at FF, A2 and B2
+     - Hold at FF, C2
    * - ``vxp_bank``
      - func
-     - +138.83
-     - +100.51
-     - +48.11
-     - +12.35
-     - +12.35
+     - +173.19
+     - +147.11
+     - +94.71
+     - +14.62
+     - +14.62
    * - ``vxp_bank``
      - shift
-     - +4495.73
-     - +4495.73
-     - +4495.73
-     - +12.35
-     - +12.35
+     - +4527.62
+     - +4527.62
+     - +4527.62
+     - +14.62
+     - +14.62
    * - ``vxp_keysort``
      - func
-     - +74.35
-     - +35.15
-     - +9.55
-     - +12.28
-     - +11.25
+     - +88.53
+     - +49.33
+     - +10.12
+     - +10.97
+     - +10.14
    * - ``vxp_keysort``
      - shift
-     - +4477.89
-     - +4477.89
-     - +4473.14
-     - +12.28
-     - +11.25
+     - +4475.59
+     - +4475.59
+     - +4467.72
+     - +10.97
+     - +10.14
    * - ``kopje_vxp`` (flat)
      - func
-     - +74.36
-     - +35.16
-     - +9.55
-     - +9.71
-     - +9.71
+     - +88.53
+     - +49.33
+     - +10.12
+     - +10.96
+     - +10.14
    * - ``kopje_vxp`` (flat)
      - shift
-     - +845.49
-     - +806.28
-     - +753.88
-     - +9.71
-     - +9.71
+     - +757.00
+     - +717.80
+     - +665.40
+     - +10.96
+     - +10.14
 
 The top from the partitions' views
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -298,15 +288,15 @@ constraints, and compares the worst paths across the partitions' edges with flat
    * - Revision
      - Setup at SS, views / flat (ps)
      - Hold at FF, views / flat (ps)
-   * - A
-     - +428.3 / +427.7
-     - +37.4 / +36.9
-   * - B
-     - +389.1 / +388.5
-     - +37.4 / +36.9
-   * - C
-     - +336.7 / +336.1
-     - +37.4 / +36.9
+   * - A2
+     - +439.1 / +437.9
+     - +38.5 / +37.4
+   * - B2
+     - +399.9 / +398.7
+     - +38.5 / +37.4
+   * - C2
+     - +347.5 / +346.3
+     - +38.5 / +37.4
 
 The views read 0.5 to 0.6 ps more slack than flat timing, which is within the models' rounding.
 

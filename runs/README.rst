@@ -530,3 +530,53 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - release 1.2: C1's key-and-sort SIGNOFF PASS; the other partitions FAIL on the frozen tool rows, the tops on levels (B1 and C1 also record); make exit status 2, ``release.rst``
+   * - layout2-1
+     - 903e292
+     - all three, A2
+     - floorplan to GDS, rows held back one row
+     - +173.4, +88.5, +220.4
+     - 0
+     - +14.6, +11.0, +10.4
+     - 0
+     - 0
+     - 12,188, 4,353, 69,662; die shapes inside at every level, ``layout_rev2.rst``
+   * - signoff-7
+     - b060781
+     - all three, A2
+     - whole sign-off, ``--record``
+     - +191.6, +105.2, +221.3 (sign-off)
+     - 0
+     - +14.4, +10.3, +10.0 (sign-off)
+     - 0
+     - 0
+     - partitions SIGNOFF PASS; top FAIL on ``port_buffers`` (``reg_req`` on logic), ``layout_rev2.rst``
+   * - layout2-2
+     - b060781
+     - ``kopje_vxp`` A2
+     - clock tree to GDS, port buffers kept
+     - +240.4
+     - 0
+     - +11.0
+     - 0
+     - 0
+     - 69,662; partitions unchanged byte for byte, ``layout_rev2.rst``
+   * - signoff-8
+     - b060781
+     - ``kopje_vxp`` A2
+     - whole sign-off, ``--record``
+     - +240.4 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS, 29 passed, IR 0.34%, ``layout_rev2.rst``
+   * - handoff-4
+     - b060781
+     - all three, A2, B2, C2
+     - hand-off views
+     - +439.1, +399.9, +347.5 from the views
+     - 0
+     - +38.5 from the views
+     -
+     -
+     - views read back; die-shape check passes at every level, ``handoff.rst``

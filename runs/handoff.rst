@@ -154,3 +154,31 @@ still stand up to 23 nm past the north and south edges (``eco_metal.rst``)::
 The target ran that check before timing the top from the partitions' views, so its failure stopped
 those six sessions. They were run afterwards by hand with the target's commands, on the same
 views, and gave the figures above; commit 4213439 puts the check last.
+
+A2, B2 and C2 (run handoff-4)
+-----------------------------
+
+Run handoff-4 is ``make handoff THREADS=4 CHECK_THREADS=3`` at commit b060781, on the layouts of
+runs layout2-2 (A2) and the timing ECOs made on it (B2 and C2, ``layout_rev2.rst``). It wrote the
+views of every level of the three into ``build/handoff/revA2/``, ``revB2/`` and ``revC2/``, the top's
+LEF and SS and FF models from the top's layout and the partitions' views of the same revision, each
+corner in a session of its own, and the standalone SDC of every level, mode and corner, then read
+them back. It took 7 minutes and ended with exit status 0.
+
+- The standalone SDC gave the same worst slack as the project's constraints in all 36 sessions, to
+  0.01 ps, with 358, 540 and 890 figures compared in each session of the bank, the key-and-sort
+  partition and the top.
+- Each revision's top LEF read back as a block of 362.880 x 192.510 um with 442 pins (330 on the
+  north edge, 110 on the west edge), ``VDD`` and ``VSS`` with 34 shapes each on M7, and placed on the
+  site grid.
+- The top's models differ from flat timing by the clock arrival of each port group (89 to 344 ps)
+  and by at most 0.53 ps besides, in each revision.
+- The top timed from the partitions' views read setup across the partitions' edges at SS of
+  +439.1, +399.9 and +347.5 ps (flat +437.9, +398.7 and +346.3 ps) for A2, B2 and C2, and hold at
+  FF of +38.5 ps in each (flat +37.4 ps).
+- The die-shape check passed on every level of the three revisions, GDS and LEF::
+
+    die-shapes: build/handoff/revA2/kopje_vxp/kopje_vxp.gds: 441176 shapes in its cells, 0 placed shapes outside the die (362.880 x 192.510 um)
+    die-shapes: build/handoff/revA2/kopje_vxp/kopje_vxp.lef: 875 shapes, 0 outside the macro's 362.880 x 192.510 um
+
+The top's M7 supply straps and their pin shapes run from y 0.261 to 192.249 um in every revision.

@@ -13,21 +13,20 @@ kopje_vxp,setup_slack_ns,0.207645
 kopje_vxp,synth_cells,9513
 kopje_vxp,timed_endpoints,21054
 kopje_vxp,wire_length_um,165399
-kopje_vxp-a1,bench_tile_cycles,2050
-kopje_vxp-a1,cell_area_um2,2911.03
-kopje_vxp-a1,changed_cells,0
-kopje_vxp-a1,core_area_um2,8328.1
-kopje_vxp-a1,die_area_um2,69858
-kopje_vxp-a1,excepted_endpoints,1868
-kopje_vxp-a1,exceptions,18
-kopje_vxp-a1,hold_slack_ns,0.009864
-kopje_vxp-a1,max_delays_ns,5.9804
-kopje_vxp-a1,period_ns,0.9804
-kopje_vxp-a1,power_mw,63.273
-kopje_vxp-a1,setup_slack_ns,0.207645
-kopje_vxp-a1,synth_cells,9513
-kopje_vxp-a1,timed_endpoints,21054
-kopje_vxp-a1,wire_length_um,165399
+kopje_vxp-a2,bench_tile_cycles,2050
+kopje_vxp-a2,cell_area_um2,2855.13
+kopje_vxp-a2,core_area_um2,8230.12
+kopje_vxp-a2,die_area_um2,69858
+kopje_vxp-a2,excepted_endpoints,1868
+kopje_vxp-a2,exceptions,18
+kopje_vxp-a2,hold_slack_ns,0.010413
+kopje_vxp-a2,max_delays_ns,5.9804
+kopje_vxp-a2,period_ns,0.9804
+kopje_vxp-a2,power_mw,63.1139
+kopje_vxp-a2,setup_slack_ns,0.240399
+kopje_vxp-a2,synth_cells,9513
+kopje_vxp-a2,timed_endpoints,21054
+kopje_vxp-a2,wire_length_um,159442
 kopje_vxp-revb,bench_tile_cycles,2050
 kopje_vxp-revb,cell_area_um2,2911.03
 kopje_vxp-revb,changed_cells_pct,0
@@ -72,20 +71,20 @@ vxp_bank,setup_slack_ns,0.144476
 vxp_bank,synth_cells,4877
 vxp_bank,timed_endpoints,8400
 vxp_bank,wire_length_um,89010
-vxp_bank-a1,bench_tile_cycles,2050
-vxp_bank-a1,cell_area_um2,1206.93
-vxp_bank-a1,core_area_um2,6241.17
-vxp_bank-a1,die_area_um2,12227.6
-vxp_bank-a1,excepted_endpoints,8
-vxp_bank-a1,exceptions,6
-vxp_bank-a1,hold_slack_ns,0.012297
-vxp_bank-a1,max_delays_ns,5
-vxp_bank-a1,period_ns,0.9804
-vxp_bank-a1,power_mw,14.1349
-vxp_bank-a1,setup_slack_ns,0.144476
-vxp_bank-a1,synth_cells,4877
-vxp_bank-a1,timed_endpoints,8400
-vxp_bank-a1,wire_length_um,89010
+vxp_bank-a2,bench_tile_cycles,2050
+vxp_bank-a2,cell_area_um2,1196.27
+vxp_bank-a2,core_area_um2,6221.17
+vxp_bank-a2,die_area_um2,12227.6
+vxp_bank-a2,excepted_endpoints,8
+vxp_bank-a2,exceptions,6
+vxp_bank-a2,hold_slack_ns,0.01436
+vxp_bank-a2,max_delays_ns,5
+vxp_bank-a2,period_ns,0.9804
+vxp_bank-a2,power_mw,14.103
+vxp_bank-a2,setup_slack_ns,0.191599
+vxp_bank-a2,synth_cells,4877
+vxp_bank-a2,timed_endpoints,8400
+vxp_bank-a2,wire_length_um,88746.8
 vxp_bank-revb,bench_tile_cycles,2050
 vxp_bank-revb,cell_area_um2,1206.93
 vxp_bank-revb,core_area_um2,6241.17
@@ -128,20 +127,20 @@ vxp_keysort,setup_slack_ns,0.089744
 vxp_keysort,synth_cells,12772
 vxp_keysort,timed_endpoints,17978
 vxp_keysort,wire_length_um,75365
-vxp_keysort-a1,bench_tile_cycles,2050
-vxp_keysort-a1,cell_area_um2,2875.16
-vxp_keysort-a1,core_area_um2,4367
-vxp_keysort-a1,die_area_um2,4367
-vxp_keysort-a1,excepted_endpoints,16
-vxp_keysort-a1,exceptions,6
-vxp_keysort-a1,hold_slack_ns,0.012098
-vxp_keysort-a1,max_delays_ns,5
-vxp_keysort-a1,period_ns,0.9804
-vxp_keysort-a1,power_mw,3.04162
-vxp_keysort-a1,setup_slack_ns,0.089744
-vxp_keysort-a1,synth_cells,12772
-vxp_keysort-a1,timed_endpoints,17978
-vxp_keysort-a1,wire_length_um,75365
+vxp_keysort-a2,bench_tile_cycles,2050
+vxp_keysort-a2,cell_area_um2,2885.54
+vxp_keysort-a2,core_area_um2,4353
+vxp_keysort-a2,die_area_um2,4367
+vxp_keysort-a2,excepted_endpoints,16
+vxp_keysort-a2,exceptions,6
+vxp_keysort-a2,hold_slack_ns,0.010333
+vxp_keysort-a2,max_delays_ns,5
+vxp_keysort-a2,period_ns,0.9804
+vxp_keysort-a2,power_mw,3.09476
+vxp_keysort-a2,setup_slack_ns,0.105241
+vxp_keysort-a2,synth_cells,12772
+vxp_keysort-a2,timed_endpoints,17978
+vxp_keysort-a2,wire_length_um,76655.7
 vxp_keysort-revb,bench_tile_cycles,2050
 vxp_keysort-revb,cell_area_um2,2875.16
 vxp_keysort-revb,core_area_um2,4367

@@ -1,0 +1,204 @@
+Layout revision 2: A2, B2 and C2
+================================
+
+A2 is a new layout of all layers of revision A from the frozen netlist (RTL freeze 0a61763, the
+synthesized netlists unchanged), with the core held back one row from the north and south die
+edges so that every shape of every level lies inside its die. B2 and C2 are the unchanged timing ECO
+stages of revisions B and C, started from A2. They replace A1, B1 and C1 (releases 1.2 and before,
+``eco_metal.rst``), whose outer rows' rails, via stacks and cells stood up to 23 nm past the north and
+south edges (run overhang-1).
+
+Floorplan (run layout2-1, commit 903e292)
+-----------------------------------------
+
+The inset and its derivation are in the specification, section Floorplan, Row inset: one row
+(0.270 um), the least that keeps the rows on the kit's M2 track grid, which repeats every row from
+the die origin. Every level keeps its die, and the partitions, the SRAMs and every signal pin keep
+their places:
+
+- The dies are those of revision A (bank 72.576 x 168.48 um, key-and-sort 25.92 x 168.48 um, top
+  362.88 x 192.51 um). The partitions' widths are still sized from the die height, so no width moved.
+- The SRAMs stand flush with the north and south edges of the bank, and the partitions with the
+  top's south edge, across the bands that the core keeps clear. The macro placer refuses a place
+  outside the core, so the floorplan places them by the database at the same coordinates and
+  orientations as before; ``make check-floorplan`` passes their arrangement.
+- The signal pins no longer come from the pin placer, whose result moved with the core (268 of 270
+  bank pins at the first trial). ``flow/pins/`` holds every signal pin of release 1.2's A1 DEFs,
+  which are revision A's pins, written by ``scripts/pin_list.py``; the floorplan lays each pin from
+  it and stops on a port that it does not hold. ``make check-pins`` compares every final DEF with the
+  list (direction, layer, place and box): it passes at every level of A2, and it failed on a copy of
+  the bank's DEF with ``clk`` moved by one track and on a list without ``clk``. The route stage moved
+  no pin off a strap at any level (it had moved 250 bank and 61 key-and-sort pins in revision A's
+  flow, whose placer had put them on straps; the list holds the moved places).
+- The top's first trial held its rows back at the north edge alone. The grid then still ran its 68
+  M7 straps, the top's supply pins, from y -0.009 um, 9 nm past the south edge, since it ends straps
+  at the core's edge plus half a rail. The top's core is now held back at the south edge as well,
+  where no row stands, and its straps run from 0.261 to 192.249 um.
+- The floorplan check now fails a row within one row of a north or south die edge. It failed on
+  release 1.2's floorplans at every level: the bank's rows at y 0 and 168.21 um, the key-and-sort
+  partition's at the same, the top's at 192.24 um.
+
+Utilization over the new core, at the floorplan (the flow's size report; the level checks agree):
+bank 53.0% (target 53%; revision A's 52.9% was over the die, which was then the core), key-and-sort
+49.7% (target 50%; 49.5%). The core is 0.3% smaller at each partition (12,188.4 and 4,353.0 um2). At
+the end of the flow: bank 55.9%, key-and-sort 66.3%, top 80.6% with the partitions counted. The
+channels stay 11.664 um wide.
+
+The die-shape check (``make check-die-shapes DIE_SHAPES_BUILD=build``) passes at every level of A2:
+0 of 94,548 shapes of the bank's GDS, 0 of 176,475 of the key-and-sort partition's and 0 of 441,998
+of the top's lie outside their dies, and 0 shapes of any level's LEF.
+
+Layout (runs layout2-1 and layout2-2)
+-------------------------------------
+
+Every stage ran with the released settings: scan (16 chains at the top), the clock trees, the setup
+and hold margins, routing layers and four threads. The partitions met timing with more margin
+than revision A at every stage (bank +140.0 ps at placement, +173.3 after detailed routing; key-and-
+sort +80.3 and +88.6; top +240.5 after detailed routing), no global route overflowed, and detailed
+routing left 0 markers at every level.
+
+The first whole sign-off of the top (run signoff-7) failed one item: ``electrical/port_buffers``,
+"1 ports meet logic with no buffer or pad between: reg_req". Placement's setup repair had put
+``rebuffer90`` on ``reg_req``, so the ports' buffering at the clock tree stage added no buffer there,
+and the setup repair after the tree then removed ``rebuffer90`` as a buffer on the path. In revision
+A another repair buffer (``rebuffer93``) stood on the port. The top now marks every buffer on a port's
+net dont_touch once the ports are buffered (414 buffers; a setting of the top alone). The partitions'
+sign-off passed ``port_buffers``, and their layouts are unchanged by the new stage script, byte for
+byte (final DEF, netlist, SPEF, GDS and views compared). Run layout2-2 is the top with the fix; its
+sign-off (signoff-8) passed.
+
+Sign-off of A2 (runs signoff-7 and signoff-8, commit b060781)
+-------------------------------------------------------------
+
+``signoff run signoff/LEVEL.a2.toml -j 8 --record`` with the locked limits and the patched FIFO
+assertions, nothing frozen, sign-off command 1.6d::
+
+    SIGNOFF PASS vxp_bank-a2: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vxp_keysort-a2: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+    SIGNOFF PASS kopje_vxp-a2: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``record`` was not compared in these runs, since ``--record`` wrote their figures to
+``runs/signoff.csv``; a run without it compares them.
+
+Before and after, revision A
+----------------------------
+
+A1 is run signoff-5 (commit a99d38a, equal to release 1.2's figures in run release-3); A2 is runs
+signoff-7 (partitions) and signoff-8 (top). Slack in ps, sign-off's own; flat timing from ``make
+checks-a1`` (figures of run release-3) and ``make checks-a2``. Cells are the flow's count after fill,
+fill cells aside; wire length is the sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - bank A1
+     - bank A2
+     - key-and-sort A1
+     - key-and-sort A2
+     - top A1
+     - top A2
+   * - setup func SS / FF
+     - +144.5 / +251.5
+     - +191.6 / +268.7
+     - +89.7 / +266.1
+     - +105.2 / +250.7
+     - +207.6 / +342.4
+     - +240.4 / +363.7
+   * - setup shift SS / FF
+     - +4512.6 / +4603.3
+     - +4527.6 / +4609.1
+     - +4502.2 / +4586.3
+     - +4501.0 / +4586.5
+     - +847.3 / +907.3
+     - +761.3 / +864.5
+   * - hold func and shift, SS / FF
+     - +35.1 / +12.3
+     - +37.8 / +14.4
+     - +32.1 / +12.1
+     - +28.1 / +10.3
+     - +29.4 / +9.9
+     - +30.9 / +10.4
+   * - utilization at the end (over the core)
+     - 55.8%
+     - 55.9%
+     - 65.8%
+     - 66.3%
+     - 80.4%
+     - 80.6%
+   * - wire length (um)
+     - 89,010
+     - 88,747
+     - 75,365
+     - 76,656
+     - 165,399
+     - 159,442
+   * - cells
+     - 7,176
+     - 7,061
+     - 16,873
+     - 16,882
+     - 17,282
+     - 16,581
+   * - router markers, DRC violations
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - LVS
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - static drop VDD / VSS
+     - 0.29% / 0.31%
+     - 0.23% / 0.33%
+     - 0.25% / 0.23%
+     - 0.41% / 0.23%
+     - 1.37% / 0.36%
+     - 0.34% / 0.32%
+   * - power (mW)
+     - 14.13
+     - 14.10
+     - 3.04
+     - 3.09
+     - 63.27
+     - 63.11
+   * - die shapes outside
+     - GDS and LEF
+     - none
+     - GDS and LEF
+     - none
+     - GDS and LEF
+     - none
+
+Flat timing across the hierarchy (whole block): func setup at SS +74.4 (A1) and +88.5 ps (A2), func
+hold at FF +9.7 and +11.0 ps, func setup at FF +334.6 and +356.5 ps, shift setup at SS +845.5 and
++757.0 ps, shift hold at FF +9.7 and +11.0 ps; all positive.
+
+The top's VDD drop fell from 1.37% to 0.34%. In A1 its worst point was ``output908`` at y 192.51 um,
+in the top's last row on the north die edge, whose VDD rail lay on the edge with half its vias
+(8.6 mV). In A2 the worst VDD point is ``_10447_`` in the band at y 170.1 um (2.17 mV), beside the
+worst VSS point. The key-and-sort partition's VDD drop rose from 0.25% to 0.41% of its 1.5% share:
+its worst point is now the clock buffer ``clkbuf_leaf_36_clk`` at (2.727, 167.4) um, in the
+partition's top row under its north end, where A1's was an input buffer at y 167.13 um with 1.55 mV.
+No top strap was added, since no drop rose near its share.
+
+The SLVT share (``make checks-a2``): bank 1.0%, key-and-sort 2.1%, top 3.3%, whole block 1.9% (A1:
+0.4%, 2.2%, 2.9%, 1.6%); the cap is 35%. The scan flush passed every chain of the A2 final netlists
+(2 in the bank, 4 in the key-and-sort partition, 16 at the top), and ``make checks-a2`` passed the
+level checks 10 of 10, the four-state reset check, the exception coverage in both modes at SS and FF,
+and ``make check-pins``.
+
+What was not run
+----------------
+
+- The sign-off's frozen check cannot compare A2 with the released revision A, since that layout is
+  not built from this commit; the pin list and ``make check-pins`` stand in for the pins, and the
+  netlist and ports are the synthesized ones of revision A.
+- The partitions were not given the top's port-buffer setting: their sign-off passed
+  ``port_buffers``, but the same repair could take a partition's port buffer out in a later layout.
