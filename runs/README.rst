@@ -580,3 +580,43 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - views read back; die-shape check passes at every level, ``handoff.rst``
+   * - eco2-1
+     - b060781
+     - all three, B2 and C2
+     - timing ECOs of revisions B and C on A2
+     - +147.1, +49.3, +209.3 (B2); +94.7, +10.1, +156.9 (C2)
+     - 0
+     - +14.6, +9.0, +11.0 (B2 and C2)
+     - 0
+     - 0
+     - 14 threshold swaps in C2's key-and-sort partition (0.08%), nothing else changed, ``layout_rev2.rst``
+   * - probe-b2
+     - b060781
+     - ``vxp_bank`` B2
+     - sign-off frozen and goals, tried again
+     -
+     -
+     -
+     -
+     -
+     - frozen still stops on "frozen.start is the final layout itself" (1.6d), ``layout_rev2.rst``
+   * - signoff-9
+     - b060781
+     - all three, B2
+     - whole sign-off, ``--record``
+     - +152.4, +66.0, +218.9 (sign-off)
+     - 0
+     - +14.4, +10.3, +10.4 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF OPEN at every level: frozen and goals tool rows, the top's levels, ``layout_rev2.rst``
+   * - signoff-10
+     - b060781
+     - all three, C2
+     - whole sign-off, ``--record``
+     - +100.0, +17.8, +167.1 (sign-off)
+     - 0
+     - +14.4, +9.6, +10.4 (sign-off)
+     - 0
+     - 0
+     - key-and-sort SIGNOFF PASS (0.11% changed); bank and top OPEN on the tool rows and the top's levels; top IR 0.37%, ``layout_rev2.rst``

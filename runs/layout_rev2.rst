@@ -194,6 +194,128 @@ The SLVT share (``make checks-a2``): bank 1.0%, key-and-sort 2.1%, top 3.3%, who
 level checks 10 of 10, the four-state reset check, the exception coverage in both modes at SS and FF,
 and ``make check-pins``.
 
+B2 and C2: the timing ECOs on A2 (runs eco2-1, signoff-9 and signoff-10, commit b060781)
+----------------------------------------------------------------------------------------
+
+``make revb revc THREADS=4`` ran the unchanged ECO stages of revisions B and C on A2's routed
+databases (run eco2-1). Each round, in the stage's own timing (the worst of both modes at SS and
+FF), against B1 and C1 on A1 (``eco.rst``, ``eco_revc.rst``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - B2 before / after (setup, hold, ps)
+     - B2 round
+     - C2 before / after (setup, hold, ps)
+     - C2 round
+     - B1 and C1 rounds
+   * - ``vxp_bank``
+     - +147.1, +14.6 / the same
+     - none needed, 0 changed
+     - +94.7, +14.6 / the same
+     - none needed, 0 changed
+     - none in either
+   * - ``vxp_keysort``
+     - +49.3, +9.0 / the same
+     - none needed, 0 changed
+     - -3.1, +9.0 / +10.1, +9.0
+     - 14 threshold swaps, 57 nets rerouted, 0 router markers
+     - none in B1; C1: 48 threshold swaps and 3 hold buffers
+   * - ``kopje_vxp``
+     - +209.3, +11.0 / the same
+     - none needed, 0 changed
+     - +156.9, +11.0 / the same
+     - none needed, 0 changed
+     - none in either
+
+Every level stays far inside the 4% of changed instances: C2's key-and-sort partition changes 14 of
+12,767 logic cells (0.11% by the sign-off's goal), every other level none. Only that level differs
+from its start, so the sign-off's frozen check judges it (ports, pins, pin order, outline, clock
+tree, logic and placement: 0 changes; 14 cells resized, 45 nets rerouted). Every other level of B2
+and C2 equals A2 byte for byte, and its frozen check stops on "frozen.start is the final layout
+itself" (sign-off command 1.6d, tried again on B2's bank in run probe-b2: the same). Those levels
+keep the 'tool:' rows of ``signoff/pending`` with the same wording, the tops of B2 and C2 now among
+them, and ``make check-frozen-revb`` and ``-revc`` stand in: 0 of 7,065, 16,882 and 16,586 cells
+changed, pins and outline kept.
+
+``signoff run signoff/LEVEL.revb.toml`` and ``LEVEL.revc.toml`` with ``-j 8 --record``::
+
+    SIGNOFF OPEN vxp_bank-revb (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN vxp_keysort-revb (not signed off): 26 passed; open: frozen, goals; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN kopje_vxp-revb (not signed off): 27 passed; open: frozen, levels, goals; not applicable: antenna, rebuilt, faults, record
+    SIGNOFF OPEN vxp_bank-revc (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS vxp_keysort-revc: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF OPEN kopje_vxp-revc (not signed off): 27 passed; open: frozen, levels, goals; not applicable: antenna, rebuilt, faults, record
+
+Every check that the sign-off could judge passed at every level of B2 and C2. The tops' ``levels``
+is open because it reads the partitions' open verdicts.
+
+Before and after, revisions B and C
+-----------------------------------
+
+Sign-off figures, slack in ps. B1 is run release-3 (its report gives setup at SS and hold at FF);
+B1's layouts equal A1's, and B2's A2's, byte for byte, so their wire length, cells, markers, DRC and
+LVS are those of the revision A table. C1's partitions are run signoff-4 (revision C, whose
+partitions C1 repeats byte for byte, ``eco_metal.rst``) and C1's top run release-3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Setup func SS, B1 / B2
+     - Hold func FF, B1 / B2
+     - Drop VDD / VSS, B1 / B2
+     - Power (mW), B1 / B2
+     - Setup func SS, C1 / C2
+     - Hold func FF, C1 / C2
+     - Drop VDD / VSS, C1 / C2
+     - Power (mW), C1 / C2
+   * - ``vxp_bank``
+     - +105.3 / +152.4
+     - +12.3 / +14.4
+     - 0.30%, 0.32% / 0.24%, 0.35%
+     - 14.26 / 14.23
+     - +52.9 / +100.0
+     - +12.3 / +14.4
+     - 0.32%, 0.34% / 0.25%, 0.37%
+     - 14.46 / 14.42
+   * - ``vxp_keysort``
+     - +50.5 / +66.0
+     - +12.1 / +10.3
+     - 0.26%, 0.24% / 0.42%, 0.24%
+     - 3.14 / 3.20
+     - +16.3 / +17.8
+     - +11.1 / +9.6
+     - 0.27%, 0.25% / 0.45%, 0.25%
+     - 3.30 / 3.36
+   * - ``kopje_vxp``
+     - +173.1 / +218.9
+     - +9.9 / +10.4
+     - 1.41%, 0.37% / 0.36%, 0.34%
+     - 64.00 / 63.84
+     - +120.7 / +167.1
+     - +9.9 / +10.4
+     - 1.47%, 0.39% / 0.37%, 0.35%
+     - 65.12 / 64.94
+
+B2 and C2 in more detail (sign-off): shift setup at SS +4527.6, +4501.0 and +722.1 ps (B2) and
++4527.6, +4501.0 and +669.7 ps (C2); func setup at FF +253.8, +235.8 and +342.2 ps (B2) and
++233.8, +215.4 and +313.3 ps (C2). Hold is the same in both modes. C2's key-and-sort wire length is
+76,657 um (one more than A2's, from the 57 rerouted nets), with 0 router markers and DRC and LVS
+passing; every level's DRC and LVS passed.
+
+Flat timing across the hierarchy (``make checks-revb`` and ``-revc``): func setup at SS +49.3 ps
+(B2; B1 +35.2) and +10.1 ps (C2; C1 +9.5), func hold at FF +11.0 and +10.1 ps (B1 and C1 +9.7),
+shift setup at SS +717.8 and +665.4 ps (B1 +806.3, C1 +753.9), shift hold at FF +11.0 and +10.1 ps.
+The shift setup at the top lost about 90 ps against A1, B1 and C1 in every revision, with hundreds
+of picoseconds left. The SLVT share: bank 1.0%, key-and-sort 2.1% (C2 2.2%), top 3.3%, whole
+block 1.9% in both. Both revisions passed the level checks 10 of 10, the four-state reset check and
+the exception coverage, and the scan flush passed every chain of their final netlists.
+
+The top's VDD drop, which was 1.47% of its 1.5% share in C1, is 0.37% in C2, so no top strap was
+added.
+
 What was not run
 ----------------
 

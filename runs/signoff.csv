@@ -28,35 +28,33 @@ kopje_vxp-a2,synth_cells,9513
 kopje_vxp-a2,timed_endpoints,21054
 kopje_vxp-a2,wire_length_um,159442
 kopje_vxp-revb,bench_tile_cycles,2050
-kopje_vxp-revb,cell_area_um2,2911.03
-kopje_vxp-revb,changed_cells_pct,0
-kopje_vxp-revb,core_area_um2,8328.1
+kopje_vxp-revb,cell_area_um2,2855.13
+kopje_vxp-revb,core_area_um2,8230.12
 kopje_vxp-revb,die_area_um2,69858
 kopje_vxp-revb,excepted_endpoints,1868
 kopje_vxp-revb,exceptions,18
-kopje_vxp-revb,hold_slack_ns,0.009864
+kopje_vxp-revb,hold_slack_ns,0.010413
 kopje_vxp-revb,max_delays_ns,5.9412
 kopje_vxp-revb,period_ns,0.9412
-kopje_vxp-revb,power_mw,64.0041
-kopje_vxp-revb,setup_slack_ns,0.1731
+kopje_vxp-revb,power_mw,63.839
+kopje_vxp-revb,setup_slack_ns,0.218899
 kopje_vxp-revb,synth_cells,9513
 kopje_vxp-revb,timed_endpoints,21054
-kopje_vxp-revb,wire_length_um,165399
+kopje_vxp-revb,wire_length_um,159442
 kopje_vxp-revc,bench_tile_cycles,2050
-kopje_vxp-revc,cell_area_um2,2911.03
-kopje_vxp-revc,changed_cells_pct,0
-kopje_vxp-revc,core_area_um2,8328.1
+kopje_vxp-revc,cell_area_um2,2855.13
+kopje_vxp-revc,core_area_um2,8230.12
 kopje_vxp-revc,die_area_um2,69858
 kopje_vxp-revc,excepted_endpoints,1868
 kopje_vxp-revc,exceptions,18
-kopje_vxp-revc,hold_slack_ns,0.009864
+kopje_vxp-revc,hold_slack_ns,0.010413
 kopje_vxp-revc,max_delays_ns,5.8888
 kopje_vxp-revc,period_ns,0.8888
-kopje_vxp-revc,power_mw,65.1189
-kopje_vxp-revc,setup_slack_ns,0.1207
+kopje_vxp-revc,power_mw,64.9427
+kopje_vxp-revc,setup_slack_ns,0.167117
 kopje_vxp-revc,synth_cells,9513
 kopje_vxp-revc,timed_endpoints,21054
-kopje_vxp-revc,wire_length_um,165399
+kopje_vxp-revc,wire_length_um,159442
 vxp_bank,bench_tile_cycles,2050
 vxp_bank,cell_area_um2,1206.93
 vxp_bank,core_area_um2,6241.17
@@ -86,33 +84,33 @@ vxp_bank-a2,synth_cells,4877
 vxp_bank-a2,timed_endpoints,8400
 vxp_bank-a2,wire_length_um,88746.8
 vxp_bank-revb,bench_tile_cycles,2050
-vxp_bank-revb,cell_area_um2,1206.93
-vxp_bank-revb,core_area_um2,6241.17
+vxp_bank-revb,cell_area_um2,1196.27
+vxp_bank-revb,core_area_um2,6221.17
 vxp_bank-revb,die_area_um2,12227.6
 vxp_bank-revb,excepted_endpoints,8
 vxp_bank-revb,exceptions,6
-vxp_bank-revb,hold_slack_ns,0.012297
+vxp_bank-revb,hold_slack_ns,0.01436
 vxp_bank-revb,max_delays_ns,5
 vxp_bank-revb,period_ns,0.9412
-vxp_bank-revb,power_mw,14.2622
-vxp_bank-revb,setup_slack_ns,0.105276
+vxp_bank-revb,power_mw,14.229
+vxp_bank-revb,setup_slack_ns,0.152399
 vxp_bank-revb,synth_cells,4877
 vxp_bank-revb,timed_endpoints,8400
-vxp_bank-revb,wire_length_um,89010
+vxp_bank-revb,wire_length_um,88746.8
 vxp_bank-revc,bench_tile_cycles,2050
-vxp_bank-revc,cell_area_um2,1206.93
-vxp_bank-revc,core_area_um2,6241.17
+vxp_bank-revc,cell_area_um2,1196.27
+vxp_bank-revc,core_area_um2,6221.17
 vxp_bank-revc,die_area_um2,12227.6
 vxp_bank-revc,excepted_endpoints,8
 vxp_bank-revc,exceptions,6
-vxp_bank-revc,hold_slack_ns,0.012297
+vxp_bank-revc,hold_slack_ns,0.01436
 vxp_bank-revc,max_delays_ns,5
 vxp_bank-revc,period_ns,0.8888
-vxp_bank-revc,power_mw,14.4553
-vxp_bank-revc,setup_slack_ns,0.052875
+vxp_bank-revc,power_mw,14.4201
+vxp_bank-revc,setup_slack_ns,0.1
 vxp_bank-revc,synth_cells,4877
 vxp_bank-revc,timed_endpoints,8400
-vxp_bank-revc,wire_length_um,89010
+vxp_bank-revc,wire_length_um,88746.8
 vxp_keysort,bench_tile_cycles,2050
 vxp_keysort,cell_area_um2,2875.16
 vxp_keysort,core_area_um2,4367
@@ -142,31 +140,31 @@ vxp_keysort-a2,synth_cells,12772
 vxp_keysort-a2,timed_endpoints,17978
 vxp_keysort-a2,wire_length_um,76655.7
 vxp_keysort-revb,bench_tile_cycles,2050
-vxp_keysort-revb,cell_area_um2,2875.16
-vxp_keysort-revb,core_area_um2,4367
+vxp_keysort-revb,cell_area_um2,2885.54
+vxp_keysort-revb,core_area_um2,4353
 vxp_keysort-revb,die_area_um2,4367
 vxp_keysort-revb,excepted_endpoints,16
 vxp_keysort-revb,exceptions,6
-vxp_keysort-revb,hold_slack_ns,0.012098
+vxp_keysort-revb,hold_slack_ns,0.010333
 vxp_keysort-revb,max_delays_ns,5
 vxp_keysort-revb,period_ns,0.9412
-vxp_keysort-revb,power_mw,3.14243
-vxp_keysort-revb,setup_slack_ns,0.050544
+vxp_keysort-revb,power_mw,3.19765
+vxp_keysort-revb,setup_slack_ns,0.066041
 vxp_keysort-revb,synth_cells,12772
 vxp_keysort-revb,timed_endpoints,17978
-vxp_keysort-revb,wire_length_um,75365
+vxp_keysort-revb,wire_length_um,76655.7
 vxp_keysort-revc,bench_tile_cycles,2050
-vxp_keysort-revc,cell_area_um2,2875.38
-vxp_keysort-revc,changed_cells_pct,0.399561
-vxp_keysort-revc,core_area_um2,4367
+vxp_keysort-revc,cell_area_um2,2885.54
+vxp_keysort-revc,changed_cells_pct,0.109658
+vxp_keysort-revc,core_area_um2,4353
 vxp_keysort-revc,die_area_um2,4367
 vxp_keysort-revc,excepted_endpoints,16
 vxp_keysort-revc,exceptions,6
-vxp_keysort-revc,hold_slack_ns,0.011108
+vxp_keysort-revc,hold_slack_ns,0.009636
 vxp_keysort-revc,max_delays_ns,5
 vxp_keysort-revc,period_ns,0.8888
-vxp_keysort-revc,power_mw,3.29964
-vxp_keysort-revc,setup_slack_ns,0.016267
+vxp_keysort-revc,power_mw,3.3563
+vxp_keysort-revc,setup_slack_ns,0.017843
 vxp_keysort-revc,synth_cells,12772
 vxp_keysort-revc,timed_endpoints,17978
-vxp_keysort-revc,wire_length_um,75366.5
+vxp_keysort-revc,wire_length_um,76656.7

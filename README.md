@@ -19,42 +19,60 @@ layers of revision A (1.02 GHz, a 0.9804 ns clock) from the frozen netlist, with
 one row from the north and south die edges, so that every shape of every level lies inside its die;
 the dies, the partitions' and SRAMs' places and every signal pin are those of the released revision
 A. B2 (1.0625 GHz, 0.9412 ns) and C2 (1.125 GHz, 0.8888 ns) are the unchanged timing ECO stages made
-on A2; their sign-off is not recorded at this commit. Release 1.3 has not been run. Releases 1.0,
-1.1 and 1.2 stay at commits 359a7ac, 39d42c8 and f15e453: check one out and run `make signoff` there.
+on A2 (runs signoff-9 and signoff-10). Of those, only C2's key-and-sort partition is signed off.
+Every other level of B2 and C2 equals A2 byte for byte, and the sign-off's frozen check cannot judge
+a layout equal to its start ("frozen.start is the final layout itself"): those levels are SIGNOFF
+OPEN on the 'tool:' rows of `signoff/pending` (frozen and the changed-cell goal), with `make
+check-frozen-revb` and `-revc` standing in, and the tops also on `levels`, which reads the
+partitions' verdicts. Every check that the sign-off could judge passed at every level.
+
+Release 1.3 has not been run: `make signoff` from a clean checkout with the release bars is still to
+come, so no figure here is from a release run. Releases 1.0, 1.1 and 1.2 stay at commits 359a7ac,
+39d42c8 and f15e453: check one out and run `make signoff` there. The exit status of `make signoff`
+at this commit is not yet known; release 1.2's was 2 (run release-3).
 
 | Level | Layout | Setup slack (SS) | Hold slack (FF) | Changed instances (at most 4%) | SLVT share (at most 35%) | Static IR drop (at most 1.5%) | Power | Verdict, run |
 |---|---|---|---|---|---|---|---|---|
 | `vxp_bank` | A2 | +191.6 ps | +14.4 ps | new layout | 1.0% | 0.33% | 14.10 mW | SIGNOFF PASS, signoff-7 |
 | `vxp_keysort` | A2 | +105.2 ps | +10.3 ps | new layout | 2.1% | 0.41% | 3.09 mW | SIGNOFF PASS, signoff-7 |
 | `kopje_vxp` | A2 | +240.4 ps | +10.4 ps | new layout | 3.3% (block 1.9%) | 0.34% | 63.11 mW | SIGNOFF PASS, signoff-8 |
+| `vxp_bank` | B2 | +152.4 ps | +14.4 ps | 0 (0.00%) | 1.0% | 0.35% | 14.23 mW | OPEN on frozen and goals (tool rows), signoff-9 |
+| `vxp_keysort` | B2 | +66.0 ps | +10.3 ps | 0 (0.00%) | 2.1% | 0.42% | 3.20 mW | OPEN on frozen and goals (tool rows), signoff-9 |
+| `kopje_vxp` | B2 | +218.9 ps | +10.4 ps | 0 (0.00%) | 3.3% (block 1.9%) | 0.36% | 63.84 mW | OPEN on frozen, goals (tool rows) and levels, signoff-9 |
+| `vxp_bank` | C2 | +100.0 ps | +14.4 ps | 0 (0.00%) | 1.0% | 0.37% | 14.42 mW | OPEN on frozen and goals (tool rows), signoff-10 |
+| `vxp_keysort` | C2 | +17.8 ps | +9.6 ps | 14 (0.11%) | 2.2% | 0.45% | 3.36 mW | SIGNOFF PASS, signoff-10 |
+| `kopje_vxp` | C2 | +167.1 ps | +10.4 ps | 0 (0.00%) | 3.3% (block 1.9%) | 0.37% | 64.94 mW | OPEN on frozen, goals (tool rows) and levels, signoff-10 |
 
 Timing, drop (the worse rail), power and verdicts are the sign-off's own, from the whole runs with
-`--record` named in each row, at commit b060781. The SLVT share comes from `make checks-a2`.
+`--record` named in each row, all at commit b060781 (no release bars). The changed instances come
+from the sign-off's frozen check at C2's key-and-sort partition and from `make check-frozen-revb`
+and `-revc` elsewhere, and the SLVT share from `make checks-a2`, `-revb` and `-revc`.
 
 RTL freeze: commit 0a61763. The die outline is fixed at 362.88 x 192.51 um (ratio 1.88, long side
 north). The main figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
-| Target (requirements) | Goal | A2 | Source |
-|---|---|---|---|
-| Core clock | 0.9804 ns (A), 0.9412 ns (B), 0.8888 ns (C) | setup slack +0.192 ns (bank), +0.105 ns (key-and-sort), +0.240 ns (top) | sign-off |
-| Hold, SS and FF | no negative slack, 8 ps uncertainty | +14.4 ps, +10.3 ps, +10.4 ps | sign-off |
-| Flat timing across the hierarchy | no negative slack | setup +88.5 ps, hold +11.0 ps (func); +757.0 ps, +11.0 ps (shift) | `make checks-a2` |
-| SLVT share | at most 35% | 1.9% of the block | `make checks-a2` |
-| Tile period | at most 2,068 cycles | 2,050 cycles | workload run |
-| Power, workload run at SS | no limit set | 63.11 mW in all | sign-off power |
-| Static IR drop | at most 1.5% | 0.41% (key-and-sort VDD) | sign-off |
-| Outline | about 2:1, long side north; fixed at RTL freeze | 362.88 x 192.51 um, 1.88 | sign-off goal |
-| Shapes within the die | every level's GDS and LEF | none outside | `make check-die-shapes` |
-| Signal pins | those of the released revision A | equal at every level | `make check-pins` |
-| Routing layers | partitions to M6, top to M7 | as set, no signal above | sign-off routing |
-| Cells | about 109,000 placed (estimate) | 61,707 placed, 41,814 synthesized | flow |
-| Scan | 16 chains | 16 chains flushed in the final netlists | `make flush-final` |
-| Equivalence of the final netlists | proved | sign-off equiv and rtl pass at every level | sign-off, [runs/equivalence.rst](runs/equivalence.rst) |
+| Target (requirements) | Goal | A2 | B2 | C2 | Source |
+|---|---|---|---|---|---|
+| Core clock | 0.9804 ns (A), 0.9412 ns (B), 0.8888 ns (C) | setup slack +0.192 ns (bank), +0.105 ns (key-and-sort), +0.240 ns (top) | +0.152, +0.066, +0.219 ns | +0.100, +0.018, +0.167 ns | sign-off |
+| Hold, SS and FF | no negative slack, 8 ps uncertainty | +14.4 ps, +10.3 ps, +10.4 ps | the same | +14.4 ps, +9.6 ps, +10.4 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +88.5 ps, hold +11.0 ps (func); +757.0 ps, +11.0 ps (shift) | +49.3, +11.0; +717.8, +11.0 ps | +10.1, +10.1; +665.4, +10.1 ps | `make checks-a2`, `-revb`, `-revc` |
+| Changed instances of the ECO | at most 4% a level | new layout | none | 14 in the key-and-sort partition (0.11%), none elsewhere | sign-off frozen check, own comparison |
+| SLVT share | at most 35% | 1.9% of the block | 1.9% | 1.9% | `make checks-a2` and the like |
+| Tile period | at most 2,068 cycles | 2,050 cycles | 2,050 cycles | 2,050 cycles | workload run |
+| Power, workload run at SS | no limit set | 63.11 mW in all | 63.84 mW | 64.94 mW | sign-off power |
+| Static IR drop | at most 1.5% | 0.41% (key-and-sort VDD) | 0.42% | 0.45% | sign-off |
+| Outline | about 2:1, long side north; fixed at RTL freeze | 362.88 x 192.51 um, 1.88 | the same | the same | sign-off goal |
+| Shapes within the die | every level's GDS and LEF | none outside | none outside | none outside | `make check-die-shapes`, run handoff-4 |
+| Signal pins | those of the released revision A | equal at every level | equal to A2 | equal to A2 | `make check-pins`, sign-off frozen check, own comparison |
+| Routing layers | partitions to M6, top to M7 | as set, no signal above | the same | the same | sign-off routing |
+| Cells | about 109,000 placed (estimate) | 61,707 placed, 41,814 synthesized | the same | the same | flow |
+| Scan | 16 chains | 16 chains flushed in the final netlists | the same | the same | `make flush-final` and the like |
+| Equivalence of the final netlists | proved | sign-off equiv and rtl pass at every level | the same | the same | sign-off, [runs/equivalence.rst](runs/equivalence.rst) |
 
 Open items and known weaknesses, one line each:
 
-- B2 and C2: sign-off runs not recorded at this commit; release 1.3 not run ([runs/layout_rev2.rst](runs/layout_rev2.rst)).
-- The partitions that the ECOs leave unchanged, and the tops of B2 and C2, stop on the frozen check ('tool:' rows in `signoff/pending`); `make check-frozen-revb` and `-revc` stand in.
+- Release 1.3 not run: no release run has judged A2, B2 and C2 from a clean checkout ([runs/layout_rev2.rst](runs/layout_rev2.rst)).
+- Not signed off: the levels of B2 and C2 that the ECOs leave unchanged stop on the frozen check ('tool:' rows in `signoff/pending`), and the tops on `levels`; `make check-frozen-revb` and `-revc` stand in ([runs/layout_rev2.rst](runs/layout_rev2.rst)).
 - The frozen RTL's FIFO assertions fire from some random power-up states; the sign-off reads a patched copy ([runs/eco_revc.rst](runs/eco_revc.rst)).
 - The project's own timing reads setup 0 to 22 ps worse than the sign-off ([runs/eco_revc.rst](runs/eco_revc.rst)).
 - The partitions do not keep their port buffers from repair as the top does; their sign-off passes today ([runs/layout_rev2.rst](runs/layout_rev2.rst)).
