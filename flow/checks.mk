@@ -14,7 +14,8 @@ EXCEPTION_TARGETS := $(addprefix check-exceptions-,$(FLAT_SESSIONS))
 .PHONY: checks check-parasitics check-flat check-levels check-reset check-exceptions $(PARASITICS_TARGETS) $(FLAT_TARGETS) $(EXCEPTION_TARGETS)
 checks: check-flat check-levels check-reset check-exceptions
 
-$(PARASITICS_TARGETS) $(FLAT_TARGETS) $(EXCEPTION_TARGETS): THREADS = $(CHECK_THREADS)
+# THREADS on the command line would override a plain setting here
+$(PARASITICS_TARGETS) $(FLAT_TARGETS) $(EXCEPTION_TARGETS): override THREADS = $(CHECK_THREADS)
 
 # The parasitics and netlist of each level come from its latest database, or from the stage
 # that CHECK_STAGE names.

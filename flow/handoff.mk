@@ -19,11 +19,12 @@ build/kopje_vxp/abstract/inputs.sha: $(ABSTRACTS)
 $(REVB)/kopje_vxp/abstract/inputs.sha: $(REVB_ABSTRACTS)
 $(REVC)/kopje_vxp/abstract/inputs.sha: $(REVC_ABSTRACTS)
 
-# Run these sessions on the check thread count. The variable is private, so that the layout
-# stages below keep the command line that their stamps hold.
+# Run these sessions on the check thread count, even with THREADS on the command line. The
+# variable is private, so that the layout stages below keep the command line that their stamps
+# hold.
 build/kopje_vxp/abstract/views.sha $(REVB)/kopje_vxp/abstract/views.sha \
 		$(REVC)/kopje_vxp/abstract/views.sha: \
-	private THREADS = $(CHECK_THREADS)
+	private override THREADS = $(CHECK_THREADS)
 
 build/kopje_vxp/abstract/views.sha: build/kopje_vxp/abstract/inputs.sha
 	@echo "layout: abstract of kopje_vxp"
@@ -62,7 +63,7 @@ handoff: all revb revc $(foreach prefix,abstract- abstract-revb- abstract-revc-,
 	$(MAKE) handoff-sdc
 	$(MAKE) handoff-check
 
-handoff-sdc handoff-check handoff-check-sdc handoff-check-lef handoff-check-model: THREADS = $(CHECK_THREADS)
+handoff-sdc handoff-check handoff-check-sdc handoff-check-lef handoff-check-model: override THREADS = $(CHECK_THREADS)
 
 # settings of a revision's sessions
 handoff_env = $(call revision_env,$(1)) CHECK_DIR=$(call revision_build,$(1))/checks HANDOFF_DIR=$(HANDOFF)/rev$(1)
