@@ -620,3 +620,13 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - key-and-sort SIGNOFF PASS (0.11% changed); bank and top OPEN on the tool rows and the top's levels; top IR 0.37%, ``layout_rev2.rst``
+   * - release-4
+     - f650001
+     - all three, A2, B2, C2
+     - whole sign-off with the release bars, clean checkout; hand-off views on the same build
+     - +191.6, +105.2, +240.4 (A2); +152.4, +66.0, +218.9 (B2); +100.0, +17.8, +167.1 (C2) (sign-off)
+     - 0
+     - +14.4, +10.3, +10.4 (A2, B2); +14.4, +9.6, +10.4 (C2) (sign-off)
+     - 0
+     - 0
+     - release 1.3: A2 SIGNOFF PASS at every level; C2's key-and-sort SIGNOFF PASS; the unchanged B2 and C2 levels FAIL on the frozen tool rows, the tops also on levels; make exit status 2; hand-off read back, die shapes inside at all nine levels, ``release.rst``

@@ -316,6 +316,9 @@ the exception coverage, and the scan flush passed every chain of their final net
 The top's VDD drop, which was 1.47% of its 1.5% share in C1, is 0.37% in C2, so no top strap was
 added.
 
+Run release-4 (``release.rst``) built A2, B2 and C2 again from a clean checkout of commit f650001
+and gave every sign-off figure above unchanged, with the release bars.
+
 What was not run
 ----------------
 

@@ -1,3 +1,193 @@
+Release 1.3
+===========
+
+Release 1.3 is commit f650001. It delivers layout revision 2 of the three speed grades: A2, a new
+layout of all layers of revision A from the frozen netlist with the core held back one row from the
+north and south die edges, and B2 and C2, the unchanged timing ECO stages of revisions B and C made
+on A2 (``layout_rev2.rst``). Run release-4 built it from a fresh clone of that commit with an empty
+build folder and ran::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release
+
+The target built every level of A2, B2 and C2, flushed their scan chains, ran the whole sign-off of
+every level of each with the release bars (sign-off command 1.6d, eight jobs, one run at a time) and
+then the project's own checks on each. It took 1 hour 31 minutes (22:23 to 23:55 UTC on 2026-12-23):
+synthesis, the layout of the three revisions and the scan flushes under 6 minutes, the nine
+sign-off runs 84 minutes and the own checks 2. The most memory in use at once, sampled every 20 s,
+was 10,887 MiB. ``make`` exited with status 2 (``make: *** [Makefile:189: signoff] Error 1``): the
+recipe returns 1 once everything has run, because some runs failed.
+
+The project's flat-timing, parasitics and exception sessions ran with four threads, not the three
+that ``CHECK_THREADS`` asks for: ``THREADS`` on make's command line overrides the targets' own
+setting. The thread count was pinned either way. Releases 1.1 and 1.2 had the same rule and
+command line, so their sessions ran with four threads too. Commit c83106b, after the release, makes
+those settings override the command line; ``make checks-a2`` with the same command line then ran
+its 11 sessions on release-4's build with three threads and gave the same figures.
+
+Verdicts
+--------
+
+Revision A passes the release bars at every level with nothing open::
+
+    SIGNOFF PASS vxp_bank-a2: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort-a2: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS kopje_vxp-a2: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+    SIGNOFF FAIL vxp_bank-revb (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF FAIL vxp_keysort-revb (not signed off): 27 passed; failed: frozen, goals; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL kopje_vxp-revb (not signed off): 28 passed; failed: frozen, levels, goals; not applicable: antenna, rebuilt, faults
+    SIGNOFF FAIL vxp_bank-revc (not signed off): 28 passed; failed: frozen, goals; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort-revc: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF FAIL kopje_vxp-revc (not signed off): 28 passed; failed: frozen, levels, goals; not applicable: antenna, rebuilt, faults
+
+Two causes account for every failure, and both are the 'tool:' rows of ``signoff/pending``:
+
+- The levels that the ECOs leave unchanged (every level of B2, C2's bank and top) have a final
+  layout equal to A2's, byte for byte. The frozen check stops on such a layout ("frozen.start is
+  the final layout itself"), and the changed-cell goal then has no figure. With ``--release`` a
+  pending row no longer turns that into an open item. ``make check-frozen-revb`` and ``-revc``
+  stand in and found no cell changed (below).
+- Each top of B2 and C2 reads those verdicts in ``levels``.
+
+C2's key-and-sort partition, the only level that an ECO changed, passes, its frozen check included
+(7 of 7 items) with 0.11% changed cells against the 4% goal. ``record`` passed in all nine runs: no
+figure was missing from ``runs/signoff.csv``, which the release-3 tops of B1 and C1 had failed.
+Every check other than frozen, goals and levels passed at every level. These are the verdicts that
+the runs signoff-7 to signoff-10 gave without the release bars, PASS for OPEN.
+
+Figures
+-------
+
+Timing, drop and power are the sign-off's own in run release-4: setup at SS, hold at FF, static
+drop on each rail, power of the workload run at SS. The changed instances come from the sign-off's
+frozen check at C2's key-and-sort partition (its goal counts the 12,767 logic cells of the netlist)
+and from ``make check-frozen-revb`` and ``-revc`` elsewhere, and the SLVT share from the level
+checks of ``make checks-a2``, ``-revb`` and ``-revc``, fill and taps left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Setup (ps)
+     - Hold (ps)
+     - Changed instances
+     - SLVT
+     - Drop VDD / VSS
+     - Power (mW)
+   * - ``vxp_bank``
+     - A2
+     - +191.6
+     - +14.4
+     - new layout
+     - 1.0%
+     - 0.23% / 0.33%
+     - 14.10
+   * - ``vxp_keysort``
+     - A2
+     - +105.2
+     - +10.3
+     - new layout
+     - 2.1%
+     - 0.41% / 0.23%
+     - 3.09
+   * - ``kopje_vxp``
+     - A2
+     - +240.4
+     - +10.4
+     - new layout
+     - 3.3% (block 1.9%)
+     - 0.34% / 0.32%
+     - 63.11
+   * - ``vxp_bank``
+     - B2
+     - +152.4
+     - +14.4
+     - 0 of 7,065 (0.00%)
+     - 1.0%
+     - 0.24% / 0.35%
+     - 14.23
+   * - ``vxp_keysort``
+     - B2
+     - +66.0
+     - +10.3
+     - 0 of 16,882 (0.00%)
+     - 2.1%
+     - 0.42% / 0.24%
+     - 3.20
+   * - ``kopje_vxp``
+     - B2
+     - +218.9
+     - +10.4
+     - 0 of 16,586 (0.00%)
+     - 3.3% (block 1.9%)
+     - 0.36% / 0.34%
+     - 63.84
+   * - ``vxp_bank``
+     - C2
+     - +100.0
+     - +14.4
+     - 0 of 7,065 (0.00%)
+     - 1.0%
+     - 0.25% / 0.37%
+     - 14.42
+   * - ``vxp_keysort``
+     - C2
+     - +17.8
+     - +9.6
+     - 14 threshold swaps (0.11% by the sign-off's goal)
+     - 2.2%
+     - 0.45% / 0.25%
+     - 3.36
+   * - ``kopje_vxp``
+     - C2
+     - +167.1
+     - +10.4
+     - 0 of 16,586 (0.00%)
+     - 3.3% (block 1.9%)
+     - 0.37% / 0.35%
+     - 64.94
+
+Every figure equals the one that runs signoff-7 to signoff-10 recorded at commit b060781, so the
+clean build reproduced the layouts' timing, drop and power. The release bars of the function checks
+passed at every level: all mutants 100%, control mutants 75% (15 of 20) in the bank, 95% in the
+key-and-sort partition and 100% at the top, lines 100% in the partitions and 99.85% at the top, and
+every gate-level run passing. Every revision's sign-off read the RTL with the two FIFO assertions
+patched (``eco/rtl/``).
+
+Own checks
+----------
+
+Every own check that ``make signoff`` runs passed on A2, B2 and C2:
+
+- The scan flush passed all 16 chains of the final netlists at the top (2 in the bank, 4 in the
+  key-and-sort partition) in each revision, 66 chain runs in all.
+- Flat timing across the hierarchy met setup and hold in both modes at SS and FF. Func setup at SS
+  and hold at FF: +88.5 and +11.0 ps (A2), +49.3 and +11.0 ps (B2), +10.1 and +10.1 ps (C2). Shift
+  setup at SS: +757.0, +717.8 and +665.4 ps.
+- The level checks passed 10 of 10 in each revision, the four-state reset run ended with ``RESET X
+  PASS`` in each, and the exception coverage passed in both modes at SS and FF.
+- ``make check-pins`` found every signal pin of every A2 level equal to its list in ``flow/pins/``
+  (270, 179 and 440 pins).
+- The frozen comparisons of the levels that the sign-off cannot judge found no cell changed (0 of
+  7,065 in the bank, 0 of 16,882 in the key-and-sort partition, 0 of 16,586 at the top), with pins
+  and outline kept.
+
+``make handoff`` then ran on the same build folder (3 minutes, exit status 0): the views of A2, B2
+and C2 were written and read back, the standalone SDC gave the same worst slack in all 36 sessions,
+the top's models agreed with flat timing within 0.53 ps once the clock arrival is taken out, the
+top timed from the partitions' views was within 1.2 ps of flat timing, and the die-shape check
+passed on the GDS and LEF of all nine levels.
+
+Not run or not judged
+---------------------
+
+- B2 and C2 are not signed off apart from C2's key-and-sort partition, for the causes above.
+- The frozen RTL keeps its FIFO assertions, which can fire from some random power-up states
+  (``eco_revc.rst``); every delivered revision's sign-off reads the patched copy.
+- The SRAM has only a typical timing view and no layout, so every figure that involves it is an
+  estimate, and it is a black box in DRC and LVS. The sign-off's DRC runs on sampled windows.
+- Releases 1.0 to 1.2 were not rebuilt; each is built at its own commit (README).
+
 Release 1.2
 ===========
 

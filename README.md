@@ -13,40 +13,43 @@ with every shape inside its die.
 
 ## Status
 
-A2 is signed off: SIGNOFF PASS at every level (runs signoff-7 and signoff-8, commit b060781,
-sign-off command 1.6d, [runs/layout_rev2.rst](runs/layout_rev2.rst)). A2 is a new layout of all
-layers of revision A (1.02 GHz, a 0.9804 ns clock) from the frozen netlist, with the core held back
-one row from the north and south die edges, so that every shape of every level lies inside its die;
-the dies, the partitions' and SRAMs' places and every signal pin are those of the released revision
-A. B2 (1.0625 GHz, 0.9412 ns) and C2 (1.125 GHz, 0.8888 ns) are the unchanged timing ECO stages made
-on A2 (runs signoff-9 and signoff-10). Of those, only C2's key-and-sort partition is signed off.
-Every other level of B2 and C2 equals A2 byte for byte, and the sign-off's frozen check cannot judge
-a layout equal to its start ("frozen.start is the final layout itself"): those levels are SIGNOFF
-OPEN on the 'tool:' rows of `signoff/pending` (frozen and the changed-cell goal), with `make
-check-frozen-revb` and `-revc` standing in, and the tops also on `levels`, which reads the
-partitions' verdicts. Every check that the sign-off could judge passed at every level.
+Release 1.3 is commit f650001, and every figure below comes from its release run, release-4: `make
+signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release` on a fresh clone with an
+empty build folder (sign-off command 1.6d, [runs/release.rst](runs/release.rst)). `make signoff`
+exited with status 2, because the levels below marked FAIL failed.
 
-Release 1.3 has not been run: `make signoff` from a clean checkout with the release bars is still to
-come, so no figure here is from a release run. Releases 1.0, 1.1 and 1.2 stay at commits 359a7ac,
-39d42c8 and f15e453: check one out and run `make signoff` there. The exit status of `make signoff`
-at this commit is not yet known; release 1.2's was 2 (run release-3).
+A2 is signed off: SIGNOFF PASS with the release bars at every level, nothing open. A2 is a new
+layout of all layers of revision A (1.02 GHz, a 0.9804 ns clock) from the frozen netlist, with the
+core held back one row from the north and south die edges, so that every shape of every level lies
+inside its die; the dies, the partitions' and SRAMs' places and every signal pin are those of the
+released revision A ([runs/layout_rev2.rst](runs/layout_rev2.rst)). B2 (1.0625 GHz, 0.9412 ns) and
+C2 (1.125 GHz, 0.8888 ns) are the unchanged timing ECO stages made on A2. Of those, only C2's
+key-and-sort partition is signed off. Every other level of B2 and C2 equals A2 byte for byte, and
+the sign-off's frozen check cannot judge a layout equal to its start ("frozen.start is the final
+layout itself"): those levels give SIGNOFF FAIL on the 'tool:' rows of `signoff/pending` (frozen
+and the changed-cell goal), with `make check-frozen-revb` and `-revc` standing in, and the tops also
+on `levels`, which reads the partitions' verdicts. Every other check passed at every level, and the
+hand-off views of all three were read back from the same build with every shape inside its die.
+Releases 1.0, 1.1 and 1.2 stay at commits 359a7ac, 39d42c8 and f15e453: check one out and run `make
+signoff` there.
 
 | Level | Layout | Setup slack (SS) | Hold slack (FF) | Changed instances (at most 4%) | SLVT share (at most 35%) | Static IR drop (at most 1.5%) | Power | Verdict, run |
 |---|---|---|---|---|---|---|---|---|
-| `vxp_bank` | A2 | +191.6 ps | +14.4 ps | new layout | 1.0% | 0.33% | 14.10 mW | SIGNOFF PASS, signoff-7 |
-| `vxp_keysort` | A2 | +105.2 ps | +10.3 ps | new layout | 2.1% | 0.41% | 3.09 mW | SIGNOFF PASS, signoff-7 |
-| `kopje_vxp` | A2 | +240.4 ps | +10.4 ps | new layout | 3.3% (block 1.9%) | 0.34% | 63.11 mW | SIGNOFF PASS, signoff-8 |
-| `vxp_bank` | B2 | +152.4 ps | +14.4 ps | 0 (0.00%) | 1.0% | 0.35% | 14.23 mW | OPEN on frozen and goals (tool rows), signoff-9 |
-| `vxp_keysort` | B2 | +66.0 ps | +10.3 ps | 0 (0.00%) | 2.1% | 0.42% | 3.20 mW | OPEN on frozen and goals (tool rows), signoff-9 |
-| `kopje_vxp` | B2 | +218.9 ps | +10.4 ps | 0 (0.00%) | 3.3% (block 1.9%) | 0.36% | 63.84 mW | OPEN on frozen, goals (tool rows) and levels, signoff-9 |
-| `vxp_bank` | C2 | +100.0 ps | +14.4 ps | 0 (0.00%) | 1.0% | 0.37% | 14.42 mW | OPEN on frozen and goals (tool rows), signoff-10 |
-| `vxp_keysort` | C2 | +17.8 ps | +9.6 ps | 14 (0.11%) | 2.2% | 0.45% | 3.36 mW | SIGNOFF PASS, signoff-10 |
-| `kopje_vxp` | C2 | +167.1 ps | +10.4 ps | 0 (0.00%) | 3.3% (block 1.9%) | 0.37% | 64.94 mW | OPEN on frozen, goals (tool rows) and levels, signoff-10 |
+| `vxp_bank` | A2 | +191.6 ps | +14.4 ps | new layout | 1.0% | 0.33% | 14.10 mW | SIGNOFF PASS, release-4 |
+| `vxp_keysort` | A2 | +105.2 ps | +10.3 ps | new layout | 2.1% | 0.41% | 3.09 mW | SIGNOFF PASS, release-4 |
+| `kopje_vxp` | A2 | +240.4 ps | +10.4 ps | new layout | 3.3% (block 1.9%) | 0.34% | 63.11 mW | SIGNOFF PASS, release-4 |
+| `vxp_bank` | B2 | +152.4 ps | +14.4 ps | 0 (0.00%) | 1.0% | 0.35% | 14.23 mW | FAIL on frozen and goals (tool rows), release-4 |
+| `vxp_keysort` | B2 | +66.0 ps | +10.3 ps | 0 (0.00%) | 2.1% | 0.42% | 3.20 mW | FAIL on frozen and goals (tool rows), release-4 |
+| `kopje_vxp` | B2 | +218.9 ps | +10.4 ps | 0 (0.00%) | 3.3% (block 1.9%) | 0.36% | 63.84 mW | FAIL on frozen, goals (tool rows) and levels, release-4 |
+| `vxp_bank` | C2 | +100.0 ps | +14.4 ps | 0 (0.00%) | 1.0% | 0.37% | 14.42 mW | FAIL on frozen and goals (tool rows), release-4 |
+| `vxp_keysort` | C2 | +17.8 ps | +9.6 ps | 14 (0.11%) | 2.2% | 0.45% | 3.36 mW | SIGNOFF PASS, release-4 |
+| `kopje_vxp` | C2 | +167.1 ps | +10.4 ps | 0 (0.00%) | 3.3% (block 1.9%) | 0.37% | 64.94 mW | FAIL on frozen, goals (tool rows) and levels, release-4 |
 
-Timing, drop (the worse rail), power and verdicts are the sign-off's own, from the whole runs with
-`--record` named in each row, all at commit b060781 (no release bars). The changed instances come
-from the sign-off's frozen check at C2's key-and-sort partition and from `make check-frozen-revb`
-and `-revc` elsewhere, and the SLVT share from `make checks-a2`, `-revb` and `-revc`.
+Timing, drop (the worse rail), power and verdicts are the sign-off's own, from run release-4 with
+the release bars at commit f650001; they equal those of runs signoff-7 to signoff-10 at commit
+b060781. The changed instances come from the sign-off's frozen check at C2's key-and-sort partition
+and from `make check-frozen-revb` and `-revc` elsewhere, and the SLVT share from `make checks-a2`,
+`-revb` and `-revc`, all in the same run.
 
 RTL freeze: commit 0a61763. The die outline is fixed at 362.88 x 192.51 um (ratio 1.88, long side
 north). The main figures are kept in [runs/signoff.csv](runs/signoff.csv).
@@ -62,7 +65,7 @@ north). The main figures are kept in [runs/signoff.csv](runs/signoff.csv).
 | Power, workload run at SS | no limit set | 63.11 mW in all | 63.84 mW | 64.94 mW | sign-off power |
 | Static IR drop | at most 1.5% | 0.41% (key-and-sort VDD) | 0.42% | 0.45% | sign-off |
 | Outline | about 2:1, long side north; fixed at RTL freeze | 362.88 x 192.51 um, 1.88 | the same | the same | sign-off goal |
-| Shapes within the die | every level's GDS and LEF | none outside | none outside | none outside | `make check-die-shapes`, run handoff-4 |
+| Shapes within the die | every level's GDS and LEF | none outside | none outside | none outside | `make check-die-shapes` in `make handoff`, run release-4 |
 | Signal pins | those of the released revision A | equal at every level | equal to A2 | equal to A2 | `make check-pins`, sign-off frozen check, own comparison |
 | Routing layers | partitions to M6, top to M7 | as set, no signal above | the same | the same | sign-off routing |
 | Cells | about 109,000 placed (estimate) | 61,707 placed, 41,814 synthesized | the same | the same | flow |
@@ -71,8 +74,7 @@ north). The main figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 Open items and known weaknesses, one line each:
 
-- Release 1.3 not run: no release run has judged A2, B2 and C2 from a clean checkout ([runs/layout_rev2.rst](runs/layout_rev2.rst)).
-- Not signed off: the levels of B2 and C2 that the ECOs leave unchanged stop on the frozen check ('tool:' rows in `signoff/pending`), and the tops on `levels`; `make check-frozen-revb` and `-revc` stand in ([runs/layout_rev2.rst](runs/layout_rev2.rst)).
+- Not signed off: the levels of B2 and C2 that the ECOs leave unchanged fail the frozen check with the release bars ('tool:' rows in `signoff/pending`), and the tops `levels`; `make check-frozen-revb` and `-revc` stand in ([runs/release.rst](runs/release.rst)).
 - The frozen RTL's FIFO assertions fire from some random power-up states; the sign-off reads a patched copy ([runs/eco_revc.rst](runs/eco_revc.rst)).
 - The project's own timing reads setup 0 to 22 ps worse than the sign-off ([runs/eco_revc.rst](runs/eco_revc.rst)).
 - The partitions do not keep their port buffers from repair as the top does; their sign-off passes today ([runs/layout_rev2.rst](runs/layout_rev2.rst)).
