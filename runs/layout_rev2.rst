@@ -239,6 +239,17 @@ keep the 'tool:' rows of ``signoff/pending`` with the same wording, the tops of 
 them, and ``make check-frozen-revb`` and ``-revc`` stand in: 0 of 7,065, 16,882 and 16,586 cells
 changed, pins and outline kept.
 
+Two more probes on B2's bank after run release-4 (commit c6982a8, sign-off command 1.6d, ``--only
+frozen,goals`` with scratch copies of ``signoff/vxp_bank.revb.toml`` that were not kept) tried
+other start files. With A2's routed database (``build/vxp_bank/final.odb``) as the start, run
+probe-odb stopped: the sign-off's layout reader refused the database ("incompatible database
+schema revision 0.139 > 0.129"), since the layout tool writes a newer schema. With A2's final
+netlist (``build/vxp_bank/final.v``) as the start and only the kinds that a netlist allows (ports,
+clock tree, logic), run probe-v passed frozen with 0 changes and gave cells added, removed and
+resized as 0, but no ``cells_moved``, so the changed-cell goal still had no figure; pins, pin order,
+outline and placement are not judged from a netlist. Neither start was adopted: the first cannot be
+read, and the second judges less than the configured DEF start. The 'tool:' rows stay as they are.
+
 ``signoff run signoff/LEVEL.revb.toml`` and ``LEVEL.revc.toml`` with ``-j 8 --record``::
 
     SIGNOFF OPEN vxp_bank-revb (not signed off): 27 passed; open: frozen, goals; not applicable: antenna, rebuilt, levels, faults, record

@@ -181,7 +181,9 @@ passed on the GDS and LEF of all nine levels.
 Not run or not judged
 ---------------------
 
-- B2 and C2 are not signed off apart from C2's key-and-sort partition, for the causes above.
+- B2 and C2 are not signed off apart from C2's key-and-sort partition, for the causes above. Two
+  other start files for the frozen check were tried after the release (runs probe-odb and probe-v,
+  ``layout_rev2.rst``); neither gives the check and the goal their figures.
 - The frozen RTL keeps its FIFO assertions, which can fire from some random power-up states
   (``eco_revc.rst``); every delivered revision's sign-off reads the patched copy.
 - The SRAM has only a typical timing view and no layout, so every figure that involves it is an
