@@ -631,7 +631,7 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - release 1.3: A2 SIGNOFF PASS at every level; C2's key-and-sort SIGNOFF PASS; the unchanged B2 and C2 levels FAIL on the frozen tool rows, the tops also on levels; make exit status 2; hand-off read back, die shapes inside at all nine levels, ``release.rst``
    * - probe-odb
-     - c6982a8
+     - f650001
      - ``vxp_bank`` B2
      - sign-off frozen and goals, A2's routed database as the start
      -
@@ -641,7 +641,7 @@ beside this file give the paths, the causes and the fixes.
      -
      - stops: the sign-off's reader refuses the database schema (0.139 > 0.129), ``layout_rev2.rst``
    * - probe-v
-     - c6982a8
+     - f650001
      - ``vxp_bank`` B2
      - sign-off frozen and goals, A2's final netlist as the start
      -

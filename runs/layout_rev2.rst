@@ -239,7 +239,7 @@ keep the 'tool:' rows of ``signoff/pending`` with the same wording, the tops of 
 them, and ``make check-frozen-revb`` and ``-revc`` stand in: 0 of 7,065, 16,882 and 16,586 cells
 changed, pins and outline kept.
 
-Two more probes on B2's bank after run release-4 (commit c6982a8, sign-off command 1.6d, ``--only
+Two more probes on B2's bank on run release-4's build (checkout f650001, sign-off command 1.6d, ``--only
 frozen,goals`` with scratch copies of ``signoff/vxp_bank.revb.toml`` that were not kept) tried
 other start files. With A2's routed database (``build/vxp_bank/final.odb``) as the start, run
 probe-odb stopped: the sign-off's layout reader refused the database ("incompatible database
