@@ -12,7 +12,8 @@ set shift_sdc $constraint_dir/$level.shift.sdc
 
 # technology and cells
 set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-set vt_tags {L SL}
+# The power recovery stage reads the RVT cells too (VT_TAGS of "L SL R").
+set vt_tags [expr {[info exists ::env(VT_TAGS)] ? $::env(VT_TAGS) : {L SL}}]
 set site_name asap7sc7p5t
 set tap_master TAPCELL_ASAP7_75t_L
 set tie_low_master TIELOx1_ASAP7_75t_L
@@ -103,7 +104,9 @@ proc read_cells {corner_list} {
       read_liberty {*}$option $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
     }
     # The top's constraints drive its inputs from an RVT buffer, which is barred from the layout.
-    read_liberty {*}$option $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${pvt}_nldm_220122.lib.gz
+    if {"R" ni $vt_tags} {
+      read_liberty {*}$option $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${pvt}_nldm_220122.lib.gz
+    }
     foreach lib $macro_libs {
       read_liberty {*}$option $lib
     }
