@@ -85,9 +85,10 @@ if {[llength $exceptions] == 0} {
   error "exceptions: $sdc holds no bound or false path"
 }
 
-# Count the endpoints under each exception
+# Count the endpoints and the worst slack under each exception
 # A hold false path removes the paths it names from the hold report, so its endpoints are counted
-# on the setup side of the same paths.
+# on the setup side of the same paths. An exception that matches no path or leaves a negative
+# slack fails.
 set report [open $folder/$session.txt w]
 puts $report "level $level"
 puts $report "mode $mode"
@@ -111,6 +112,9 @@ foreach exception $exceptions {
   puts [format "exceptions: %5d endpoints (%s), worst %s ps, under %s" $count $split $shown $line]
   if {$count == 0} {
     puts "exceptions: no path matches $line"
+    incr failed
+  } elseif {[string is double -strict $worst] && $worst < 0} {
+    puts "exceptions: negative slack of $shown ps under $line"
     incr failed
   }
 }
