@@ -97,10 +97,26 @@ false path.
        period after the toggle reaches the first synchronizer stage.
    * - from ``rst_n`` and ``reg_rst_n``
      - 980.4 ps
-     - The raw resets reach only the asynchronous pins of the reset synchronizers.
+     - No clock samples a reset's assertion at the synchronizers and the registers behind them.
+       At ``pt_tready`` and ``vx_tvalid`` in func, which ``clk`` samples, their output delays count
+       against it, as for a clocked change.
+   * - from ``reg_rst_n`` to ``reg_ack`` and ``reg_rdata`` in func
+     - 20 ns
+     - The host samples these outputs on ``reg_clk``, and their 10 ns output delay leaves the block
+       the other half of the period.
+   * - from ``rst_n`` and ``reg_rst_n`` to ``pt_tready``, ``vx_tvalid``, ``reg_ack`` and
+       ``reg_rdata`` in shift
+     - 10 ns
+     - Both clocks run at 10 ns in shift, and the 5 ns output delay leaves the block the other half.
    * - from ``scan_in`` and to ``scan_out`` in func
      - 5 ns
      - The chains are idle while ``scan_en`` is low, so their ports keep the shift budget.
+
+The two bounds at the outputs cover only paths through the synchronizers' clear arcs. The layout's
+timer and the sign-off time no clear arc, and the sign-off fails an exception that matches no path,
+so these bounds stand in files of their own (``kopje_vxp.func.clear_arcs.sdc`` and
+``kopje_vxp.shift.clear_arcs.sdc``). The exception check reads them after the mode's constraints, and
+the hand-off's standalone constraints carry them.
 
 The SRAM has a typical view only, so its cell delays are derated by 10% early and late, and its
 setup check by 10% late.

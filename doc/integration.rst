@@ -20,6 +20,13 @@ between them. Both resets may be asserted at any time and for any length, alone 
 power-up, assert both and release them after both clocks run. After a scan session, reset both
 domains.
 
+A reset forces some outputs low without a clock: ``rst_n`` drops ``pt_tready`` and ``vx_tvalid``, and
+``reg_rst_n`` drops ``reg_ack`` and ``reg_rdata``. The block times each of these paths against the
+same share of the period as a clocked change of that output. The register port outputs are therefore
+low within 10 ns of the fall of ``reg_rst_n``, and with the port's 10 ns budget on your side, your
+registers see them low at every ``reg_clk`` edge from 20 ns after the fall. The stream outputs are
+low within one ``clk`` period less the stream budget after the fall of ``rst_n``.
+
 After ``rst_n`` is released, the block clears its SRAMs for 256 cycles and waits for the register
 side to acknowledge the reset before ``pt_tready`` rises. In per-tile mode the host must commit the
 next tile's configuration again after every core reset, because the queue is emptied. The host can
@@ -214,7 +221,9 @@ replaced by a number: the budget plus the register's clock arrival at that corne
 table above. The arrival differs between corners, so each mode has one file for SS and one for
 FF. Times are in ps and loads in fF, the units of the ASAP7 libraries, and the files set no units.
 The top's files were written with the top read flat, and they hold the 10% derate of the SRAM's
-typical-only view, as the partitions' files do.
+typical-only view, as the partitions' files do. They also hold the top's bounds on the crossings, the
+scan ports and the resets, with the reset bound at the outputs above. That bound only takes effect
+in a timer that times the clear and preset arcs.
 
 ``make handoff-check`` reads each file in a fresh session without the helper and compares the
 worst setup and hold slack with those from the project's constraints at the same corner, overall,

@@ -327,6 +327,12 @@ The output of the core reset synchronizer is ANDed into ``pt_tready`` and ``vx_t
 the register reset synchronizer into ``reg_ack``, so no transfer completes on the edge at which a
 reset asserts.
 
+A reset's assertion reaches these outputs and ``reg_rdata`` through the synchronizer's clear arc,
+without a clock. It must settle within one period of the clock that samples the output, less the
+output delay, as a clocked change would. In func, ``reg_ack`` and ``reg_rdata`` are therefore low
+within 10 ns of the fall of ``reg_rst_n``, and ``pt_tready`` and ``vx_tvalid`` within 588.2 ps and
+539.2 ps of the fall of ``rst_n`` in revision A. In shift, every one of these outputs has 5 ns.
+
 After a core reset, ``pt_tready`` rises after a fixed number of ``clk`` edges, counted from the first
 edge after ``rst_n`` rises as edge 1. Every stage below is a register, and the clear writes one word
 of each SRAM per cycle.

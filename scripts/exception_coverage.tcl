@@ -9,16 +9,18 @@ set session ${mode}_$corner
 set folder $check_dir/exceptions/$level
 file mkdir $folder
 set sdc $constraint_dir/$level.$mode.sdc
-puts "exceptions: $level in $mode mode at the [string toupper $corner] corner, from $sdc"
+set clear_arcs_sdc $constraint_dir/$level.$mode.clear_arcs.sdc
+puts "exceptions: $level in $mode mode at the [string toupper $corner] corner, from $sdc and $clear_arcs_sdc"
 
 # Read the final layout with its parasitics
 read_cells [list $corner]
 read_db $build_dir/final.odb
 read_spef $build_dir/final.spef
 read_constraints $sdc 1
+read_constraints $clear_arcs_sdc 1
 set_propagated_clock [all_clocks]
 
-# Time through the asynchronous clear and preset arcs, as the sign-off does
+# Time through the asynchronous clear and preset arcs, which the layout and the sign-off leave out
 # Without them a raw reset seems to reach only the synchronizers' own pins.
 set sta_preset_clear_arcs_enabled 1
 
@@ -71,18 +73,22 @@ proc endpoint_kind {name} {
   return registers
 }
 
-# Read the exceptions from the constraints
-set input [open $sdc]
-set text [string map [list "\\\n" " "] [read $input]]
-close $input
+# Read the exceptions from both files
 set exceptions {}
-foreach line [split $text \n] {
-  if {[regexp {^\s*(set_max_delay|set_false_path|set_multicycle_path)\s+(.*)$} $line -> command rest]} {
-    lappend exceptions [list $command $rest [string trim $line]]
+foreach file_name [list $sdc $clear_arcs_sdc] {
+  set input [open $file_name]
+  set text [string map [list "\\\n" " "] [read $input]]
+  close $input
+  set found 0
+  foreach line [split $text \n] {
+    if {[regexp {^\s*(set_max_delay|set_false_path|set_multicycle_path)\s+(.*)$} $line -> command rest]} {
+      lappend exceptions [list $command $rest [string trim $line]]
+      incr found
+    }
   }
-}
-if {[llength $exceptions] == 0} {
-  error "exceptions: $sdc holds no bound or false path"
+  if {$found == 0} {
+    error "exceptions: $file_name holds no bound or false path"
+  }
 }
 
 # Count the endpoints and the worst slack under each exception

@@ -48,6 +48,12 @@ if {$level eq "kopje_vxp"} {
 # Read the constraints
 set sdc [expr {$step eq "write" ? "$constraint_dir/$level.$mode.sdc" : $standalone_sdc}]
 read_constraints $sdc 1
+
+# Add the top's bounds through the clear arcs, so that the standalone file carries them
+if {$step eq "write" && $level eq "kopje_vxp"} {
+  read_constraints $constraint_dir/$level.$mode.clear_arcs.sdc 1
+}
+
 set_propagated_clock [all_clocks]
 
 # Derate the SRAMs at the top
