@@ -169,6 +169,9 @@ FORCE:
 -include flow/revb.mk
 -include flow/revc.mk
 
+# A3, B3 and C3, power recovery in place on A2, B2 and C2
+-include flow/power.mk
+
 # hand-off views
 -include flow/handoff.mk
 

@@ -1,0 +1,196 @@
+# Procedures of the power recovery stage
+
+# Return a dict of instance name to class: sram, partition, fill, clock, clock_gate, register,
+# port_buffer, repair_buffer or logic. The clock network is traced from each clock's source port
+# through buffers, inverters and the clock pins of clock gates.
+proc cell_classes {} {
+  set block [ord::get_db_block]
+  set classes [dict create]
+
+  # fixed kinds by master
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock]} {
+      dict set classes [$inst getName] [expr {[string match fakeram* $name] ? "sram" : "partition"}]
+    } elseif {[$master getType] in {CORE_SPACER CORE_WELLTAP} || [string match FILLER* $name] ||
+              [string match TAPCELL* $name]} {
+      dict set classes [$inst getName] fill
+    } elseif {[string match ICG* $name]} {
+      dict set classes [$inst getName] clock_gate
+    } elseif {[regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} $name]} {
+      dict set classes [$inst getName] register
+    }
+  }
+
+  # clock network
+  set nets {}
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm ne "NULL" && [$bterm getNet] ne "NULL"} {
+        lappend nets [$bterm getNet]
+      }
+    }
+  }
+  set seen [dict create]
+  while {[llength $nets] > 0} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      set pin [[$iterm getMTerm] getName]
+      if {[string match ICG* $master] && $pin ne "CLK"} {
+        continue
+      }
+      if {![regexp {^(BUF|INV|CKINV|HB|ICG)} $master]} {
+        continue
+      }
+      if {![string match ICG* $master]} {
+        dict set classes [$inst getName] clock
+      }
+      foreach output [$inst getITerms] {
+        if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+          lappend nets [$output getNet]
+        }
+      }
+    }
+  }
+
+  # port buffers and the rest
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![dict exists $classes [$inst getName]] && [string match BUF* [[$inst getMaster] getName]]} {
+        dict set classes [$inst getName] port_buffer
+      }
+    }
+  }
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $classes $name]} {
+      continue
+    }
+    if {[regexp {^(hold|rebuffer|load_slew|split|wire|max_length|max_cap)[0-9]} $name]} {
+      dict set classes $name repair_buffer
+    } else {
+      dict set classes $name logic
+    }
+  }
+  return $classes
+}
+
+# Return the threshold flavour of a master: RVT, LVT, SLVT or none.
+proc cell_threshold {master} {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} $master -> tag]} {
+    return [string map {R RVT L LVT SL SLVT} $tag]
+  }
+  return none
+}
+
+# Load a database with the RVT masters added, and time func and shift together, each at SS and FF.
+# The start database holds only the flavours of its own layout. Each corner's Liberty files are
+# recorded as they are read, for the second mode's scenes.
+proc load_both_modes {database spef} {
+  global corners platform_dir func_sdc shift_sdc liberty_files
+  rename read_liberty read_liberty_file
+  proc read_liberty {args} {
+    global liberty_files
+    lappend liberty_files([lindex $args [expr {[lsearch $args -corner] + 1}]]) [lindex $args end]
+    read_liberty_file {*}$args
+  }
+  read_cells $corners
+  rename read_liberty {}
+  rename read_liberty_file read_liberty
+
+  read_db $database
+  read_lef -library $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
+  unset_dont_use [get_lib_cells *_ASAP7_75t_R]
+  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}]
+
+  set_mode func
+  read_constraints $func_sdc 1
+  set_mode shift
+  foreach corner $corners {
+    define_scene shift_$corner -mode shift -liberty $liberty_files($corner)
+  }
+  read_constraints $shift_sdc 1
+  read_spef $spef
+  set_mode func
+}
+
+# Return the worst setup slack of the paths through a cell, in ps.
+proc through_slack {cell} {
+  set worst 1e30
+  foreach pin [get_pins -of_objects $cell] {
+    set value [get_property $pin slack_max]
+    if {$value ne "INF" && $value < $worst} {
+      set worst $value
+    }
+  }
+  return $worst
+}
+
+# Return the changed cells on a path and among the loads of its nets.
+proc changed_on_path {path masters} {
+  set found {}
+  foreach point [get_property $path points] {
+    set pin [get_property $point pin]
+    set net [get_nets -quiet -of_objects $pin]
+    set near [get_cells -quiet -of_objects $pin]
+    if {$net ne ""} {
+      lappend near {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
+    }
+    foreach cell $near {
+      set name [[sta::sta_to_db_inst $cell] getName]
+      if {[dict exists $masters $name] && [dict get $masters $name] ne [get_property $cell ref_name]} {
+        lappend found $name
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Restore the changed cells on every path short of a margin, in either mode, until none is left.
+# Paths that were short at the start and hold no changed cell stay as they are. With swaps_only,
+# cells of another size keep theirs, so that no wire has to move.
+proc restore_short_paths {masters setup_margin hold_margin {swaps_only 0}} {
+  set restored 0
+  for {set round 1} {$round <= 20} {incr round} {
+    set paths [concat \
+      [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 5000 -endpoint_path_count 1] \
+      [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]]
+    set names {}
+    foreach path $paths {
+      foreach name [changed_on_path $path $masters] {
+        set now [[[[ord::get_db_block] findInst $name] getMaster] getName]
+        if {!$swaps_only || [regsub {_ASAP7_75t_.*$} $now {}] eq [regsub {_ASAP7_75t_.*$} [dict get $masters $name] {}]} {
+          lappend names $name
+        }
+      }
+    }
+    set names [lsort -unique $names]
+    if {[llength $names] == 0} {
+      break
+    }
+    foreach name $names {
+      replace_cell [sta::db_inst_to_sta [[ord::get_db_block] findInst $name]] [dict get $masters $name]
+    }
+    incr restored [llength $names]
+    puts "power: round $round, [llength $paths] paths short, [llength $names] cells restored"
+  }
+  return $restored
+}
+

@@ -1,0 +1,116 @@
+#!/usr/bin/env python3
+"""Power tables of the run records, from the power split of each level."""
+
+import argparse
+import json
+import sys
+
+LEVELS = ["vxp_bank", "vxp_keysort", "kopje_vxp"]
+COPIES = {"vxp_bank": 4, "vxp_keysort": 1, "kopje_vxp": 1}
+CLASSES = [("clock", "clock buffers and inverters"), ("clock_gate", "clock gates"), ("register", "registers"),
+           ("logic", "combinational logic"), ("repair_buffer", "repair buffers"), ("port_buffer", "port buffers"),
+           ("sram", "SRAMs (Liberty)")]
+KINDS = ["leakage", "internal", "switching"]
+
+
+def read_split(folder, level, layout):
+    try:
+        with open(f"{folder}/{level}-{layout}.json") as handle:
+            return json.load(handle)
+    except OSError as error:
+        print(f"power: FAIL no power split of {level} {layout}: {error}")
+        sys.exit(1)
+
+
+def row(cells):
+    lines = [f"   * - {cells[0]}"]
+    lines += [f"     - {cell}" for cell in cells[1:]]
+    return "\n".join(lines)
+
+
+def table(header, rows, widths=None):
+    text = [".. list-table::", "   :header-rows: 1"]
+    if widths:
+        text.append(f"   :widths: {widths}")
+    text.append("")
+    text.append(row(header))
+    text += [row(cells) for cells in rows]
+    return "\n".join(text) + "\n"
+
+
+def block_split(splits):
+    """Whole-block sums of each class and kind, with every copy of a partition."""
+    total = {name: {kind: 0.0 for kind in KINDS} for name, _ in CLASSES}
+    for level, split in splits.items():
+        for name, _ in CLASSES:
+            for kind in KINDS:
+                total[name][kind] += COPIES[level] * split["split_mw"][name][kind]
+    return total
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--folder", default="build/power_split")
+    parser.add_argument("--layouts", nargs="+", required=True, help="folder tags, such as a2 revb revc")
+    parser.add_argument("--names", nargs="+", required=True, help="layout names, such as A2 B2 C2")
+    args = parser.parse_args()
+
+    splits = {layout: {level: read_split(args.folder, level, layout) for level in LEVELS} for layout in args.layouts}
+
+    # Levels: totals, kinds and the sign-off's own figure
+    rows = []
+    for layout, name in zip(args.layouts, args.names):
+        for level in LEVELS:
+            split = splits[layout][level]
+            kinds = {kind: sum(split["split_mw"][cls][kind] for cls, _ in CLASSES) for kind in KINDS}
+            rows.append([f"``{level}``", name, f"{split['signoff_power_mw']:.3f}",
+                         f"{split['own_minus_signoff_mw']:+.4f}",
+                         f"{kinds['leakage']:.3f}", f"{kinds['internal']:.3f}", f"{kinds['switching']:.3f}",
+                         f"{split['partitions_mw']:.3f}", f"{split['logic_power_mw']:.3f}",
+                         f"{split['logic_leakage_mw']:.4f}"])
+    print(table(["Level", "Layout", "Sign-off power (mW)", "Own sum less sign-off (mW)",
+                 "Leakage (mW)", "Internal (mW)", "Switching (mW)", "Partitions (mW)",
+                 "Less 2.5 mW a SRAM and partitions (mW)", "Logic leakage (mW)"], rows))
+
+    # Whole block by class
+    header = ["Class"]
+    for name in args.names:
+        header += [f"{name} leakage", f"{name} dynamic"]
+    rows = []
+    blocks = {layout: block_split(splits[layout]) for layout in args.layouts}
+    for cls, label in CLASSES:
+        cells = [label]
+        for layout in args.layouts:
+            kinds = blocks[layout][cls]
+            cells += [f"{kinds['leakage']:.3f}", f"{kinds['internal'] + kinds['switching']:.3f}"]
+        rows.append(cells)
+    print(table(header, rows))
+
+    # Whole block: logic power and leakage, thresholds, slack
+    rows = []
+    for layout, name in zip(args.layouts, args.names):
+        top = splits[layout]["kopje_vxp"]
+        block = blocks[layout]
+        logic_power = top["signoff_power_mw"] - 2.5 * 16
+        leakage = sum(block[cls]["leakage"] for cls, _ in CLASSES if cls != "sram")
+        mix = {vt: sum(COPIES[level] * splits[layout][level]["thresholds"][vt] for level in LEVELS)
+               for vt in ["RVT", "LVT", "SLVT"]}
+        cells = sum(COPIES[level] * splits[layout][level]["standard_cells"] for level in LEVELS)
+        rows.append([name, f"{top['signoff_power_mw']:.2f}", f"{logic_power:.2f}", f"{leakage:.3f}",
+                     f"{100.0 * mix['RVT'] / cells:.1f}%", f"{100.0 * mix['LVT'] / cells:.1f}%",
+                     f"{100.0 * mix['SLVT'] / cells:.1f}%"])
+    print(table(["Layout", "Block power (mW)", "Logic power (mW)", "Logic leakage (mW)", "RVT", "LVT", "SLVT"],
+                rows))
+
+    rows = []
+    for layout, name in zip(args.layouts, args.names):
+        for level in LEVELS:
+            split = splits[layout][level]
+            steps = split["swappable_by_slack"]
+            rows.append([f"``{level}``", name, str(split["swappable_cells"])] + [str(steps[step]) for step in
+                                                                               ["25", "50", "100", "200"]])
+    print(table(["Level", "Layout", "Logic and repair cells", "At least 25 ps", "50 ps", "100 ps", "200 ps"], rows))
+
+
+if __name__ == "__main__":
+    main()
