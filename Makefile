@@ -180,20 +180,23 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of every level of the delivered layouts, A2, B2 and C2, one at a time because a
+# Whole sign-off of every level of the delivered layouts, A3, B3 and C3, one at a time because a
 # run needs up to 36 GB, then the project's own checks on each. The top's run reads the
-# partitions' verdicts, so they go first. Releases 1.0 to 1.2 are built and signed off at their
+# partitions' verdicts, so they go first. A2, B2 and C2 get the sign-off's power check alone, for
+# the power split against their successors. Releases 1.0 to 1.3 are built and signed off at their
 # own commits (README).
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
+DELIVERED := a3 b3 c3
 .PHONY: signoff
-signoff: all revb revc flush-final flush-final-revb flush-final-revc
+signoff: all revb revc $(DELIVERED) $(addprefix flush-final-,$(DELIVERED))
 	status=0; \
-	for level in $(LEVELS); do $(MAKE) signoff-a2-$$level || status=1; done; \
-	for level in $(LEVELS); do $(MAKE) signoff-revb-$$level || status=1; done; \
-	for level in $(LEVELS); do $(MAKE) signoff-revc-$$level || status=1; done; \
-	$(MAKE) -k checks-a2 || status=1; \
-	$(MAKE) -k checks-revb || status=1; \
-	$(MAKE) -k checks-revc || status=1; \
+	for revision in $(DELIVERED); do \
+	  for level in $(LEVELS); do $(MAKE) signoff-$$revision-$$level || status=1; done; \
+	done; \
+	for level in $(LEVELS); do $(MAKE) power-a2-start-$$level power-revb-start-$$level power-revc-start-$$level || status=1; done; \
+	$(MAKE) power-split || status=1; \
+	for revision in $(DELIVERED); do $(MAKE) -k checks-$$revision || status=1; done; \
+	$(MAKE) check-pins || status=1; \
 	exit $$status

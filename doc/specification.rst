@@ -587,6 +587,33 @@ cross-stage paths, by 17 ps in flat timing. The ECO changes that partition alone
 the top keep revision A's layout. The run record of revision C gives the paths, the changes and the
 cause of the gap between the sign-off and flat timing.
 
+Power recovery (A3, B3 and C3)
+------------------------------
+
+Synthesis, placement, repair and the timing ECOs use LVT and SLVT cells only. RVT is barred there,
+because an RVT cell is about a quarter slower than its LVT twin at SS (BUFx2: 44.8 against 35.2 ps at
+the middle of its table), and the logic keeps about 40 ps of headroom in revision A for the timing
+ECOs of revisions B and C. An RVT cell leaks about a seventh of its LVT twin at SS (1,547 against
+11,123 pW for BUFx2).
+
+RVT is allowed in one place: the power recovery stage, which runs on each revision's routed database
+after its timing ECO, at that revision's clock. A3, B3 and C3 are A2, B2 and C2 after this stage. The
+stage changes combinational cells and repair buffers only. It swaps LVT and SLVT cells to RVT (SLVT
+to LVT where RVT is too slow) and then gives cells a smaller drive of the same function, the
+smallest sizes (xp) included, within the cell's own outline. A change stays only while every path
+through the cell, in func and in shift, keeps 20 ps of setup slack at SS on the layout's own timer.
+That is the stage's margin of 10 ps plus 10 ps for the difference between that timer and the
+sign-off. Hold must stay non-negative at SS and FF in both modes, and the transitions at a downsized
+cell's pins stay under 256 ps, 80% of the cells' 320 ps limit. Registers, clock buffers, clock gates
+and port buffers keep their masters, port buffers by dont_touch as well, and a cell on no timed path
+(such as a buffer of the held scan enable) keeps its master. No cell moves or goes. The nets of
+downsized cells are routed again, and after extraction the threshold swaps on any path short of
+10 ps are undone.
+
+The sign-off times RVT cells from the kit's RVT Liberty at each corner:
+``asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_{SS,FF}_nldm_*.lib.gz`` and
+``asap7sc7p5t_SEQ_RVT_{SS,FF}_nldm_220123.lib``. Its power check reads the SS files.
+
 Sizes
 -----
 

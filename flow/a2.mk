@@ -23,17 +23,18 @@ checks-a2: all check-pins
 	$(MAKE) -k checks
 
 # Every signal pin of each level's final layout with the direction, layer, place and box of the
-# level's pin list, which holds revision A's as released
-check-pins: all
+# level's pin list, which holds revision A's as released: A2's and the delivered layouts'
+PIN_BUILDS ?= build build/a3 build/b3 build/c3
+check-pins: all $(filter-out build,$(notdir $(PIN_BUILDS)))
 	status=0; \
-	for level in $(LEVELS); do \
-	  python3 scripts/pin_list.py compare flow/pins/$$level.pins build/$$level/final.def || status=1; \
-	done; \
+	for root in $(PIN_BUILDS); do for level in $(LEVELS); do \
+	  python3 scripts/pin_list.py compare flow/pins/$$level.pins $$root/$$level/final.def || status=1; \
+	done; done; \
 	exit $$status
 
 # Every shape of each level's GDS and LEF within its die: make check-die-shapes for the delivered
 # layouts, DIE_SHAPES_BUILD=build for A2's alone
-DIE_SHAPES_BUILD ?= build $(REVB) $(REVC)
+DIE_SHAPES_BUILD ?= build/a3 build/b3 build/c3
 .PHONY: check-die-shapes
 check-die-shapes:
 	status=0; \

@@ -4,14 +4,18 @@ HANDOFF := build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff
 HANDOFF_PROGRESS := { grep --line-buffered -E '^(abstract|handoff|lef|model|Error):' || true; }
-# The delivered layouts: A2, layout revision 2 of revision A, and the timing ECOs B2 and C2 on it.
-# HANDOFF_REVISIONS=C2 limits the views and their checks to one revision.
-HANDOFF_REVISIONS ?= A2 B2 C2
+# The delivered layouts: A3, B3 and C3, the power recovery of A2 and of the timing ECOs B2 and C2
+# on it. HANDOFF_REVISIONS=C3 limits the views and their checks to one revision, and A2 B2 C2 gives
+# those of release 1.3's layouts.
+HANDOFF_REVISIONS ?= A3 B3 C3
 
 # build folder, settings and constraints of each revision
-revision_build = $(if $(filter B2,$(1)),$(REVB),$(if $(filter C2,$(1)),$(REVC),build))
-revision_env = $(if $(filter B2,$(1)),$(REVB_ENV),$(if $(filter C2,$(1)),$(REVC_ENV)))
-revision_constraints = $(if $(filter B2,$(1)),constraints/revb,$(if $(filter C2,$(1)),constraints/revc,constraints))
+revision_tag = $(call lowercase,$(1))
+lowercase = $(subst A,a,$(subst B,b,$(subst C,c,$(1))))
+revision_build = $(if $(filter B2,$(1)),$(REVB),$(if $(filter C2,$(1)),$(REVC),$(if $(filter A2,$(1)),build,build/$(call revision_tag,$(1)))))
+revision_env = $(if $(filter B2,$(1)),$(REVB_ENV),$(if $(filter C2,$(1)),$(REVC_ENV),$(if $(filter A2,$(1)),,$(call power_env,$(call revision_tag,$(1))))))
+revision_constraints = $(if $(filter B2 B3,$(1)),constraints/revb,$(if $(filter C2 C3,$(1)),constraints/revc,constraints))
+revision_views = $(foreach level,$(LEVELS),$(call revision_build,$(1))/$(level)/abstract/views.sha)
 
 # The top's views come from its routed layout and the partitions' views of the same revision,
 # each corner in a session of its own. The SoC times the top at SS and FF only.
@@ -47,7 +51,7 @@ $(REVC)/kopje_vxp/abstract/views.sha: $(REVC)/kopje_vxp/abstract/inputs.sha
 # Hand-off folders of every revision: routed database, GDS, LEF, Liberty, netlist, SPEF and the
 # standalone SDC of every level. The views are then read back and timed.
 .PHONY: handoff handoff-sdc handoff-check handoff-check-sdc handoff-check-lef handoff-check-model handoff-check-die-shapes
-handoff: all revb revc $(foreach prefix,abstract- abstract-revb- abstract-revc-,$(addprefix $(prefix),$(LEVELS)))
+handoff: all revb revc $(DELIVERED) $(foreach revision,$(HANDOFF_REVISIONS),$(call revision_views,$(revision)))
 	@$(foreach revision,$(HANDOFF_REVISIONS),source=$(call revision_build,$(revision)); revision=$(revision); \
 	  for level in $(LEVELS); do \
 	    folder=$(HANDOFF)/rev$$revision/$$level; \

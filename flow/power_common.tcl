@@ -118,7 +118,10 @@ proc load_both_modes {database spef} {
   read_db $database
   read_lef -library $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef
   unset_dont_use [get_lib_cells *_ASAP7_75t_R]
-  set_dont_use [get_lib_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* ICG*}]
+
+  # Allow the smallest drives (xp sizes), which the placement bars for pin access, since every net
+  # of a downsized cell is routed again and must close without a rule marker.
+  set_dont_use [get_lib_cells {DFFHQx4_* ICG*}]
 
   set_mode func
   read_constraints $func_sdc 1
