@@ -133,3 +133,11 @@ power-split:
 	  done; \
 	done; \
 	exit $$status
+
+# Picture of the partitions' cells of A3 by threshold
+.PHONY: threshold-picture
+threshold-picture: runs/img/threshold_a3.png
+runs/img/threshold_a3.png: build/a3/vxp_bank/final.def build/a3/vxp_keysort/final.def scripts/vt_picture.py
+	$(KLAYOUT_PYTHON) scripts/vt_picture.py --def "bank=build/a3/vxp_bank/final.def" \
+		--def "key-and-sort=build/a3/vxp_keysort/final.def" \
+		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(POWER_LAYOUT_LEFS))) --out $@

@@ -108,6 +108,14 @@ proc try_choices {cell choices margin {slew_bound ""}} {
   return 0
 }
 
+# Keep the wires of a level that starts inside the working margin
+# Rerouting can move wires of critical nets around the changed ones, which the stage cannot hold,
+# so such a level gets threshold swaps alone.
+set start_setup [sta::worst_slack -max]
+set downsizing [expr {$start_setup >= $power_working_margin}]
+puts [format "power: worst setup slack %.1f ps at the start, %s" $start_setup \
+  [expr {$downsizing ? "cells may be downsized" : "threshold swaps alone"}]]
+
 # Rank the cells by their slack, most first
 # A cell that no timed path passes, such as a buffer of the held scan enable, keeps its master,
 # because neither mode shows its transitions.
@@ -135,18 +143,30 @@ foreach item $ranked {
 }
 puts "power: $swapped threshold swaps kept in func"
 
-# Open the routes for the downsized cells
-global_route -start_incremental
-
 # Downsize
-# A smaller drive keeps the cell's origin, and its nets are routed again below. Its transitions stay
-# within 80% of the cells' 320 ps limit, and any pin over its capacitance limit afterwards has its
-# driver restored.
+# A smaller drive keeps the cell's origin, and its nets are routed again below. Every path through
+# those nets, not only through the cell, must keep the working margin, since new wires can slow a
+# critical net of high fanout that merely feeds the cell. Its transitions stay within 80% of the
+# cells' 320 ps limit, and any pin over its capacitance limit afterwards has its driver restored.
 set power_slew_bound 256.0
+
+# Return the worst setup slack on the nets of a cell, in ps.
+proc net_slack {cell} {
+  set worst 1e30
+  foreach net [get_nets -quiet -of_objects [get_pins -of_objects $cell]] {
+    foreach pin [get_pins -quiet -of_objects $net] {
+      set value [get_property $pin slack_max]
+      if {$value ne "INF" && $value < $worst} {
+        set worst $value
+      }
+    }
+  }
+  return $worst
+}
 set downsized 0
 foreach item $ranked {
   lassign $item slack cell
-  if {[through_slack $cell] >= $power_working_margin} {
+  if {$downsizing && [through_slack $cell] >= $power_working_margin && [net_slack $cell] >= $power_working_margin} {
     incr downsized [try_choices $cell [smaller_drives [get_property $cell ref_name]] $power_working_margin \
       $power_slew_bound]
   }
@@ -216,15 +236,19 @@ foreach inst $resized {
     }
   }
 }
-dict for {name net} $touched {
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
 puts $figures "nets_rerouted [dict size $touched]"
 puts "power: [llength $resized] cells downsized, [dict size $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/congestion.rpt
+
+# Open the routes only now, so that the threshold swaps, which keep their pins, keep their wires,
+# and take out the wires of the downsized cells' nets
 if {[dict size $touched] > 0} {
+  global_route -start_incremental
+  dict for {name net} $touched {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental -congestion_report_file $reports/congestion.rpt
   detailed_route -output_drc $reports/route_drc.rpt -verbose 1
 }
 
@@ -251,8 +275,13 @@ puts "power: $markers rule markers"
 
 # Extract the result
 # The stage's next script times it and restores the swaps on any path that the new wires left short.
-extract_parasitics -ext_model_file $extraction_rules
-write_spef $reports/power.spef
+# With no net routed again every wire is the start's, so the start's extraction stands.
+if {[dict size $touched] > 0} {
+  extract_parasitics -ext_model_file $extraction_rules
+  write_spef $reports/power.spef
+} else {
+  file copy -force $start_dir/final.spef $reports/power.spef
+}
 close $figures
 if {$markers > 0} {
   error "flow stop: $markers rule markers after the power recovery"

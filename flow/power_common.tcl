@@ -146,14 +146,19 @@ proc through_slack {cell} {
   return $worst
 }
 
-# Return the changed cells on a path and among the loads of its nets.
-proc changed_on_path {path masters} {
+# Return the changed cells on a path and among the loads of its nets. With wide, the cells on every
+# net of the path's cells count too, since a slower driver of a side input raises the transition
+# that the path's cell passes on.
+proc changed_on_path {path masters {wide 0}} {
   set found {}
   foreach point [get_property $path points] {
     set pin [get_property $point pin]
-    set net [get_nets -quiet -of_objects $pin]
     set near [get_cells -quiet -of_objects $pin]
-    if {$net ne ""} {
+    set nets [get_nets -quiet -of_objects $pin]
+    if {$wide && $near ne ""} {
+      set nets [get_nets -quiet -of_objects [get_pins -of_objects $near]]
+    }
+    foreach net $nets {
       lappend near {*}[get_cells -quiet -of_objects [get_pins -quiet -of_objects $net]]
     }
     foreach cell $near {
@@ -168,8 +173,8 @@ proc changed_on_path {path masters} {
 
 # Restore the changed cells on every path short of a margin, in either mode, until none is left.
 # Paths that were short at the start and hold no changed cell stay as they are. With swaps_only,
-# cells of another size keep theirs, so that no wire has to move.
-proc restore_short_paths {masters setup_margin hold_margin {swaps_only 0}} {
+# cells of another size keep theirs, so that no wire has to move. Wide is passed on.
+proc restore_short_paths {masters setup_margin hold_margin {swaps_only 0} {wide 0}} {
   set restored 0
   for {set round 1} {$round <= 20} {incr round} {
     set paths [concat \
@@ -177,7 +182,7 @@ proc restore_short_paths {masters setup_margin hold_margin {swaps_only 0}} {
       [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]]
     set names {}
     foreach path $paths {
-      foreach name [changed_on_path $path $masters] {
+      foreach name [changed_on_path $path $masters $wide] {
         set now [[[[ord::get_db_block] findInst $name] getMaster] getName]
         if {!$swaps_only || [regsub {_ASAP7_75t_.*$} $now {}] eq [regsub {_ASAP7_75t_.*$} [dict get $masters $name] {}]} {
           lappend names $name

@@ -23,9 +23,9 @@ while {[gets $input line] >= 0} {
 }
 close $input
 
-# Restore the threshold swaps on every path short of the margin
+# Restore the threshold swaps on and around every path short of the margin
 # A downsized cell keeps its size, since its wires were routed for it.
-set restored [restore_short_paths $masters $margin 0.0 1]
+set restored [restore_short_paths $masters $margin 0.0 1 1]
 puts "power: $restored swaps restored after extraction"
 
 # Time both modes at both corners

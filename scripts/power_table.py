@@ -48,13 +48,107 @@ def block_split(splits):
     return total
 
 
+def read_pairs(path):
+    values = {}
+    try:
+        with open(path) as handle:
+            for line in handle:
+                words = line.split()
+                if len(words) >= 2:
+                    values[" ".join(words[:-1])] = words[-1]
+    except OSError:
+        return None
+    return values
+
+
+def compare(args):
+    """Before-and-after table of each level: sign-off, power split, stage and flat figures."""
+    layouts = list(zip(args.layouts, args.names))
+    start_tag, start_name = layouts[0]
+    result_tag, result_name = layouts[1]
+    root = {tag: ("build" if tag == "a2" else f"build/{tag}") for tag, _ in layouts}
+    header = ["Figure"]
+    for level in LEVELS:
+        header += [f"``{level}`` {start_name}", result_name]
+    rows = {}
+
+    def put(label, level, column, text):
+        rows.setdefault(label, {})[(level, column)] = text
+
+    for level in LEVELS:
+        for column, (tag, name) in enumerate(layouts):
+            try:
+                with open(f"build/signoff/{level}-{tag}/report.json") as handle:
+                    report = json.load(handle)
+            except OSError as error:
+                print(f"power: FAIL no sign-off report of {level} {name}: {error}")
+                sys.exit(1)
+            figures = report["figures"]
+            checks = report["checks"]
+            split = read_split(args.folder, level, tag)
+            kinds = {kind: sum(split["split_mw"][cls][kind] for cls, _ in CLASSES) for kind in KINDS}
+            put("Verdict (sign-off)", level, column, report["verdict"])
+            put("Power (mW)", level, column, f"{figures['power_mw']:.3f}")
+            put("Leakage, internal, switching (mW)", level, column,
+                f"{kinds['leakage']:.3f}, {kinds['internal']:.3f}, {kinds['switching']:.3f}")
+            put("Logic leakage (mW)", level, column, f"{split['logic_leakage_mw']:.4f}")
+            for mode in ("func", "shift"):
+                for corner in ("SS", "FF"):
+                    setup = figures.get(f"setup_slack_{mode}_{corner}_ns")
+                    hold = figures.get(f"hold_slack_{mode}_{corner}_ns")
+                    if setup is not None and hold is not None:
+                        put(f"Setup, hold {mode} {corner} (sign-off, ps)", level, column,
+                            f"{1000 * setup:+.1f}, {1000 * hold:+.1f}")
+            mix = split["thresholds"]
+            total = split["standard_cells"]
+            put("RVT, LVT, SLVT", level, column,
+                ", ".join(f"{100.0 * mix[vt] / total:.1f}%" for vt in ("RVT", "LVT", "SLVT")))
+            drops = [item["text"].split(" %")[0] for item in checks.get("ir", {}).get("items", [])]
+            names = [item["name"].split("/")[-1] for item in checks.get("ir", {}).get("items", [])]
+            put("IR drop (%)", level, column, ", ".join(f"{name} {drop}" for name, drop in zip(names, drops)))
+            put("Wire length (um)", level, column, f"{figures.get('wire_length_um', 0):,.0f}")
+            put("Router markers, DRC markers", level, column,
+                f"{figures.get('router_violations', '-')}, {figures.get('drc_violations', '-')}")
+            put("LVS", level, column, checks.get("lvs", {}).get("status", "not run"))
+            if column == 1:
+                stage = read_pairs(f"{root[tag]}/{level}/power/figures.txt") or {}
+                swaps = {}
+                smaller = 0
+                for key, value in stage.items():
+                    if key.startswith("change "):
+                        kind, cls, before, after = key.split()[1].split("/")
+                        if kind == "swap":
+                            swaps[f"{cls} {before} to {after}"] = swaps.get(f"{cls} {before} to {after}", 0) + int(value)
+                        else:
+                            smaller += int(value)
+                put("Threshold swaps", level, column, "; ".join(f"{key} {count}" for key, count in sorted(swaps.items())))
+                put("Cells downsized", level, column, str(smaller))
+                put("Nets rerouted (sign-off)", level, column, str(figures.get("nets_rerouted", "-")))
+                put("Cells resized (sign-off frozen check)", level, column, str(figures.get("cells_resized", "-")))
+            for mode in ("func", "shift"):
+                for corner in ("ss", "ff"):
+                    flat = read_pairs(f"{root[tag]}/checks/flat/{mode}_{corner}/figures.txt")
+                    if flat and level == "kopje_vxp":
+                        put(f"Flat setup, hold {mode} {corner.upper()} (ps)", level, column,
+                            f"{float(flat['setup_wns_ps']):+.1f}, {float(flat['hold_wns_ps']):+.1f}")
+
+    body = []
+    for label, cells in rows.items():
+        body.append([label] + [cells.get((level, column), "") for level in LEVELS for column in (0, 1)])
+    print(table(header, body))
+
+
 def main():
     parser = argparse.ArgumentParser()
+    parser.add_argument("--compare", action="store_true", help="a before-and-after table of two layouts")
     parser.add_argument("--folder", default="build/power_split")
     parser.add_argument("--layouts", nargs="+", required=True, help="folder tags, such as a2 revb revc")
     parser.add_argument("--names", nargs="+", required=True, help="layout names, such as A2 B2 C2")
     args = parser.parse_args()
 
+    if args.compare:
+        compare(args)
+        return
     splits = {layout: {level: read_split(args.folder, level, layout) for level in LEVELS} for layout in args.layouts}
 
     # Levels: totals, kinds and the sign-off's own figure
