@@ -123,15 +123,28 @@ proc load_both_modes {database spef} {
   # of a downsized cell is routed again and must close without a rule marker.
   set_dont_use [get_lib_cells {DFFHQx4_* ICG*}]
 
+  # Time through the clear and preset arcs as well, with the bounds kept for them, so that a cell on
+  # a reset's asynchronous assertion keeps the slack of its bound.
+  set ::sta_preset_clear_arcs_enabled 1
   set_mode func
   read_constraints $func_sdc 1
+  read_clear_arc_bounds $func_sdc
   set_mode shift
   foreach corner $corners {
     define_scene shift_$corner -mode shift -liberty $liberty_files($corner)
   }
   read_constraints $shift_sdc 1
+  read_clear_arc_bounds $shift_sdc
   read_spef $spef
   set_mode func
+}
+
+# Read the bounds through the clear arcs that go with a mode's constraints, where the level has them.
+proc read_clear_arc_bounds {sdc} {
+  set bounds [regsub {\.sdc$} $sdc {.clear_arcs.sdc}]
+  if {[file exists $bounds]} {
+    read_constraints $bounds 1
+  }
 }
 
 # Return the worst setup slack of the paths through a cell, in ps.

@@ -26,13 +26,15 @@ puts "flat: clocks [expr {$propagated ? {propagated} : {ideal, because a level h
 # timing view.
 set pvt $corner_files($corner)
 foreach tag $vt_tags {
-  set vt [string map {SL SLVT L LVT} $tag]
+  set vt [string map {SL SLVT L LVT R RVT} $tag]
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_$date.lib.gz
   }
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
 }
-read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${pvt}_nldm_220122.lib.gz
+if {"R" ni $vt_tags} {
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${pvt}_nldm_220122.lib.gz
+}
 foreach lib $macro_libs {
   read_liberty $lib
 }

@@ -13,7 +13,7 @@ puts "lef: $lef"
 
 # Read the technology, the cells and the top's view
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach tag {L SL} {
+foreach tag {L SL R} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 read_lef $lef

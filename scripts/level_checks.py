@@ -12,7 +12,7 @@ from check_floorplan import box_of, overlaps, read_def, read_lef
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 TOP = "kopje_vxp"
 PARTITIONS = ["vxp_bank", "vxp_keysort"]
-VT_TAGS = ["L", "SL"]
+VT_TAGS = ["L", "SL", "R"]
 SRAM = "fakeram_256x128"
 START_UTILIZATION_PCT = {"vxp_bank": 53.0, "vxp_keysort": 50.0}
 UTILIZATION_TOLERANCE_PCT = 0.5

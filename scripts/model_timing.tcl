@@ -12,7 +12,7 @@ puts "model: $top from $handoff at the $pvt corner"
 
 # Read the technology, the cells and the partitions' LEF views
 read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
-foreach tag {L SL} {
+foreach tag {L SL R} {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${tag}_1x_220121a.lef
 }
 read_lef $platform_dir/lef/fakeram_256x128.lef
@@ -21,13 +21,12 @@ foreach partition $partitions {
 }
 
 # Read the cells' Liberty and the partitions' timing models
-foreach vt {LVT SLVT} {
+foreach vt {LVT SLVT RVT} {
   foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120} {
     read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${vt}_${pvt}_nldm_$date.lib.gz
   }
   read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${pvt}_nldm_220123.lib
 }
-read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_RVT_${pvt}_nldm_220122.lib.gz
 foreach partition $partitions {
   read_liberty $handoff/$partition/$partition.$corner.lib
 }
