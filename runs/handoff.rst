@@ -182,3 +182,27 @@ them back. It took 7 minutes and ended with exit status 0.
     die-shapes: build/handoff/revA2/kopje_vxp/kopje_vxp.lef: 875 shapes, 0 outside the macro's 362.880 x 192.510 um
 
 The top's M7 supply straps and their pin shapes run from y 0.261 to 192.249 um in every revision.
+
+A3, B3 and C3 (run handoff-5)
+-----------------------------
+
+Run handoff-5 is ``make handoff THREADS=4 CHECK_THREADS=3`` on the layouts of run power-8 (the stage
+of commit 54bb56e), in the working build that runs signoff-11 to signoff-13 signed off. It wrote the
+views of A3, B3 and C3, which the hand-off now delivers by default, and read them back in 5 min 14
+s. It passed:
+
+- The standalone SDC gave the same worst slack as the project's constraints in every figure of
+  every level, mode and corner (216 figures, difference 0.0 ps).
+- Each revision's top LEF read back as a block of 362.880 x 192.510 um with 442 pins, placed and
+  wired in a scratch floorplan. Its obstructions now include the RVT implant layers.
+- The top's models differ from flat timing by the clock arrival of each port group and by at most
+  0.74 ps besides (``reg_outputs`` setup at SS in A3).
+- The top timed from the partitions' views read setup across the partitions' edges at SS of
+  +290.3, +246.5 and +205.1 ps (flat +289.2, +245.3 and +204.0 ps), and hold at FF of +43.3, +43.8
+  and +43.4 ps (flat 1.2 ps less).
+- The die-shape check passed on every level of the three revisions, GDS and LEF::
+
+    die-shapes: build/handoff/revA3/kopje_vxp/kopje_vxp.gds: 452719 shapes in its cells, 0 placed shapes outside the die (362.880 x 192.510 um)
+    die-shapes: build/handoff/revA3/kopje_vxp/kopje_vxp.lef: 877 shapes, 0 outside the macro's 362.880 x 192.510 um
+
+``make check-pins`` passed on A2, A3, B3 and C3 in the same build.

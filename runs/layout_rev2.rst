@@ -338,3 +338,12 @@ What was not run
   netlist and ports are the synthesized ones of revision A.
 - The partitions were not given the top's port-buffer setting: their sign-off passed
   ``port_buffers``, but the same repair could take a partition's port buffer out in a later layout.
+  Run portbuf-1 (commit 505ad95 with the setting added and not committed) tried it. In A2 the
+  repair removed none of the partitions' port buffers, but it resized 268 of the bank's 269 and 123
+  of the key-and-sort partition's 179, mostly from BUFx3_ASAP7_75t_SL to BUFx2_ASAP7_75t_L. Since
+  the repair sizes all cells together, holding those buffers changed the layouts from the clock
+  tree on: the final DEF, netlist and parasitics of every level of A2, B2 and C2 and the
+  partitions' views differed, and setup at SS fell from 173.4 to 138.5 ps in the bank and from
+  88.5 to 82.2 ps in the key-and-sort partition on the layout's timer. With the setting removed the
+  flow rebuilt the released layouts byte for byte. The setting therefore stays off, because it
+  would mean a new layout of every revision, and the weakness stays listed.

@@ -287,3 +287,242 @@ the SRAMs' own Liberty power, 11.32 mW of A2's 23.11 mW, which no layout change 
 0.69 mW at A2. Beside the leakage, only the dynamic power of combinational logic and repair buffers
 (3.03 mW at A2) can move, so the target needs about a tenth of that from smaller drives and the RVT
 cells' lower internal energy.
+
+The stage (runs power-2 to power-8)
+-----------------------------------
+
+``flow/power.tcl`` loads the start's routed database and parasitics with func and shift timed
+together at SS and FF (four scenes), so that every slack it reads covers both modes. It ranks the
+logic and repair buffers by the worst setup slack through them and tries, most slack first, RVT and
+then (for SLVT) LVT; a swap stays if the cell's own worst path keeps the working margin of 20 ps.
+It then tries smaller drives of the same function and threshold within the cell's outline, under
+the same margin, with every path through the cell's nets at 20 ps or more and the transitions at
+its pins under 256 ps. Drivers of pins over a limit and the changed cells on, or loading, any path
+short of 20 ps or of 0 ps hold are restored until none is left. Only then are the downsized cells'
+nets opened and routed again incrementally, the gaps filled and the result extracted.
+``flow/power_fix.tcl`` times the extracted result, restores any threshold swap on a path short of
+the stage's 10 ps margin, and writes the final database, which it stops on if a margin is missed.
+
+The stage reached this form in five runs, each on the bank first:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Change
+     - What it showed
+   * - power-2
+     - swaps and downsizing with the layout's own cell set, 15 ps working margin, only func
+       timed while changing
+     - The bank's sign-off read 9.6 ps (an SRAM read path through a rerouted net, 5.3 ps worse
+       than the layout's timer) and failed slew at 249 clock gate SE pins at 0.42 ns: buffers of
+       the held scan enable had been downsized, since no timed path passes them.
+   * - power-3
+     - cells on no timed path left as they are; 20 ps working margin; both modes in one session;
+       xp drives allowed
+     - The bank passed its whole sign-off. C3's key-and-sort partition, which starts at 10.1 ps on
+       the layout's timer, ended at 9.3 ps: the incremental router had moved wires of critical
+       nets of high fanout next to the rerouted ones.
+   * - power-4
+     - downsizing only where every path through the cell's nets keeps 20 ps, and none in a level
+       that starts inside the working margin
+     - C3's key-and-sort partition with swaps alone read 321 open nets after extraction: the
+       incremental router, opened before the swaps, had taken the swapped cells' wires out.
+   * - power-5
+     - the routes opened only after every master change, for the downsized cells' nets alone
+     - Every level but C3's key-and-sort partition met its margins. That one ended at 9.97 ps,
+       0.14 ps under its start, on a path of the sort network with no changed cell on it or among
+       its nets' loads.
+   * - power-6
+     - a level with no rerouted net keeps its start's parasitics
+     - The same 9.97 ps, so the loss came from the swaps and not from a new extraction: a slower
+       RVT driver of a side input raises the transition that a cell of the path passes on.
+   * - power-7
+     - the fix script restores swapped cells on every net of a short path's cells
+     - 61 swaps restored in C3's key-and-sort partition, which ends at 10.1 ps. A3's bank and
+       key-and-sort partition passed their whole sign-off. The exception check then failed B3's
+       top: the reset bound from ``rst_n`` and ``reg_rst_n`` read -48.2 ps through the clear arcs
+       (A3's top +2.1 ps, against +105.6 ps on A2), because the stage's timer, like the layout's,
+       leaves those arcs out and had swapped the cells behind the synchronizers.
+   * - power-8
+     - the stage times through the clear and preset arcs, with the bounds kept for them
+     - The tops' reset bound reads +30.1, +31.8 and +32.4 ps in A3, B3 and C3; the partitions, which
+       have no clear arc, came out byte for byte as in power-7.
+
+A3 (run signoff-11)
+-------------------
+
+Run signoff-11 is a whole sign-off of every level of A3 with ``--record``, on the layouts of run
+power-8 at commit 54bb56e: SIGNOFF PASS at all three levels (bank 29 checks, key-and-sort 27, top
+30). The A2 figures come from run release-4. The table is written by ``scripts/power_table.py
+--compare``; swaps and downsized cells are the stage's own counts, and the frozen check's counts
+are the sign-off's.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vxp_bank`` A2
+     - A3
+     - ``vxp_keysort`` A2
+     - A3
+     - ``kopje_vxp`` A2
+     - A3
+   * - Verdict (sign-off)
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+     - PASS
+   * - Power (mW)
+     - 14.103
+     - 14.034
+     - 3.095
+     - 2.937
+     - 63.114
+     - 62.397
+   * - Leakage, internal, switching (mW)
+     - 0.626, 3.016, 0.462
+     - 0.591, 2.993, 0.450
+     - 0.264, 1.954, 0.877
+     - 0.193, 1.910, 0.834
+     - 0.314, 2.066, 1.227
+     - 0.211, 1.952, 1.159
+   * - Logic leakage (mW)
+     - 0.1101
+     - 0.0753
+     - 0.2644
+     - 0.1933
+     - 0.3140
+     - 0.2108
+   * - Setup, hold func SS (sign-off, ps)
+     - +191.6, +37.8
+     - +30.6, +36.4
+     - +105.2, +28.1
+     - +27.5, +28.0
+     - +240.4, +30.9
+     - +36.7, +28.5
+   * - Setup, hold func FF (sign-off, ps)
+     - +268.7, +14.4
+     - +255.5, +13.4
+     - +250.7, +10.3
+     - +217.3, +9.0
+     - +363.7, +10.4
+     - +341.0, +8.8
+   * - Setup, hold shift SS (sign-off, ps)
+     - +4527.6, +37.8
+     - +4520.1, +36.4
+     - +4501.0, +28.1
+     - +4431.6, +28.0
+     - +761.3, +30.9
+     - +705.9, +28.5
+   * - Setup, hold shift FF (sign-off, ps)
+     - +4609.1, +14.4
+     - +4606.4, +13.4
+     - +4586.5, +10.3
+     - +4574.2, +9.0
+     - +864.5, +10.4
+     - +846.6, +8.8
+   * - RVT, LVT, SLVT
+     - 0.0%, 99.0%, 1.0%
+     - 62.6%, 36.9%, 0.5%
+     - 0.0%, 97.9%, 2.1%
+     - 57.4%, 40.9%, 1.7%
+     - 0.0%, 96.7%, 3.3%
+     - 63.1%, 34.4%, 2.5%
+   * - IR drop (%)
+     - VDD 0.23381, VSS 0.33286
+     - VDD 0.2254, VSS 0.32968
+     - VDD 0.40857, VSS 0.23127
+     - VDD 0.37968, VSS 0.22905
+     - VDD 0.34444, VSS 0.32413
+     - VDD 0.30714, VSS 0.30365
+   * - Wire length (um)
+     - 88,747
+     - 88,806
+     - 76,656
+     - 76,721
+     - 159,442
+     - 159,884
+   * - Router markers, DRC markers
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - LVS
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Threshold swaps
+     - 
+     - logic LVT to RVT 1567; logic SLVT to LVT 2; logic SLVT to RVT 25; repair_buffer LVT to RVT 1362
+     - 
+     - logic LVT to RVT 3668; logic SLVT to LVT 22; logic SLVT to RVT 27; repair_buffer LVT to RVT 2744; repair_buffer SLVT to LVT 7; repair_buffer SLVT to RVT 11
+     - 
+     - logic LVT to RVT 1711; logic SLVT to LVT 6; logic SLVT to RVT 81; repair_buffer LVT to RVT 5069; repair_buffer SLVT to RVT 25
+   * - Cells downsized
+     - 
+     - 1467
+     - 
+     - 3247
+     - 
+     - 3584
+   * - Nets rerouted (sign-off)
+     - 
+     - 2312
+     - 
+     - 5682
+     - 
+     - 6043
+   * - Cells resized (sign-off frozen check)
+     - 
+     - 4423
+     - 
+     - 9726
+     - 
+     - 10476
+   * - Flat setup, hold func SS (ps)
+     - 
+     - 
+     - 
+     - 
+     - +88.5, +28.2
+     - +11.7, +28.1
+   * - Flat setup, hold func FF (ps)
+     - 
+     - 
+     - 
+     - 
+     - +356.5, +11.0
+     - +331.2, +9.0
+   * - Flat setup, hold shift SS (ps)
+     - 
+     - 
+     - 
+     - 
+     - +757.0, +28.2
+     - +699.2, +28.1
+   * - Flat setup, hold shift FF (ps)
+     - 
+     - 
+     - 
+     - 
+     - +862.9, +11.0
+     - +844.4, +9.0
+
+
+The whole block draws 62.40 mW against A2's 63.11 mW. Its logic power, the sign-off's power less
+2.5 mW for each SRAM, falls from 23.11 to 22.40 mW, by 3.1%, which meets the target of 3%. The
+logic's leakage falls from 1.019 to 0.705 mW, by 31%, which misses the target of half, as the
+measurement predicted: registers, clock cells and port buffers, which the stage may not change,
+keep 0.58 mW of it. RVT is now 61% of the block's cells, and SLVT falls from 1.9% to 1.4%. The
+bench's tile period stays at 2,050 cycles. Setup at SS is +30.6, +27.5 and +36.7 ps at the
+sign-off, hold at FF +13.4, +9.0 and +8.8 ps. Flat timing across the hierarchy (``make checks-a3``)
+reads setup +11.7 ps at SS and hold +9.0 ps at FF in func, the reset bound through the clear arcs
++30.1 ps, and the scan flush passed every chain of the final netlists.

@@ -27,6 +27,20 @@ kopje_vxp-a2,setup_slack_ns,0.240399
 kopje_vxp-a2,synth_cells,9513
 kopje_vxp-a2,timed_endpoints,21054
 kopje_vxp-a2,wire_length_um,159442
+kopje_vxp-a3,bench_tile_cycles,2050
+kopje_vxp-a3,cell_area_um2,2790.83
+kopje_vxp-a3,core_area_um2,8230.12
+kopje_vxp-a3,die_area_um2,69858
+kopje_vxp-a3,excepted_endpoints,1868
+kopje_vxp-a3,exceptions,18
+kopje_vxp-a3,hold_slack_ns,0.008763
+kopje_vxp-a3,max_delays_ns,5.9804
+kopje_vxp-a3,period_ns,0.9804
+kopje_vxp-a3,power_mw,62.3966
+kopje_vxp-a3,setup_slack_ns,0.036728
+kopje_vxp-a3,synth_cells,9513
+kopje_vxp-a3,timed_endpoints,21054
+kopje_vxp-a3,wire_length_um,159884
 kopje_vxp-revb,bench_tile_cycles,2050
 kopje_vxp-revb,cell_area_um2,2855.13
 kopje_vxp-revb,core_area_um2,8230.12
@@ -83,6 +97,20 @@ vxp_bank-a2,setup_slack_ns,0.191599
 vxp_bank-a2,synth_cells,4877
 vxp_bank-a2,timed_endpoints,8400
 vxp_bank-a2,wire_length_um,88746.8
+vxp_bank-a3,bench_tile_cycles,2050
+vxp_bank-a3,cell_area_um2,1178.98
+vxp_bank-a3,core_area_um2,6221.17
+vxp_bank-a3,die_area_um2,12227.6
+vxp_bank-a3,excepted_endpoints,8
+vxp_bank-a3,exceptions,6
+vxp_bank-a3,hold_slack_ns,0.013448
+vxp_bank-a3,max_delays_ns,5
+vxp_bank-a3,period_ns,0.9804
+vxp_bank-a3,power_mw,14.0342
+vxp_bank-a3,setup_slack_ns,0.030603
+vxp_bank-a3,synth_cells,4877
+vxp_bank-a3,timed_endpoints,8400
+vxp_bank-a3,wire_length_um,88806
 vxp_bank-revb,bench_tile_cycles,2050
 vxp_bank-revb,cell_area_um2,1196.27
 vxp_bank-revb,core_area_um2,6221.17
@@ -139,6 +167,20 @@ vxp_keysort-a2,setup_slack_ns,0.105241
 vxp_keysort-a2,synth_cells,12772
 vxp_keysort-a2,timed_endpoints,17978
 vxp_keysort-a2,wire_length_um,76655.7
+vxp_keysort-a3,bench_tile_cycles,2050
+vxp_keysort-a3,cell_area_um2,2833.83
+vxp_keysort-a3,core_area_um2,4353
+vxp_keysort-a3,die_area_um2,4367
+vxp_keysort-a3,excepted_endpoints,16
+vxp_keysort-a3,exceptions,6
+vxp_keysort-a3,hold_slack_ns,0.00904
+vxp_keysort-a3,max_delays_ns,5
+vxp_keysort-a3,period_ns,0.9804
+vxp_keysort-a3,power_mw,2.93731
+vxp_keysort-a3,setup_slack_ns,0.027526
+vxp_keysort-a3,synth_cells,12772
+vxp_keysort-a3,timed_endpoints,17978
+vxp_keysort-a3,wire_length_um,76721.3
 vxp_keysort-revb,bench_tile_cycles,2050
 vxp_keysort-revb,cell_area_um2,2885.54
 vxp_keysort-revb,core_area_um2,4353

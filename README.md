@@ -105,13 +105,17 @@ bank to its floorplan and scan targets.
 | `make all` | A2: every level through floorplan, scan, grid, placement, clock tree, routing, fill and GDS |
 | `make revb` | B2: the timing ECO of revision B on each level's A2 database, its views and its GDS, in `build/revb/` |
 | `make revc` | C2: the same at 0.8888 ns, in `build/revc/` |
-| `make signoff` | A2, B2 and C2, a whole sign-off run of every level of each, the scan flush of each one's final netlists and the project's own checks on each; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make a3`, `make b3`, `make c3` | A3, B3 and C3: the power recovery stage on each level of A2, B2 and C2, its views and its GDS, in `build/a3/` and the like |
+| `make signoff` | A3, B3 and C3, a whole sign-off run of every level of each, the sign-off's power check on A2, B2 and C2, the power split, the scan flush of the final netlists, the project's own checks on each and `make check-pins`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-a2-LEVEL` | a whole sign-off run of one level of A2 (`signoff-revb-`, `-revc-`, `-a3-`, `-b3-`, `-c3-` for the others) |
+| `make power-split` | each level's power by class, kind and threshold, from its last sign-off run, in `build/power_split/` |
 | `make checks` | flat timing across the hierarchy, the level targets, the exception coverage and the four-state reset check, on A2 |
-| `make checks-a2` | the same on A2 with `make check-pins`; `make checks-revb` and `-revc` on B2 and C2, with the frozen comparison of the levels that the sign-off cannot judge |
-| `make handoff` | the hand-off views of A2, B2 and C2 in `build/handoff/`: the LEF and SS and FF models of every level, standalone SDC files by mode and corner, and the checks that read them back (`make handoff-check`), the die-shape check last |
-| `make check-die-shapes` | every shape of each level's GDS and LEF against its die, on A2, B2 and C2 (`DIE_SHAPES_BUILD=build` on A2 alone) |
-| `make check-pins` | every level's final signal pins against its list in `flow/pins/`, which holds the released revision A's |
-| `make flush` | the scan shift simulation through every chain (`make flush-final`, `make flush-final-revb` and `make flush-final-revc` on the final netlists) |
+| `make checks-a3` | the same on A3 (`-b3`, `-c3`, and `checks-a2`, `-revb`, `-revc` for release 1.3's layouts) |
+| `make handoff` | the hand-off views of A3, B3 and C3 in `build/handoff/`: the LEF and SS and FF models of every level, standalone SDC files by mode and corner, and the checks that read them back (`make handoff-check`), the die-shape check last; `HANDOFF_REVISIONS="A2 B2 C2"` for release 1.3's |
+| `make check-die-shapes` | every shape of each level's GDS and LEF against its die, on A3, B3 and C3 (`DIE_SHAPES_BUILD=build` on A2 alone) |
+| `make check-pins` | every level's final signal pins, in A2, A3, B3 and C3, against its list in `flow/pins/`, which holds the released revision A's |
+| `make threshold-picture` | the picture of A3's partitions by threshold, `runs/img/threshold_a3.png` |
+| `make flush` | the scan shift simulation through every chain (`make flush-final`, `-revb`, `-revc`, `-a3`, `-b3` and `-c3` on the final netlists) |
 | `make -o FILE equiv-chain-kopje_vxp EQUIV_NETLIST=FILE` | the top's final netlist proved equal to the RTL in two links through the synthesized netlist |
 | `make sim-all` | every testbench run in the project's simulator |
 | `python3 model/gen_cases.py` | the test cases in `tests/cases/` from the reference model |
