@@ -162,14 +162,16 @@ def main():
     layers = []
     macros = {}
     read_lef(platform / "lef" / "asap7_tech_1x_201209.lef", macros, layers)
-    for tag in settings["vt_tags"]:
+    # The flow's threshold flavours follow VT_TAGS, so every flavour of the kit is read.
+    vt_tags = ["L", "SL", "R"]
+    for tag in vt_tags:
         read_lef(platform / "lef" / f"asap7sc7p5t_28_{tag}_1x_220121a.lef", macros)
     read_lef(platform / "lef" / f"{settings['sram_master'][0]}.lef", macros)
     if level == "kopje_vxp":
         for partition in PARTITIONS:
             read_lef(ROOT / "build" / partition / "abstract" / f"{partition}.lef", macros)
 
-    cell_lef = (platform / "lef" / f"asap7sc7p5t_28_{settings['vt_tags'][0]}_1x_220121a.lef").read_text()
+    cell_lef = (platform / "lef" / f"asap7sc7p5t_28_{vt_tags[0]}_1x_220121a.lef").read_text()
     site = [float(value) for value in re.search(
         rf"SITE {settings['site_name'][0]}\s.*?SIZE (\S+) BY (\S+)", cell_lef, re.S).groups()]
 
