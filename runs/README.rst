@@ -650,3 +650,83 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - frozen passes on ports, clock tree and logic (0 changes); no cells_moved, so the goal has no figure; not adopted, ``layout_rev2.rst``
+   * - exceptions-2
+     - 206fd1a
+     - ``kopje_vxp`` A2, B2, C2
+     - exception check with the clear arcs timed, the reset bound at the register port outputs in its own file
+     -
+     -
+     -
+     -
+     -
+     - every exception met; the check now fails on a negative slack and was seen to fail at -9611.0 ps, ``exceptions.rst``
+   * - portbuf-1
+     - 505ad95
+     - the partitions, A2, B2, C2
+     - the partitions' port buffers held from repair, from the floorplan
+     - +138.5, +82.2, +237.6 (A2)
+     - 0
+     - +14.6, +10.9, +10.8
+     -
+     -
+     - every level's layout differs; setting kept off, ``layout_rev2.rst``
+   * - power-1
+     - c6ace8b
+     - all three, A2, B2, C2
+     - power split by class, kind and threshold from release-4's power tables
+     -
+     -
+     -
+     -
+     -
+     - registers, clock cells and port buffers hold 57% of the logic's leakage, ``power.rst``
+   * - power-2
+     - e197526
+     - ``vxp_bank`` A3
+     - power recovery, 15 ps working margin, func timed while changing
+     - +9.6 (sign-off)
+     - 0
+     - +13.4 (sign-off)
+     -
+     - 0
+     - misses the margin at the sign-off; 249 scan-enable pins over the slew limit, ``power.rst``
+   * - power-3 to power-7
+     - 64af793
+     - all three, A3, B3, C3
+     - untimed cells kept, 20 ps working margin in both modes, xp drives, critical nets kept, routes opened after the swaps, side inputs restored
+     - +21.9, +17.1 (A3's partitions, own)
+     - 0
+     - +11.8, +6.6 (A3's partitions, own)
+     - 0
+     - 0
+     - A3's partitions SIGNOFF PASS; B3's top -48.2 ps under the reset bound through the clear arcs, ``power.rst``
+   * - power-8
+     - 54bb56e
+     - all three, A3, B3, C3
+     - the stage times through the clear arcs
+     - +21.9, +17.1, +11.7 (A3); +11.8, +19.7, +19.1 (B3); +19.5, +10.1, +21.7 (C3) (own)
+     - 0
+     -
+     - 0
+     - 0
+     - every level keeps 10 ps on the layout's timer; reset bound +30.1 to +32.4 ps, ``power.rst``
+   * - signoff-11
+     - 54bb56e
+     - all three, A3
+     - whole sign-off, ``--record``
+     - +30.6, +27.5, +36.7 (sign-off)
+     - 0
+     - +13.4, +9.0, +8.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at every level; block 62.40 mW (A2 63.11), logic power -3.1%, logic leakage -31%, ``power.rst``
+   * - signoff-12
+     - 54bb56e
+     - all three, B3
+     - whole sign-off, ``--record``
+     - +17.5, +29.0, +37.0 (sign-off)
+     - 0
+     - +13.5, +9.0, +8.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at every level; block 63.12 mW (B2 63.84), logic power -2.997%, logic leakage -30%, ``power.rst``

@@ -526,3 +526,177 @@ bench's tile period stays at 2,050 cycles. Setup at SS is +30.6, +27.5 and +36.7
 sign-off, hold at FF +13.4, +9.0 and +8.8 ps. Flat timing across the hierarchy (``make checks-a3``)
 reads setup +11.7 ps at SS and hold +9.0 ps at FF in func, the reset bound through the clear arcs
 +30.1 ps, and the scan flush passed every chain of the final netlists.
+
+B3 (run signoff-12)
+-------------------
+
+Run signoff-12 is the same on B3 (1.0625 GHz): SIGNOFF PASS at all three levels (bank 29 checks,
+key-and-sort 28, top 30). The B2 figures come from run release-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vxp_bank`` B2
+     - B3
+     - ``vxp_keysort`` B2
+     - B3
+     - ``kopje_vxp`` B2
+     - B3
+   * - Verdict (sign-off)
+     - FAIL
+     - PASS
+     - FAIL
+     - PASS
+     - FAIL
+     - PASS
+   * - Power (mW)
+     - 14.229
+     - 14.161
+     - 3.198
+     - 3.046
+     - 63.839
+     - 63.125
+   * - Leakage, internal, switching (mW)
+     - 0.626, 3.125, 0.479
+     - 0.591, 3.102, 0.467
+     - 0.264, 2.025, 0.909
+     - 0.199, 1.982, 0.864
+     - 0.314, 2.140, 1.271
+     - 0.212, 2.023, 1.200
+   * - Logic leakage (mW)
+     - 0.1101
+     - 0.0757
+     - 0.2643
+     - 0.1995
+     - 0.3140
+     - 0.2117
+   * - Setup, hold func SS (sign-off, ps)
+     - +152.4, +37.8
+     - +17.5, +36.4
+     - +66.0, +28.1
+     - +29.0, +28.1
+     - +218.9, +30.9
+     - +37.0, +28.5
+   * - Setup, hold func FF (sign-off, ps)
+     - +253.8, +14.4
+     - +240.6, +13.5
+     - +235.8, +10.3
+     - +206.7, +9.0
+     - +342.2, +10.4
+     - +317.8, +8.8
+   * - Setup, hold shift SS (sign-off, ps)
+     - +4527.6, +37.8
+     - +4519.8, +36.4
+     - +4501.0, +28.1
+     - +4436.6, +28.1
+     - +722.1, +30.9
+     - +688.2, +28.5
+   * - Setup, hold shift FF (sign-off, ps)
+     - +4609.1, +14.4
+     - +4606.2, +13.5
+     - +4586.5, +10.3
+     - +4578.5, +9.0
+     - +825.3, +10.4
+     - +814.6, +8.8
+   * - RVT, LVT, SLVT
+     - 0.0%, 99.0%, 1.0%
+     - 61.5%, 38.2%, 0.4%
+     - 0.0%, 97.9%, 2.1%
+     - 53.5%, 44.6%, 1.9%
+     - 0.0%, 96.7%, 3.3%
+     - 62.9%, 34.5%, 2.6%
+   * - IR drop (%)
+     - VDD 0.24206, VSS 0.34619
+     - VDD 0.23524, VSS 0.34397
+     - VDD 0.42333, VSS 0.23984
+     - VDD 0.39365, VSS 0.23825
+     - VDD 0.35635, VSS 0.3354
+     - VDD 0.31952, VSS 0.3146
+   * - Wire length (um)
+     - 88,747
+     - 88,849
+     - 76,656
+     - 76,751
+     - 159,442
+     - 159,949
+   * - Router markers, DRC markers
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - LVS
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Threshold swaps
+     - 
+     - logic LVT to RVT 1509; logic SLVT to LVT 1; logic SLVT to RVT 34; repair_buffer LVT to RVT 1362
+     - 
+     - logic LVT to RVT 3070; logic SLVT to LVT 9; logic SLVT to RVT 7; repair_buffer LVT to RVT 2743; repair_buffer SLVT to LVT 7; repair_buffer SLVT to RVT 8
+     - 
+     - logic LVT to RVT 1705; logic SLVT to LVT 6; logic SLVT to RVT 69; repair_buffer LVT to RVT 5060; repair_buffer SLVT to RVT 25
+   * - Cells downsized
+     - 
+     - 1435
+     - 
+     - 3209
+     - 
+     - 3574
+   * - Nets rerouted (sign-off)
+     - 
+     - 2281
+     - 
+     - 5553
+     - 
+     - 6088
+   * - Cells resized (sign-off frozen check)
+     - 
+     - 4341
+     - 
+     - 9053
+     - 
+     - 10439
+   * - Flat setup, hold func SS (ps)
+     - 
+     - 
+     - 
+     - 
+     - +49.3, +28.2
+     - +11.9, +28.1
+   * - Flat setup, hold func FF (ps)
+     - 
+     - 
+     - 
+     - 
+     - +335.0, +11.0
+     - +307.0, +9.0
+   * - Flat setup, hold shift SS (ps)
+     - 
+     - 
+     - 
+     - 
+     - +717.8, +28.2
+     - +682.4, +28.1
+   * - Flat setup, hold shift FF (ps)
+     - 
+     - 
+     - 
+     - 
+     - +823.7, +11.0
+     - +812.6, +9.0
+
+
+The block draws 63.12 mW against B2's 63.84 mW. Its logic power falls from 23.84 to 23.12 mW, by
+2.997%, which misses the target of 3% by 0.0007 mW. The stage saves about as much as in A3
+(0.714 mW against 0.717 mW), but B2's faster clock raises the dynamic power of the clock network,
+the registers and the SRAMs, which the stage may not change, so the same saving is a smaller share.
+The logic's leakage falls from 1.019 to 0.714 mW, by 30%. Setup at SS is +17.5, +29.0 and +37.0 ps
+at the sign-off, hold at FF +13.5, +9.0 and +8.8 ps, flat timing +11.9 ps setup at SS and +9.0 ps
+hold at FF in func, and the reset bound through the clear arcs +31.8 ps. The scan flush passed
+every chain.

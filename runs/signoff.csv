@@ -41,6 +41,20 @@ kopje_vxp-a3,setup_slack_ns,0.036728
 kopje_vxp-a3,synth_cells,9513
 kopje_vxp-a3,timed_endpoints,21054
 kopje_vxp-a3,wire_length_um,159884
+kopje_vxp-b3,bench_tile_cycles,2050
+kopje_vxp-b3,cell_area_um2,2791.06
+kopje_vxp-b3,core_area_um2,8230.12
+kopje_vxp-b3,die_area_um2,69858
+kopje_vxp-b3,excepted_endpoints,1868
+kopje_vxp-b3,exceptions,18
+kopje_vxp-b3,hold_slack_ns,0.008759
+kopje_vxp-b3,max_delays_ns,5.9412
+kopje_vxp-b3,period_ns,0.9412
+kopje_vxp-b3,power_mw,63.1245
+kopje_vxp-b3,setup_slack_ns,0.037048
+kopje_vxp-b3,synth_cells,9513
+kopje_vxp-b3,timed_endpoints,21054
+kopje_vxp-b3,wire_length_um,159949
 kopje_vxp-revb,bench_tile_cycles,2050
 kopje_vxp-revb,cell_area_um2,2855.13
 kopje_vxp-revb,core_area_um2,8230.12
@@ -111,6 +125,20 @@ vxp_bank-a3,setup_slack_ns,0.030603
 vxp_bank-a3,synth_cells,4877
 vxp_bank-a3,timed_endpoints,8400
 vxp_bank-a3,wire_length_um,88806
+vxp_bank-b3,bench_tile_cycles,2050
+vxp_bank-b3,cell_area_um2,1179.76
+vxp_bank-b3,core_area_um2,6221.17
+vxp_bank-b3,die_area_um2,12227.6
+vxp_bank-b3,excepted_endpoints,8
+vxp_bank-b3,exceptions,6
+vxp_bank-b3,hold_slack_ns,0.013456
+vxp_bank-b3,max_delays_ns,5
+vxp_bank-b3,period_ns,0.9412
+vxp_bank-b3,power_mw,14.1609
+vxp_bank-b3,setup_slack_ns,0.017474
+vxp_bank-b3,synth_cells,4877
+vxp_bank-b3,timed_endpoints,8400
+vxp_bank-b3,wire_length_um,88848.7
 vxp_bank-revb,bench_tile_cycles,2050
 vxp_bank-revb,cell_area_um2,1196.27
 vxp_bank-revb,core_area_um2,6221.17
@@ -181,6 +209,20 @@ vxp_keysort-a3,setup_slack_ns,0.027526
 vxp_keysort-a3,synth_cells,12772
 vxp_keysort-a3,timed_endpoints,17978
 vxp_keysort-a3,wire_length_um,76721.3
+vxp_keysort-b3,bench_tile_cycles,2050
+vxp_keysort-b3,cell_area_um2,2834.54
+vxp_keysort-b3,core_area_um2,4353
+vxp_keysort-b3,die_area_um2,4367
+vxp_keysort-b3,excepted_endpoints,16
+vxp_keysort-b3,exceptions,6
+vxp_keysort-b3,hold_slack_ns,0.00904
+vxp_keysort-b3,max_delays_ns,5
+vxp_keysort-b3,period_ns,0.9412
+vxp_keysort-b3,power_mw,3.04575
+vxp_keysort-b3,setup_slack_ns,0.02902
+vxp_keysort-b3,synth_cells,12772
+vxp_keysort-b3,timed_endpoints,17978
+vxp_keysort-b3,wire_length_um,76750.8
 vxp_keysort-revb,bench_tile_cycles,2050
 vxp_keysort-revb,cell_area_um2,2885.54
 vxp_keysort-revb,core_area_um2,4353
