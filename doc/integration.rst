@@ -49,15 +49,18 @@ while ``scan_en`` is high.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the delivered layouts under ``build/handoff/revA2/``,
-``build/handoff/revB2/`` and ``build/handoff/revC2/``, one folder per level, and then runs ``make
-handoff-check``, which reads them back (``HANDOFF_REVISIONS=C2`` limits both to one revision). A2 is
-layout revision 2 of revision A: a new layout of all layers from the frozen netlist, with the rows
-held back one row from the die edges so that every shape lies inside the die (``runs/layout_rev2.rst``).
-B2 and C2 are the timing ECOs of revisions B and C made on A2. A2 runs ``clk`` at 0.9804 ns, B2 at
-0.9412 ns and C2 at 0.8888 ns. All three have the same pins, outline and function as the released
-revision A, so any of them can be placed in the same slot. Releases 1.0 to 1.2 (revisions A, B and C,
-then A1, B1 and C1) are built at their own commits, named in the README.
+``make handoff`` builds the views of the delivered layouts under ``build/handoff/revA3/``,
+``build/handoff/revB3/`` and ``build/handoff/revC3/``, one folder per level, and then runs ``make
+handoff-check``, which reads them back (``HANDOFF_REVISIONS=C3`` limits both to one revision, and
+``HANDOFF_REVISIONS="A2 B2 C2"`` gives release 1.3's). A3, B3 and C3 are A2, B2 and C2 with their
+power recovered in place: thresholds swapped and cells downsized on the same placement and routing
+(``runs/power.rst``). A2 is layout revision 2 of revision A, a new layout of all layers from the
+frozen netlist with every shape inside the die (``runs/layout_rev2.rst``), and B2 and C2 are the
+timing ECOs of revisions B and C made on it. A3 runs ``clk`` at 0.9804 ns, B3 at 0.9412 ns and C3
+at 0.8888 ns. All of them have the same pins, outline and function as the released revision A, so
+any of them can be placed in the same slot. Their GDS holds RVT cells, so the RVT layouts of the
+cell library must be merged with it. Releases 1.0 to 1.3 (revisions A, B and C, then A1, B1 and
+C1, then A2, B2 and C2) are built at their own commits, named in the README.
 
 .. list-table::
    :header-rows: 1
@@ -98,6 +101,7 @@ then A1, B1 and C1) are built at their own commits, named in the README.
 
 The figures below are the project's own timing of the final layouts, not the sign-off's. They come
 from ``make handoff`` on A2, B2 and C2 at commit b060781 (run handoff-4 in ``runs/handoff.rst``).
+Those of A3, B3 and C3 (run handoff-5) are in the same record.
 
 The top's LEF abstract
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -111,7 +115,7 @@ B2 and C2 the straps, and their pin shapes in the LEF and the GDS, run from y 0.
 and the grid ends its straps 9 nm past the core. Each supply pin also has small shapes on M1, M2 and
 M6 where the rails and the M6 straps end on the east and west edges.
 
-Every shape of every level lies inside its die in A2, B2 and C2 (``make check-die-shapes`` and
+Every shape of every level lies inside its die in A2, B2, C2, A3, B3 and C3 (``make check-die-shapes`` and
 ``make handoff-check-die-shapes``), so a neighbour can abut the block on any edge. In releases 1.0
 to 1.2 the outer rows' rails, their via stacks and the cells' own drawing stood up to 23 nm past the
 north and south edges (``runs/eco_metal.rst``).

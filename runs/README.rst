@@ -730,3 +730,23 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - SIGNOFF PASS at every level; block 63.12 mW (B2 63.84), logic power -2.997%, logic leakage -30%, ``power.rst``
+   * - signoff-13
+     - 54bb56e
+     - all three, C3
+     - whole sign-off, ``--record``
+     - +18.2, +18.0, +29.9 (sign-off)
+     - 0
+     - +13.4, +9.5, +8.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at every level; block 64.24 mW (C2 64.94), logic power -2.8%, logic leakage -30%, ``power.rst``
+   * - handoff-5
+     - 54bb56e
+     - all three, A3, B3, C3
+     - ``make handoff`` on the power-8 layouts
+     -
+     -
+     -
+     -
+     -
+     - SDC equal in 216 figures, models within 0.74 ps after clock arrival, views within 1.2 ps of flat, die shapes inside at all nine levels, ``handoff.rst``

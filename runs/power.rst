@@ -354,7 +354,8 @@ A3 (run signoff-11)
 
 Run signoff-11 is a whole sign-off of every level of A3 with ``--record``, on the layouts of run
 power-8 at commit 54bb56e: SIGNOFF PASS at all three levels (bank 29 checks, key-and-sort 27, top
-30). The A2 figures come from run release-4. The table is written by ``scripts/power_table.py
+30). The partitions' runs were made on their power-5 layouts, which power-7 and power-8 gave again
+byte for byte (DEF, netlist and parasitics). The A2 figures come from run release-4. The table is written by ``scripts/power_table.py
 --compare``; swaps and downsized cells are the stage's own counts, and the frozen check's counts
 are the sign-off's.
 
@@ -700,3 +701,249 @@ The logic's leakage falls from 1.019 to 0.714 mW, by 30%. Setup at SS is +17.5, 
 at the sign-off, hold at FF +13.5, +9.0 and +8.8 ps, flat timing +11.9 ps setup at SS and +9.0 ps
 hold at FF in func, and the reset bound through the clear arcs +31.8 ps. The scan flush passed
 every chain.
+
+C3 (run signoff-13)
+-------------------
+
+Run signoff-13 is the same on C3 (1.125 GHz): SIGNOFF PASS at all three levels (bank 29 checks,
+key-and-sort 28, top 30). C2's key-and-sort partition starts at 10.1 ps on the layout's timer,
+inside the working margin, so it got threshold swaps alone and kept its wires (9,939 changed
+instances at the sign-off's frozen check). The C2 figures come from run release-4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - ``vxp_bank`` C2
+     - C3
+     - ``vxp_keysort`` C2
+     - C3
+     - ``kopje_vxp`` C2
+     - C3
+   * - Verdict (sign-off)
+     - FAIL
+     - PASS
+     - PASS
+     - PASS
+     - FAIL
+     - PASS
+   * - Power (mW)
+     - 14.420
+     - 14.353
+     - 3.356
+     - 3.223
+     - 64.943
+     - 64.244
+   * - Leakage, internal, switching (mW)
+     - 0.626, 3.290, 0.504
+     - 0.593, 3.268, 0.493
+     - 0.265, 2.134, 0.957
+     - 0.197, 2.074, 0.951
+     - 0.314, 2.253, 1.339
+     - 0.212, 2.131, 1.265
+   * - Logic leakage (mW)
+     - 0.1101
+     - 0.0773
+     - 0.2654
+     - 0.1975
+     - 0.3141
+     - 0.2118
+   * - Setup, hold func SS (sign-off, ps)
+     - +100.0, +37.8
+     - +18.2, +36.4
+     - +17.8, +25.1
+     - +18.0, +24.9
+     - +167.1, +30.9
+     - +29.9, +28.5
+   * - Setup, hold func FF (sign-off, ps)
+     - +233.8, +14.4
+     - +221.3, +13.4
+     - +215.4, +9.6
+     - +211.9, +9.5
+     - +313.3, +10.4
+     - +288.9, +8.8
+   * - Setup, hold shift SS (sign-off, ps)
+     - +4527.6, +37.8
+     - +4519.7, +36.4
+     - +4501.0, +25.1
+     - +4477.9, +24.9
+     - +669.7, +30.9
+     - +653.9, +28.5
+   * - Setup, hold shift FF (sign-off, ps)
+     - +4609.1, +14.4
+     - +4606.3, +13.4
+     - +4586.2, +9.6
+     - +4580.7, +9.5
+     - +772.9, +10.4
+     - +768.4, +8.8
+   * - RVT, LVT, SLVT
+     - 0.0%, 99.0%, 1.0%
+     - 59.9%, 39.5%, 0.6%
+     - 0.0%, 97.8%, 2.2%
+     - 58.8%, 39.2%, 2.0%
+     - 0.0%, 96.7%, 3.3%
+     - 63.0%, 34.4%, 2.6%
+   * - IR drop (%)
+     - VDD 0.25492, VSS 0.36698
+     - VDD 0.24968, VSS 0.36444
+     - VDD 0.44603, VSS 0.25317
+     - VDD 0.43381, VSS 0.25127
+     - VDD 0.37429, VSS 0.35238
+     - VDD 0.3381, VSS 0.32825
+   * - Wire length (um)
+     - 88,747
+     - 88,870
+     - 76,657
+     - 76,657
+     - 159,442
+     - 160,013
+   * - Router markers, DRC markers
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+     - 0, 0
+   * - LVS
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+     - pass
+   * - Threshold swaps
+     - 
+     - logic LVT to RVT 1451; logic SLVT to LVT 6; logic SLVT to RVT 16; repair_buffer LVT to RVT 1367
+     - 
+     - logic LVT to RVT 6451; logic SLVT to LVT 11; logic SLVT to RVT 14; repair_buffer LVT to RVT 3457; repair_buffer SLVT to LVT 4; repair_buffer SLVT to RVT 2
+     - 
+     - logic LVT to RVT 1725; logic SLVT to LVT 8; logic SLVT to RVT 61; repair_buffer LVT to RVT 5079; repair_buffer SLVT to RVT 26
+   * - Cells downsized
+     - 
+     - 1397
+     - 
+     - 0
+     - 
+     - 3550
+   * - Nets rerouted (sign-off)
+     - 
+     - 2238
+     - 
+     - 0
+     - 
+     - 6061
+   * - Cells resized (sign-off frozen check)
+     - 
+     - 4237
+     - 
+     - 9939
+     - 
+     - 10449
+   * - Flat setup, hold func SS (ps)
+     - 
+     - 
+     - 
+     - 
+     - +10.1, +26.3
+     - +10.1, +26.2
+   * - Flat setup, hold func FF (ps)
+     - 
+     - 
+     - 
+     - 
+     - +306.1, +10.1
+     - +278.6, +9.0
+   * - Flat setup, hold shift SS (ps)
+     - 
+     - 
+     - 
+     - 
+     - +665.4, +26.3
+     - +646.1, +26.2
+   * - Flat setup, hold shift FF (ps)
+     - 
+     - 
+     - 
+     - 
+     - +771.3, +10.1
+     - +766.8, +9.0
+
+
+The block draws 64.24 mW against C2's 64.94 mW. Its logic power falls from 24.94 to 24.24 mW, by
+2.8%, which misses the target of 3%, for the same reason as B3 and more so: the faster clock raises
+what the stage may not touch, and the key-and-sort partition, which starts inside the working
+margin, could not be downsized. The logic's leakage falls from 1.020 to 0.718 mW, by 30%. Setup at
+SS is +18.2, +18.0 and +29.9 ps at the sign-off, hold at FF +13.4, +9.5 and +8.8 ps, flat timing
++10.1 ps setup at SS and +9.0 ps hold at FF in func, and the reset bound through the clear arcs
++32.4 ps. The scan flush passed every chain.
+
+Whole block
+-----------
+
+Written by ``scripts/power_table.py`` from runs release-4 and signoff-11 to signoff-13:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Block power (mW)
+     - Logic power (mW)
+     - Logic leakage (mW)
+     - RVT
+     - LVT
+     - SLVT
+   * - A2
+     - 63.11
+     - 23.11
+     - 1.019
+     - 0.0%
+     - 98.1%
+     - 1.9%
+   * - A3
+     - 62.40
+     - 22.40
+     - 0.705
+     - 61.3%
+     - 37.3%
+     - 1.4%
+   * - B2
+     - 63.84
+     - 23.84
+     - 1.019
+     - 0.0%
+     - 98.1%
+     - 1.9%
+   * - B3
+     - 63.12
+     - 23.12
+     - 0.714
+     - 59.7%
+     - 38.9%
+     - 1.4%
+   * - C2
+     - 64.94
+     - 24.94
+     - 1.020
+     - 0.0%
+     - 98.1%
+     - 1.9%
+   * - C3
+     - 64.24
+     - 24.24
+     - 0.718
+     - 60.4%
+     - 38.0%
+     - 1.5%
+
+
+What was not run
+----------------
+
+- No release run: A3, B3 and C3 were signed off on the working build without the release bars,
+  not from a clean checkout by ``make signoff``.
+- The power targets missed at B3 (2.997%) and C3 (2.8%), and the leakage target at all three, were
+  not tried again with other settings. Further cuts would need a change to what the stage may touch
+  (registers or clock cells), which its rules bar.
+- The threshold picture, ``runs/img/threshold_a3.png``, is written by ``scripts/vt_picture.py``
+  (``make threshold-picture``) from A3's partition DEFs: RVT blue, LVT green, SLVT red. Registers,
+  which keep LVT, make up most of the green area.

@@ -55,6 +55,20 @@ kopje_vxp-b3,setup_slack_ns,0.037048
 kopje_vxp-b3,synth_cells,9513
 kopje_vxp-b3,timed_endpoints,21054
 kopje_vxp-b3,wire_length_um,159949
+kopje_vxp-c3,bench_tile_cycles,2050
+kopje_vxp-c3,cell_area_um2,2792.16
+kopje_vxp-c3,core_area_um2,8230.12
+kopje_vxp-c3,die_area_um2,69858
+kopje_vxp-c3,excepted_endpoints,1868
+kopje_vxp-c3,exceptions,18
+kopje_vxp-c3,hold_slack_ns,0.008765
+kopje_vxp-c3,max_delays_ns,5.8888
+kopje_vxp-c3,period_ns,0.8888
+kopje_vxp-c3,power_mw,64.2444
+kopje_vxp-c3,setup_slack_ns,0.029887
+kopje_vxp-c3,synth_cells,9513
+kopje_vxp-c3,timed_endpoints,21054
+kopje_vxp-c3,wire_length_um,160013
 kopje_vxp-revb,bench_tile_cycles,2050
 kopje_vxp-revb,cell_area_um2,2855.13
 kopje_vxp-revb,core_area_um2,8230.12
@@ -139,6 +153,20 @@ vxp_bank-b3,setup_slack_ns,0.017474
 vxp_bank-b3,synth_cells,4877
 vxp_bank-b3,timed_endpoints,8400
 vxp_bank-b3,wire_length_um,88848.7
+vxp_bank-c3,bench_tile_cycles,2050
+vxp_bank-c3,cell_area_um2,1180.59
+vxp_bank-c3,core_area_um2,6221.17
+vxp_bank-c3,die_area_um2,12227.6
+vxp_bank-c3,excepted_endpoints,8
+vxp_bank-c3,exceptions,6
+vxp_bank-c3,hold_slack_ns,0.013415
+vxp_bank-c3,max_delays_ns,5
+vxp_bank-c3,period_ns,0.8888
+vxp_bank-c3,power_mw,14.3535
+vxp_bank-c3,setup_slack_ns,0.018218
+vxp_bank-c3,synth_cells,4877
+vxp_bank-c3,timed_endpoints,8400
+vxp_bank-c3,wire_length_um,88870
 vxp_bank-revb,bench_tile_cycles,2050
 vxp_bank-revb,cell_area_um2,1196.27
 vxp_bank-revb,core_area_um2,6221.17
@@ -223,6 +251,20 @@ vxp_keysort-b3,setup_slack_ns,0.02902
 vxp_keysort-b3,synth_cells,12772
 vxp_keysort-b3,timed_endpoints,17978
 vxp_keysort-b3,wire_length_um,76750.8
+vxp_keysort-c3,bench_tile_cycles,2050
+vxp_keysort-c3,cell_area_um2,2885.54
+vxp_keysort-c3,core_area_um2,4353
+vxp_keysort-c3,die_area_um2,4367
+vxp_keysort-c3,excepted_endpoints,16
+vxp_keysort-c3,exceptions,6
+vxp_keysort-c3,hold_slack_ns,0.009541
+vxp_keysort-c3,max_delays_ns,5
+vxp_keysort-c3,period_ns,0.8888
+vxp_keysort-c3,power_mw,3.22262
+vxp_keysort-c3,setup_slack_ns,0.018011
+vxp_keysort-c3,synth_cells,12772
+vxp_keysort-c3,timed_endpoints,17978
+vxp_keysort-c3,wire_length_um,76656.7
 vxp_keysort-revb,bench_tile_cycles,2050
 vxp_keysort-revb,cell_area_um2,2885.54
 vxp_keysort-revb,core_area_um2,4353

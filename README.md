@@ -6,80 +6,76 @@ sorts batches of 16 points by key, fills four SRAM bank partitions by read-modif
 them as a dense 16 x 16 x 8 voxel tile on a 256-bit AXI4-Stream, one voxel per cycle. It is built in
 ASAP7 as four bank partitions (four 256x128 SRAMs each), one key-and-sort partition and a top, for
 1.02 GHz (revision A) and then 1.0625 GHz and 1.125 GHz by timing ECO (revisions B and C). The
-delivered layouts are layout revision 2 of each grade, A2, B2 and C2: a new layout of all layers
-with every shape inside its die.
+delivered layouts are A3, B3 and C3: the layouts A2, B2 and C2 of release 1.3 with their power
+recovered in place, a change of implants and cell sizes on the same placement and routing.
 
 ![Routed top level of A2: the band of top logic above banks 0 and 1, the key-and-sort partition and banks 2 and 3](runs/img/kopje_vxp_routed.png)
 
 ## Status
 
-Release 1.3 is commit f650001, and every figure below comes from its release run, release-4: `make
-signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release` on a fresh clone with an
-empty build folder (sign-off command 1.6d, [runs/release.rst](runs/release.rst)). `make signoff`
-exited with status 2, because the levels below marked FAIL failed.
+Release 1.3 (commit f650001, run release-4) is the last release; it delivers A2, B2 and C2. Release
+1.4, which is to deliver A3, B3 and C3, has not been run: no `make signoff` from a clean checkout
+covers them yet. The figures below come from runs signoff-11 to signoff-13, whole sign-off runs
+with `--record` on a working build at commit 54bb56e (sign-off command 1.6d,
+[runs/power.rst](runs/power.rst)), and the A2, B2 and C2 figures from run release-4.
 
-A2 is signed off: SIGNOFF PASS with the release bars at every level, nothing open. A2 is a new
-layout of all layers of revision A (1.02 GHz, a 0.9804 ns clock) from the frozen netlist, with the
-core held back one row from the north and south die edges, so that every shape of every level lies
-inside its die; the dies, the partitions' and SRAMs' places and every signal pin are those of the
-released revision A ([runs/layout_rev2.rst](runs/layout_rev2.rst)). B2 (1.0625 GHz, 0.9412 ns) and
-C2 (1.125 GHz, 0.8888 ns) are the unchanged timing ECO stages made on A2. Of those, only C2's
-key-and-sort partition is signed off. Every other level of B2 and C2 equals A2 byte for byte, and
-the sign-off's frozen check cannot judge a layout equal to its start ("frozen.start is the final
-layout itself"): those levels give SIGNOFF FAIL on the 'tool:' rows of `signoff/pending` (frozen
-and the changed-cell goal), with `make check-frozen-revb` and `-revc` standing in, and the tops also
-on `levels`, which reads the partitions' verdicts. Every other check passed at every level, and the
-hand-off views of all three were read back from the same build with every shape inside its die.
-Releases 1.0, 1.1 and 1.2 stay at commits 359a7ac, 39d42c8 and f15e453: check one out and run `make
-signoff` there.
+A3, B3 and C3 are signed off in these runs: SIGNOFF PASS at every level, without the release bars.
+A scripted stage swaps logic cells and repair buffers to RVT, downsizes them within their outlines
+and routes the downsized cells' nets again, while every path keeps 10 ps of setup slack; registers,
+clock cells and port buffers are not touched ([doc/specification.rst](doc/specification.rst),
+Power recovery). The sign-off's frozen check judges every level against its A2, B2 or C2 start.
 
-| Level | Layout | Setup slack (SS) | Hold slack (FF) | Changed instances (at most 4%) | SLVT share (at most 35%) | Static IR drop (at most 1.5%) | Power | Verdict, run |
-|---|---|---|---|---|---|---|---|---|
-| `vxp_bank` | A2 | +191.6 ps | +14.4 ps | new layout | 1.0% | 0.33% | 14.10 mW | SIGNOFF PASS, release-4 |
-| `vxp_keysort` | A2 | +105.2 ps | +10.3 ps | new layout | 2.1% | 0.41% | 3.09 mW | SIGNOFF PASS, release-4 |
-| `kopje_vxp` | A2 | +240.4 ps | +10.4 ps | new layout | 3.3% (block 1.9%) | 0.34% | 63.11 mW | SIGNOFF PASS, release-4 |
-| `vxp_bank` | B2 | +152.4 ps | +14.4 ps | 0 (0.00%) | 1.0% | 0.35% | 14.23 mW | FAIL on frozen and goals (tool rows), release-4 |
-| `vxp_keysort` | B2 | +66.0 ps | +10.3 ps | 0 (0.00%) | 2.1% | 0.42% | 3.20 mW | FAIL on frozen and goals (tool rows), release-4 |
-| `kopje_vxp` | B2 | +218.9 ps | +10.4 ps | 0 (0.00%) | 3.3% (block 1.9%) | 0.36% | 63.84 mW | FAIL on frozen, goals (tool rows) and levels, release-4 |
-| `vxp_bank` | C2 | +100.0 ps | +14.4 ps | 0 (0.00%) | 1.0% | 0.37% | 14.42 mW | FAIL on frozen and goals (tool rows), release-4 |
-| `vxp_keysort` | C2 | +17.8 ps | +9.6 ps | 14 (0.11%) | 2.2% | 0.45% | 3.36 mW | SIGNOFF PASS, release-4 |
-| `kopje_vxp` | C2 | +167.1 ps | +10.4 ps | 0 (0.00%) | 3.3% (block 1.9%) | 0.37% | 64.94 mW | FAIL on frozen, goals (tool rows) and levels, release-4 |
+| Level | Layout | Setup slack (SS) | Hold slack (FF) | Power | Logic leakage | Changed instances: timing ECO / power stage | SLVT share (at most 35%) | Static IR drop (at most 1.5%) | Verdict, run |
+|---|---|---|---|---|---|---|---|---|---|
+| `vxp_bank` | A3 | +30.6 ps | +13.4 ps | 14.03 mW | 0.075 mW | none / 4423 | 0.5% | 0.33% | SIGNOFF PASS, signoff-11 |
+| `vxp_keysort` | A3 | +27.5 ps | +9.0 ps | 2.94 mW | 0.193 mW | none / 9726 | 1.7% | 0.38% | SIGNOFF PASS, signoff-11 |
+| `kopje_vxp` | A3 | +36.7 ps | +8.8 ps | 62.40 mW | 0.211 mW | none / 10476 | 2.5% (block 1.4%) | 0.31% | SIGNOFF PASS, signoff-11 |
+| `vxp_bank` | B3 | +17.5 ps | +13.5 ps | 14.16 mW | 0.076 mW | 0 / 4341 | 0.4% | 0.34% | SIGNOFF PASS, signoff-12 |
+| `vxp_keysort` | B3 | +29.0 ps | +9.0 ps | 3.05 mW | 0.199 mW | 0 / 9053 | 1.9% | 0.39% | SIGNOFF PASS, signoff-12 |
+| `kopje_vxp` | B3 | +37.0 ps | +8.8 ps | 63.12 mW | 0.212 mW | 0 / 10439 | 2.6% (block 1.4%) | 0.32% | SIGNOFF PASS, signoff-12 |
+| `vxp_bank` | C3 | +18.2 ps | +13.4 ps | 14.35 mW | 0.077 mW | 0 / 4237 | 0.6% | 0.36% | SIGNOFF PASS, signoff-13 |
+| `vxp_keysort` | C3 | +18.0 ps | +9.5 ps | 3.22 mW | 0.197 mW | 14 (0.11%) / 9939 | 2.0% | 0.43% | SIGNOFF PASS, signoff-13 |
+| `kopje_vxp` | C3 | +29.9 ps | +8.8 ps | 64.24 mW | 0.212 mW | 0 / 10449 | 2.6% (block 1.5%) | 0.34% | SIGNOFF PASS, signoff-13 |
 
-Timing, drop (the worse rail), power and verdicts are the sign-off's own, from run release-4 with
-the release bars at commit f650001; they equal those of runs signoff-7 to signoff-10 at commit
-b060781. The changed instances come from the sign-off's frozen check at C2's key-and-sort partition
-and from `make check-frozen-revb` and `-revc` elsewhere, and the SLVT share from `make checks-a2`,
-`-revb` and `-revc`, all in the same run.
+Timing, drop (the worse rail), power and verdicts are the sign-off's own. Leakage is the logic's,
+SRAMs left out, from `make power-split` on the same runs. Changed instances are the timing ECO's
+(own comparison and the sign-off's frozen check at release 1.3) and the power stage's (the
+sign-off's frozen check), and the SLVT share comes from `make checks-a3` and the like.
 
 RTL freeze: commit 0a61763. The die outline is fixed at 362.88 x 192.51 um (ratio 1.88, long side
 north). The main figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
-| Target (requirements) | Goal | A2 | B2 | C2 | Source |
+| Target (requirements and the power recovery's) | Goal | A3 (against A2) | B3 (against B2) | C3 (against C2) | Source |
 |---|---|---|---|---|---|
-| Core clock | 0.9804 ns (A), 0.9412 ns (B), 0.8888 ns (C) | setup slack +0.192 ns (bank), +0.105 ns (key-and-sort), +0.240 ns (top) | +0.152, +0.066, +0.219 ns | +0.100, +0.018, +0.167 ns | sign-off |
-| Hold, SS and FF | no negative slack, 8 ps uncertainty | +14.4 ps, +10.3 ps, +10.4 ps | the same | +14.4 ps, +9.6 ps, +10.4 ps | sign-off |
-| Flat timing across the hierarchy | no negative slack | setup +88.5 ps, hold +11.0 ps (func); +757.0 ps, +11.0 ps (shift) | +49.3, +11.0; +717.8, +11.0 ps | +10.1, +10.1; +665.4, +10.1 ps | `make checks-a2`, `-revb`, `-revc` |
-| Changed instances of the ECO | at most 4% a level | new layout | none | 14 in the key-and-sort partition (0.11%), none elsewhere | sign-off frozen check, own comparison |
-| SLVT share | at most 35% | 1.9% of the block | 1.9% | 1.9% | `make checks-a2` and the like |
-| Tile period | at most 2,068 cycles | 2,050 cycles | 2,050 cycles | 2,050 cycles | workload run |
-| Power, workload run at SS | no limit set | 63.11 mW in all | 63.84 mW | 64.94 mW | sign-off power |
-| Static IR drop | at most 1.5% | 0.41% (key-and-sort VDD) | 0.42% | 0.45% | sign-off |
+| Core clock | 0.9804 ns (A), 0.9412 ns (B), 0.8888 ns (C) | setup slack +30.6, +27.5, +36.7 ps (bank, key-and-sort, top) | +17.5, +29.0, +37.0 ps | +18.2, +18.0, +29.9 ps | sign-off |
+| Power stage's setup margin | at least 10 ps in both modes at SS | met at every level | met | met | sign-off |
+| Hold, SS and FF | no negative slack, 8 ps uncertainty | +13.4, +9.0, +8.8 ps at FF | +13.5, +9.0, +8.8 ps | +13.4, +9.5, +8.8 ps | sign-off |
+| Flat timing across the hierarchy | no negative slack | setup +11.7 ps at SS, hold +9.0 ps at FF (func); +699.2, +9.0 ps (shift) | +11.9, +9.0; +682.4, +9.0 ps | +10.1, +9.0; +646.1, +9.0 ps | `make checks-a3` and the like |
+| Logic power (the sign-off's power less 2.5 mW a SRAM) | at least 3% less | 23.11 to 22.40 mW, 3.1% less | 23.84 to 23.12 mW, 2.997% less (missed) | 24.94 to 24.24 mW, 2.8% less (missed) | sign-off power, [runs/power.rst](runs/power.rst) |
+| Logic leakage at SS | at least half less | 1.019 to 0.705 mW, 31% less (missed) | 1.019 to 0.714 mW, 30% less (missed) | 1.020 to 0.718 mW, 30% less (missed) | `make power-split` |
+| Block power, workload run at SS | no level's power rises | 63.11 to 62.40 mW, every level lower | 63.84 to 63.12 mW | 64.94 to 64.24 mW | sign-off power |
+| Changed instances | timing ECO at most 4% a level; power stage within its frozen table | power stage 4,423, 9,726 and 10,476 | ECO none; stage 4,341, 9,053, 10,439 | ECO 14 in the key-and-sort partition (0.11%); stage 4,237, 9,939, 10,449 | sign-off frozen check |
+| SLVT share | at most 35%, no higher than the start | 1.4% of the block (A2 1.9%) | 1.4% (1.9%) | 1.5% (1.9%) | `make checks-a3` and the like |
+| Tile period | at most 2,068 cycles, unchanged | 2,050 cycles | 2,050 cycles | 2,050 cycles | workload run |
+| Static IR drop | at most 1.5% | 0.38% (key-and-sort VDD) | 0.39% | 0.43% | sign-off |
 | Outline | about 2:1, long side north; fixed at RTL freeze | 362.88 x 192.51 um, 1.88 | the same | the same | sign-off goal |
-| Shapes within the die | every level's GDS and LEF | none outside | none outside | none outside | `make check-die-shapes` in `make handoff`, run release-4 |
-| Signal pins | those of the released revision A | equal at every level | equal to A2 | equal to A2 | `make check-pins`, sign-off frozen check, own comparison |
-| Routing layers | partitions to M6, top to M7 | as set, no signal above | the same | the same | sign-off routing |
+| Shapes within the die | every level's GDS and LEF | none outside | none outside | none outside | `make handoff`, run handoff-5 |
+| Signal pins | those of the released revision A | equal at every level | the same | the same | `make check-pins`, sign-off frozen check |
 | Cells | about 109,000 placed (estimate) | 61,707 placed, 41,814 synthesized | the same | the same | flow |
-| Scan | 16 chains | 16 chains flushed in the final netlists | the same | the same | `make flush-final` and the like |
-| Equivalence of the final netlists | proved | sign-off equiv and rtl pass at every level | the same | the same | sign-off, [runs/equivalence.rst](runs/equivalence.rst) |
+| Scan | 16 chains | 16 chains flushed in the final netlists | the same | the same | `make flush-final-a3` and the like |
+| Equivalence of the final netlists | proved | sign-off equiv and rtl pass at every level | the same | the same | sign-off |
 
 Open items and known weaknesses, one line each:
 
-- Not signed off: the levels of B2 and C2 that the ECOs leave unchanged fail the frozen check with the release bars ('tool:' rows in `signoff/pending`), and the tops `levels`; `make check-frozen-revb` and `-revc` stand in ([runs/release.rst](runs/release.rst)).
+- Release 1.4 has not been run: A3, B3 and C3 are signed off in working-build runs without the release bars, not yet by `make signoff` from a clean checkout ([runs/power.rst](runs/power.rst)).
+- The logic's leakage falls by about 30% at each revision, not by half: registers, clock cells and port buffers, which the power stage may not change, keep 57% of it ([runs/power.rst](runs/power.rst)).
+- The logic power of B3 and C3 falls by 2.997% and 2.8%, short of the 3% target; registers, the clock network and the SRAMs, which the stage may not change, draw more at their faster clocks ([runs/power.rst](runs/power.rst)).
+- The levels of release 1.3's B2 and C2 that the ECOs left unchanged still fail the frozen check (the 'tool:' rows in `signoff/pending`); B3 and C3, which differ from them, are judged by it ([runs/release.rst](runs/release.rst)).
 - The frozen RTL's FIFO assertions fire from some random power-up states; the sign-off reads a patched copy ([runs/eco_revc.rst](runs/eco_revc.rst)).
-- The project's own timing reads setup 0 to 22 ps worse than the sign-off ([runs/eco_revc.rst](runs/eco_revc.rst)).
-- The partitions do not keep their port buffers from repair as the top does; their sign-off passes today ([runs/layout_rev2.rst](runs/layout_rev2.rst)).
+- The layout's own timer read setup 0 to 22 ps worse than the sign-off on A2, but up to 9.3 ps better on the power-recovered bank, so the power stage works to 20 ps ([runs/power.rst](runs/power.rst)).
+- The partitions do not keep their port buffers from repair as the top does; holding them changes every layout (run portbuf-1, [runs/layout_rev2.rst](runs/layout_rev2.rst)).
 - The SRAM has no layout and a typical view only: its figures are estimates and it is a black box in DRC and LVS ([doc/specification.rst](doc/specification.rst)).
-- The reset bound from `reg_rst_n` is not met at the register port outputs when the clear arcs are timed ([runs/exceptions.rst](runs/exceptions.rst)).
+- The reset bounds through the clear arcs stand in their own constraint files, which the exception check and the hand-off SDC read, because the sign-off times no clear arc ([runs/exceptions.rst](runs/exceptions.rst)).
 - The voxel word's overflow flag is seen at no port ([doc/interface.rst](doc/interface.rst)).
 - The top's equivalence in two links assumes clock gate copies power up like their original ([runs/equivalence.rst](runs/equivalence.rst)).
 - The timing models leave out the 5 ns bound on `scan_out` ([runs/handoff.rst](runs/handoff.rst)).
