@@ -607,8 +607,11 @@ sign-off. Hold must stay non-negative at SS and FF in both modes, and the transi
 cell's pins stay under 256 ps, 80% of the cells' 320 ps limit. Registers, clock buffers, clock gates
 and port buffers keep their masters, port buffers by dont_touch as well, and a cell on no timed path
 (such as a buffer of the held scan enable) keeps its master. No cell moves or goes. The nets of
-downsized cells are routed again, and after extraction the threshold swaps on any path short of
-10 ps are undone.
+downsized cells are routed again, and after extraction the threshold swaps on or beside any path
+short of 10 ps are undone. A level whose worst path starts under 20 ps (C2's key-and-sort
+partition) gets threshold swaps alone, which keep every wire. The stage also times through the
+resets' clear arcs, with the bounds of the exception check, so that the reset's assertion keeps its
+margin.
 
 The sign-off times RVT cells from the kit's RVT Liberty at each corner:
 ``asap7sc7p5t_{AO,INVBUF,OA,SIMPLE}_RVT_{SS,FF}_nldm_*.lib.gz`` and

@@ -292,16 +292,18 @@ The stage (runs power-2 to power-8)
 -----------------------------------
 
 ``flow/power.tcl`` loads the start's routed database and parasitics with func and shift timed
-together at SS and FF (four scenes), so that every slack it reads covers both modes. It ranks the
+together at SS and FF (four scenes), and through the clear and preset arcs with the bounds kept for
+them, so that every slack it reads covers both modes and the resets' assertion. It ranks the
 logic and repair buffers by the worst setup slack through them and tries, most slack first, RVT and
 then (for SLVT) LVT; a swap stays if the cell's own worst path keeps the working margin of 20 ps.
 It then tries smaller drives of the same function and threshold within the cell's outline, under
 the same margin, with every path through the cell's nets at 20 ps or more and the transitions at
-its pins under 256 ps. Drivers of pins over a limit and the changed cells on, or loading, any path
+its pins under 256 ps, and only in a level whose worst path starts at 20 ps or more. Drivers of pins over a limit and the changed cells on, or loading, any path
 short of 20 ps or of 0 ps hold are restored until none is left. Only then are the downsized cells'
 nets opened and routed again incrementally, the gaps filled and the result extracted.
 ``flow/power_fix.tcl`` times the extracted result, restores any threshold swap on a path short of
-the stage's 10 ps margin, and writes the final database, which it stops on if a margin is missed.
+the stage's 10 ps margin or on the nets of its cells, and writes the final database, which it stops
+on if a margin is missed.
 
 The stage reached this form in five runs, each on the bank first:
 
