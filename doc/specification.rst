@@ -607,9 +607,13 @@ sign-off. Hold must stay non-negative at SS and FF in both modes, and the transi
 cell's pins stay under 256 ps, 80% of the cells' 320 ps limit. Registers, clock buffers, clock gates
 and port buffers keep their masters, port buffers by dont_touch as well, and a cell on no timed path
 (such as a buffer of the held scan enable) keeps its master. No cell moves or goes. The nets of
-downsized cells are routed again, and after extraction the threshold swaps on or beside any path
-short of 10 ps are undone. A level whose worst path starts under 20 ps (C2's key-and-sort
-partition) gets threshold swaps alone, which keep every wire. The stage also times through the
+downsized cells are routed again. Before that, each path short of 20 ps (or of 0 ps hold) gets its
+changed cells back one at a time, the one that adds most delay along the path first, until it meets
+the margin again; after extraction the threshold swaps on or beside any path short of 10 ps are
+undone the same way. A level whose worst path starts under 20 ps (C2's key-and-sort partition) gets
+threshold swaps alone, which keep every wire and the start's parasitics, so it works to the stage's
+margin of 10 ps itself: on unchanged wires the layout's timer read no endpoint better than the
+sign-off. The stage also times through the
 resets' clear arcs, with the bounds of the exception check, so that the reset's assertion keeps its
 margin.
 

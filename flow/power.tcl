@@ -116,6 +116,14 @@ set downsizing [expr {$start_setup >= $power_working_margin}]
 puts [format "power: worst setup slack %.1f ps at the start, %s" $start_setup \
   [expr {$downsizing ? "cells may be downsized" : "threshold swaps alone"}]]
 
+# Work to the stage's margin itself in a level of swaps alone
+# The guard above the margin covers new wires. Such a level keeps every wire and the start's
+# parasitics, and on unchanged wires the layout's timer read no endpoint better than the sign-off.
+if {!$downsizing} {
+  set power_working_margin $power_setup_margin
+  puts "power: working margin $power_working_margin ps, since no wire is routed again"
+}
+
 # Rank the cells by their slack, most first
 # A cell that no timed path passes, such as a buffer of the held scan enable, keeps its master,
 # because neither mode shows its transitions.

@@ -184,34 +184,80 @@ proc changed_on_path {path masters {wide 0}} {
   return [lsort -unique $found]
 }
 
-# Restore the changed cells on every path short of a margin, in either mode, until none is left.
+# Return a path's changed cells (as changed_on_path), ordered so that the cells that add the most
+# delay along the path come first and the loads of its nets, which add none of their own, last.
+proc changed_by_delay {path masters wide} {
+  set delay [dict create]
+  set previous ""
+  foreach point [get_property $path points] {
+    set arrival [get_property $point arrival]
+    set cell [get_cells -quiet -of_objects [get_property $point pin]]
+    if {$cell ne "" && $previous ne ""} {
+      set name [[sta::sta_to_db_inst $cell] getName]
+      set sum [expr {[dict exists $delay $name] ? [dict get $delay $name] : 0.0}]
+      dict set delay $name [expr {$sum + $arrival - $previous}]
+    }
+    set previous $arrival
+  }
+  set ranked {}
+  foreach name [changed_on_path $path $masters $wide] {
+    lappend ranked [list [expr {[dict exists $delay $name] ? [dict get $delay $name] : -1e30}] $name]
+  }
+  set names {}
+  foreach item [lsort -real -decreasing -index 0 $ranked] {
+    lappend names [lindex $item 1]
+  }
+  return $names
+}
+
+# Restore changed cells on every path short of a margin, in either mode, until none is left.
+# Each short path gets its changed cells back one at a time, most delay first, only until its
+# endpoint meets the margin again, so that a short path costs the few changes that made it short.
 # Paths that were short at the start and hold no changed cell stay as they are. With swaps_only,
 # cells of another size keep theirs, so that no wire has to move. Wide is passed on.
 proc restore_short_paths {masters setup_margin hold_margin {swaps_only 0} {wide 0}} {
+  set block [ord::get_db_block]
   set restored 0
-  for {set round 1} {$round <= 20} {incr round} {
-    set paths [concat \
-      [find_timing_paths -path_delay max -slack_max $setup_margin -group_path_count 5000 -endpoint_path_count 1] \
-      [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 5000 -endpoint_path_count 1]]
-    set names {}
-    foreach path $paths {
-      foreach name [changed_on_path $path $masters $wide] {
-        set now [[[[ord::get_db_block] findInst $name] getMaster] getName]
-        if {!$swaps_only || [regsub {_ASAP7_75t_.*$} $now {}] eq [regsub {_ASAP7_75t_.*$} [dict get $masters $name] {}]} {
-          lappend names $name
+  for {set round 1} {$round <= 50} {incr round} {
+    set short {}
+    foreach {kind margin property} [list max $setup_margin slack_max min $hold_margin slack_min] {
+      foreach path [find_timing_paths -path_delay $kind -slack_max $margin -group_path_count 5000 \
+          -endpoint_path_count 1] {
+        set names {}
+        foreach name [changed_by_delay $path $masters $wide] {
+          set now [[[$block findInst $name] getMaster] getName]
+          if {!$swaps_only || [regsub {_ASAP7_75t_.*$} $now {}] eq [regsub {_ASAP7_75t_.*$} [dict get $masters $name] {}]} {
+            lappend names $name
+          }
+        }
+        if {[llength $names] > 0} {
+          lappend short [list [get_property $path endpoint] $property $margin $names]
         }
       }
     }
-    set names [lsort -unique $names]
-    if {[llength $names] == 0} {
+    if {[llength $short] == 0} {
       break
     }
-    foreach name $names {
-      replace_cell [sta::db_inst_to_sta [[ord::get_db_block] findInst $name]] [dict get $masters $name]
+    set count 0
+    foreach item $short {
+      lassign $item endpoint property margin names
+      foreach name $names {
+        set value [get_property $endpoint $property]
+        if {$value ne "INF" && $value >= $margin} {
+          break
+        }
+        set inst [$block findInst $name]
+        if {[[$inst getMaster] getName] ne [dict get $masters $name]} {
+          replace_cell [sta::db_inst_to_sta $inst] [dict get $masters $name]
+          incr count
+        }
+      }
     }
-    incr restored [llength $names]
-    puts "power: round $round, [llength $paths] paths short, [llength $names] cells restored"
+    incr restored $count
+    puts "power: round $round, [llength $short] paths short, $count cells restored"
+    if {$count == 0} {
+      break
+    }
   }
   return $restored
 }
-

@@ -288,8 +288,8 @@ the SRAMs' own Liberty power, 11.32 mW of A2's 23.11 mW, which no layout change 
 (3.03 mW at A2) can move, so the target needs about a tenth of that from smaller drives and the RVT
 cells' lower internal energy.
 
-The stage (runs power-2 to power-8)
------------------------------------
+The stage (runs power-2 to power-10)
+------------------------------------
 
 ``flow/power.tcl`` loads the start's routed database and parasitics with func and shift timed
 together at SS and FF (four scenes), and through the clear and preset arcs with the bounds kept for
@@ -298,14 +298,19 @@ logic and repair buffers by the worst setup slack through them and tries, most s
 then (for SLVT) LVT; a swap stays if the cell's own worst path keeps the working margin of 20 ps.
 It then tries smaller drives of the same function and threshold within the cell's outline, under
 the same margin, with every path through the cell's nets at 20 ps or more and the transitions at
-its pins under 256 ps, and only in a level whose worst path starts at 20 ps or more. Drivers of pins over a limit and the changed cells on, or loading, any path
-short of 20 ps or of 0 ps hold are restored until none is left. Only then are the downsized cells'
-nets opened and routed again incrementally, the gaps filled and the result extracted.
-``flow/power_fix.tcl`` times the extracted result, restores any threshold swap on a path short of
-the stage's 10 ps margin or on the nets of its cells, and writes the final database, which it stops
-on if a margin is missed.
+its pins under 256 ps, and only in a level whose worst path starts at 20 ps or more. A level that
+starts under 20 ps gets threshold swaps alone and keeps every wire and its start's parasitics, so
+it works to the stage's margin of 10 ps itself. Drivers of pins over a limit are restored. Then each
+path short of the working margin or of 0 ps hold gets its changed cells (on the path or loading its
+nets) back one at a time, the cell that adds most delay along the path first, until the path meets
+its margin again, in rounds until no path is short. Only then are the downsized cells' nets opened
+and routed again incrementally, the gaps filled and the result extracted.
+``flow/power_fix.tcl`` times the extracted result, restores in the same way the threshold swaps on
+a path short of the stage's 10 ps margin or on the nets of its cells, and writes the final
+database, which it stops on if a margin is missed.
 
-The stage reached this form in five runs, each on the bank first:
+The stage reached this form in the runs below, each on the bank first (power-2 to power-8), and then
+in two runs at the logic power target that power-8 missed at B3 and C3 (power-9 and power-10):
 
 .. list-table::
    :header-rows: 1
@@ -350,6 +355,22 @@ The stage reached this form in five runs, each on the bank first:
      - the stage times through the clear and preset arcs, with the bounds kept for them
      - The tops' reset bound reads +30.1, +31.8 and +32.4 ps in A3, B3 and C3; the partitions, which
        have no clear arc, came out byte for byte as in power-7.
+   * - power-9
+     - a short path gets its changed cells back one at a time, most delay first, only until it meets
+       its margin, in place of every changed cell on and beside it; a level of swaps alone works to
+       the stage's margin of 10 ps, since it keeps every wire
+     - Far fewer changes undone before routing: 1,378 to 129 in A3's key-and-sort partition, 1,877
+       to 207 in B3's, 395 to 27 in C3's bank. C3's key-and-sort partition kept 10,419 swaps
+       against 9,939. The sign-off's slack and electrical checks (``--only slack,electrical``)
+       passed at all nine levels, setup at SS +11.2 ps at the least (B3's bank). Its power check
+       alone (``--only power``) gave block logic power 3.29%, 3.21% and 2.94% under A2, B2 and C2.
+   * - power-10
+     - downsizing allowed in a level that starts inside the working margin, under the rule on the
+       cell's nets alone (C3's key-and-sort partition, not adopted)
+     - 3,089 cells downsized and their 6,287 nets routed again; after extraction a path of the sort
+       network read 8.9 ps, under the 10 ps margin, with no swap left on it to undo, so the stage
+       stopped. On that path the wire of a net of fanout 27 had been routed again (12.87 to 12.98 um),
+       the cause seen in power-3. The level keeps swaps alone.
 
 A3 (run signoff-11)
 -------------------
