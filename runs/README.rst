@@ -750,3 +750,23 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - SDC equal in 216 figures, models within 0.74 ps after clock arrival, views within 1.2 ps of flat, die shapes inside at all nine levels, ``handoff.rst``
+   * - power-9
+     - fef2bc4
+     - all three, A3, B3, C3
+     - a short path's changes undone one at a time; a level of swaps alone works to 10 ps
+     - +13.9, +28.1, +36.7 (A3); +11.2, +23.5, +27.3 (B3); +16.6, +15.7, +29.9 (C3) (sign-off, ``--only slack,electrical``)
+     - 0
+     - +13.4, +9.0, +8.8 (A3); +13.3, +9.0, +8.8 (B3); +13.4, +9.5, +8.8 (C3) (sign-off)
+     - 0
+     - 0
+     - slack and electrical pass at all nine levels; block logic power 3.29%, 3.21%, 2.94% under A2, B2, C2 (``--only power``), ``power.rst``
+   * - power-10
+     - fef2bc4 with one line changed, not committed
+     - C3's ``vxp_keysort``
+     - downsizing in a level that starts inside the working margin
+     - +8.9 (own, after extraction)
+     - 0
+     -
+     - 0
+     - 0
+     - stage stopped under its 10 ps margin; not adopted, ``power.rst``

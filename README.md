@@ -17,7 +17,9 @@ Release 1.3 (commit f650001, run release-4) is the last release; it delivers A2,
 1.4, which is to deliver A3, B3 and C3, has not been run: no `make signoff` from a clean checkout
 covers them yet. The figures below come from runs signoff-11 to signoff-13, whole sign-off runs
 with `--record` on a working build at commit 54bb56e (sign-off command 1.6d,
-[runs/power.rst](runs/power.rst)), and the A2, B2 and C2 figures from run release-4.
+[runs/power.rst](runs/power.rst)), and the A2, B2 and C2 figures from run release-4. Commit fef2bc4 changed the power stage after those runs (run power-9, which undoes fewer
+changes), so the layouts built at this commit differ from the ones these figures describe; its
+partial sign-off runs are in [runs/power.rst](runs/power.rst).
 
 A3, B3 and C3 are signed off in these runs: SIGNOFF PASS at every level, without the release bars.
 A scripted stage swaps logic cells and repair buffers to RVT, downsizes them within their outlines
