@@ -42,7 +42,8 @@ def main():
 
     # Read the sign-off's figures and its table, which used the workload's activity
     with open(f"{args.run}/report.json") as handle:
-        figures = json.load(handle)["figures"]
+        report = json.load(handle)
+    figures = report["figures"]
     power = read_table(f"{args.run}/power/instances.tsv")
     cells = {row["instance"]: row for row in read_table(args.slack)}
     print(f"power: {args.level} {args.layout}, {len(power)} instances in the power table, {len(cells)} in the slack table")
@@ -77,8 +78,17 @@ def main():
                 fail(f"no sign-off run given for partition {cell['instance']} ({cell['cell']})")
             partitions_mw += partition_counts[cell["cell"]]
 
+    # Take the sign-off's figure of the whole level
+    # A top's run that leaves out the levels check (--only power) gives its own cells' power alone,
+    # without the partitions', so their runs' figures are added to it.
     own_mw = sum(sum(kinds.values()) for kinds in split.values()) + stated_mw + partitions_mw
     signoff_mw = figures["power_mw"]
+    scope = "level"
+    if partitions_mw > 0.0 and "levels" not in report["checks"]:
+        signoff_mw += partitions_mw
+        scope = "own cells, partitions' runs added"
+    if abs(own_mw - signoff_mw) > 0.01:
+        fail(f"own sum {own_mw:.4f} mW differs from the sign-off's {signoff_mw:.4f} mW ({scope})")
     logic = {kind: sum(split[name][kind] for name in CLASSES if name != "sram") for kind in KINDS}
 
     # Count thresholds and the cells by their slack in both modes
@@ -103,6 +113,7 @@ def main():
         "level": args.level,
         "layout": args.layout,
         "signoff_power_mw": signoff_mw,
+        "signoff_power_scope": scope,
         "own_power_mw": own_mw,
         "own_minus_signoff_mw": own_mw - signoff_mw,
         "srams": srams,
@@ -120,7 +131,7 @@ def main():
         json.dump(result, handle, indent=1)
 
     # Report
-    print(f"power: sign-off {signoff_mw:.3f} mW, own sum {own_mw:.3f} mW ({own_mw - signoff_mw:+.4f} mW)")
+    print(f"power: sign-off {signoff_mw:.3f} mW ({scope}), own sum {own_mw:.3f} mW ({own_mw - signoff_mw:+.4f} mW)")
     for name in CLASSES + ["partition"]:
         kinds = split[name]
         print(f"power: {name:14s} leakage {kinds['leakage']:.4f} internal {kinds['internal']:.4f} "
