@@ -372,15 +372,25 @@ in two runs at the logic power target that power-8 missed at B3 and C3 (power-9 
        stopped. On that path the wire of a net of fanout 27 had been routed again (12.87 to 12.98 um),
        the cause seen in power-3. The level keeps swaps alone.
 
-A3 (run signoff-11)
--------------------
+Earlier whole runs
+------------------
 
-Run signoff-11 is a whole sign-off of every level of A3 with ``--record``, on the layouts of run
-power-8 at commit 54bb56e: SIGNOFF PASS at all three levels (bank 29 checks, key-and-sort 27, top
-30). The partitions' runs were made on their power-5 layouts, which power-7 and power-8 gave again
-byte for byte (DEF, netlist and parasitics). The A2 figures come from run release-4. The table is written by ``scripts/power_table.py
---compare``; swaps and downsized cells are the stage's own counts, and the frozen check's counts
-are the sign-off's.
+Runs signoff-11, signoff-12 and signoff-13 signed off the layouts of run power-8 (commit 54bb56e)
+with ``--record``: SIGNOFF PASS at all nine levels, with block logic power 3.10%, 2.997% and 2.80%
+under A2, B2 and C2. Their figures stand in the runs table. Power-9 changed every layout, and the
+figures below are those of the release run.
+
+A3 (run release-5)
+------------------
+
+Run release-5 is the release run of release 1.4 (``release.rst``): ``make signoff`` with the release
+bars on a clean checkout of commit 7df4b16. A3 passes at all three levels (bank 30 checks,
+key-and-sort 28, top 31). The A2 figures come from run release-4. The tables are written by
+``scripts/power_table.py --compare`` from the release run's files, with the power split of commit
+7212be6, which adds the partitions to a top's power where a run leaves out the levels check; swaps
+and downsized cells are the stage's own counts, and the frozen check's counts are the sign-off's.
+The release build's DEF, netlist and parasitics of every A3, B3 and C3 level equal those of power-9
+byte for byte.
 
 .. list-table::
    :header-rows: 1
@@ -401,72 +411,72 @@ are the sign-off's.
      - PASS
    * - Power (mW)
      - 14.103
-     - 14.034
+     - 14.027
      - 3.095
-     - 2.937
+     - 2.923
      - 63.114
-     - 62.397
+     - 62.354
    * - Leakage, internal, switching (mW)
      - 0.626, 3.016, 0.462
-     - 0.591, 2.993, 0.450
+     - 0.588, 2.990, 0.449
      - 0.264, 1.954, 0.877
-     - 0.193, 1.910, 0.834
+     - 0.185, 1.905, 0.833
      - 0.314, 2.066, 1.227
-     - 0.211, 1.952, 1.159
+     - 0.211, 1.952, 1.160
    * - Logic leakage (mW)
      - 0.1101
-     - 0.0753
+     - 0.0720
      - 0.2644
-     - 0.1933
+     - 0.1848
      - 0.3140
      - 0.2108
    * - Setup, hold func SS (sign-off, ps)
      - +191.6, +37.8
-     - +30.6, +36.4
+     - +13.9, +36.2
      - +105.2, +28.1
-     - +27.5, +28.0
+     - +28.1, +27.9
      - +240.4, +30.9
      - +36.7, +28.5
    * - Setup, hold func FF (sign-off, ps)
      - +268.7, +14.4
-     - +255.5, +13.4
+     - +256.2, +13.4
      - +250.7, +10.3
-     - +217.3, +9.0
+     - +217.5, +9.0
      - +363.7, +10.4
      - +341.0, +8.8
    * - Setup, hold shift SS (sign-off, ps)
      - +4527.6, +37.8
-     - +4520.1, +36.4
+     - +4520.0, +36.2
      - +4501.0, +28.1
-     - +4431.6, +28.0
+     - +4432.6, +27.9
      - +761.3, +30.9
      - +705.9, +28.5
    * - Setup, hold shift FF (sign-off, ps)
      - +4609.1, +14.4
-     - +4606.4, +13.4
+     - +4606.5, +13.4
      - +4586.5, +10.3
-     - +4574.2, +9.0
+     - +4574.4, +9.0
      - +864.5, +10.4
      - +846.6, +8.8
    * - RVT, LVT, SLVT
      - 0.0%, 99.0%, 1.0%
-     - 62.6%, 36.9%, 0.5%
+     - 66.2%, 33.6%, 0.2%
      - 0.0%, 97.9%, 2.1%
-     - 57.4%, 40.9%, 1.7%
+     - 64.7%, 33.8%, 1.5%
      - 0.0%, 96.7%, 3.3%
      - 63.1%, 34.4%, 2.5%
    * - IR drop (%)
      - VDD 0.23381, VSS 0.33286
-     - VDD 0.2254, VSS 0.32968
+     - VDD 0.22698, VSS 0.33143
      - VDD 0.40857, VSS 0.23127
      - VDD 0.37968, VSS 0.22905
      - VDD 0.34444, VSS 0.32413
-     - VDD 0.30714, VSS 0.30365
+     - VDD 0.30746, VSS 0.30397
    * - Wire length (um)
      - 88,747
-     - 88,806
+     - 88,858
      - 76,656
-     - 76,721
+     - 76,782
      - 159,442
      - 159,884
    * - Router markers, DRC markers
@@ -485,30 +495,30 @@ are the sign-off's.
      - pass
    * - Threshold swaps
      - 
-     - logic LVT to RVT 1567; logic SLVT to LVT 2; logic SLVT to RVT 25; repair_buffer LVT to RVT 1362
+     - logic LVT to RVT 1783; logic SLVT to LVT 7; logic SLVT to RVT 42; repair_buffer LVT to RVT 1366
      - 
-     - logic LVT to RVT 3668; logic SLVT to LVT 22; logic SLVT to RVT 27; repair_buffer LVT to RVT 2744; repair_buffer SLVT to LVT 7; repair_buffer SLVT to RVT 11
+     - logic LVT to RVT 4866; logic SLVT to LVT 37; logic SLVT to RVT 48; repair_buffer LVT to RVT 2753; repair_buffer SLVT to LVT 8; repair_buffer SLVT to RVT 13
      - 
      - logic LVT to RVT 1711; logic SLVT to LVT 6; logic SLVT to RVT 81; repair_buffer LVT to RVT 5069; repair_buffer SLVT to RVT 25
    * - Cells downsized
      - 
-     - 1467
+     - 1485
      - 
-     - 3247
+     - 3250
      - 
      - 3584
    * - Nets rerouted (sign-off)
      - 
-     - 2312
+     - 2413
      - 
-     - 5682
+     - 5811
      - 
      - 6043
    * - Cells resized (sign-off frozen check)
      - 
-     - 4423
+     - 4683
      - 
-     - 9726
+     - 10975
      - 
      - 10476
    * - Flat setup, hold func SS (ps)
@@ -517,21 +527,21 @@ are the sign-off's.
      - 
      - 
      - +88.5, +28.2
-     - +11.7, +28.1
+     - +11.7, +27.9
    * - Flat setup, hold func FF (ps)
      - 
      - 
      - 
      - 
      - +356.5, +11.0
-     - +331.2, +9.0
+     - +330.9, +9.0
    * - Flat setup, hold shift SS (ps)
      - 
      - 
      - 
      - 
      - +757.0, +28.2
-     - +699.2, +28.1
+     - +699.2, +27.9
    * - Flat setup, hold shift FF (ps)
      - 
      - 
@@ -541,21 +551,22 @@ are the sign-off's.
      - +844.4, +9.0
 
 
-The whole block draws 62.40 mW against A2's 63.11 mW. Its logic power, the sign-off's power less
-2.5 mW for each SRAM, falls from 23.11 to 22.40 mW, by 3.1%, which meets the target of 3%. The
-logic's leakage falls from 1.019 to 0.705 mW, by 31%, which misses the target of half, as the
+The whole block draws 62.35 mW against A2's 63.11 mW. Its logic power, the sign-off's power less
+2.5 mW for each SRAM, falls from 23.11 to 22.35 mW, by 3.29%, which meets the target of 3%. The
+logic's leakage falls from 1.019 to 0.683 mW, by 33%, which misses the target of half, as the
 measurement predicted: registers, clock cells and port buffers, which the stage may not change,
-keep 0.58 mW of it. RVT is now 61% of the block's cells, and SLVT falls from 1.9% to 1.4%. The
-bench's tile period stays at 2,050 cycles. Setup at SS is +30.6, +27.5 and +36.7 ps at the
+keep 0.58 mW of it. RVT is now 65.0% of the block's cells, and SLVT falls from 1.9% to 1.2%. The
+bench's tile period stays at 2,050 cycles. Setup at SS is +13.9, +28.1 and +36.7 ps at the
 sign-off, hold at FF +13.4, +9.0 and +8.8 ps. Flat timing across the hierarchy (``make checks-a3``)
 reads setup +11.7 ps at SS and hold +9.0 ps at FF in func, the reset bound through the clear arcs
-+30.1 ps, and the scan flush passed every chain of the final netlists.
++30.1 ps, and the scan flush passed every chain.
 
-B3 (run signoff-12)
--------------------
+B3 (run release-5)
+------------------
 
-Run signoff-12 is the same on B3 (1.0625 GHz): SIGNOFF PASS at all three levels (bank 29 checks,
-key-and-sort 28, top 30). The B2 figures come from run release-4.
+The same run on B3 (1.0625 GHz): SIGNOFF PASS at all three levels (bank 30 checks, key-and-sort 29,
+top 31). The B2 figures come from run release-4, whose B2 verdicts fail on the 'tool:' rows of the
+unchanged levels (``release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -576,74 +587,74 @@ key-and-sort 28, top 30). The B2 figures come from run release-4.
      - PASS
    * - Power (mW)
      - 14.229
-     - 14.161
+     - 14.153
      - 3.198
-     - 3.046
+     - 3.028
      - 63.839
-     - 63.125
+     - 63.075
    * - Leakage, internal, switching (mW)
      - 0.626, 3.125, 0.479
-     - 0.591, 3.102, 0.467
+     - 0.588, 3.099, 0.466
      - 0.264, 2.025, 0.909
-     - 0.199, 1.982, 0.864
+     - 0.189, 1.976, 0.863
      - 0.314, 2.140, 1.271
-     - 0.212, 2.023, 1.200
+     - 0.211, 2.023, 1.200
    * - Logic leakage (mW)
      - 0.1101
-     - 0.0757
+     - 0.0723
      - 0.2643
-     - 0.1995
+     - 0.1893
      - 0.3140
-     - 0.2117
+     - 0.2112
    * - Setup, hold func SS (sign-off, ps)
      - +152.4, +37.8
-     - +17.5, +36.4
+     - +11.2, +36.4
      - +66.0, +28.1
-     - +29.0, +28.1
+     - +23.5, +28.1
      - +218.9, +30.9
-     - +37.0, +28.5
+     - +27.3, +28.5
    * - Setup, hold func FF (sign-off, ps)
      - +253.8, +14.4
-     - +240.6, +13.5
+     - +241.2, +13.3
      - +235.8, +10.3
-     - +206.7, +9.0
+     - +204.2, +9.0
      - +342.2, +10.4
-     - +317.8, +8.8
+     - +318.0, +8.8
    * - Setup, hold shift SS (sign-off, ps)
      - +4527.6, +37.8
-     - +4519.8, +36.4
+     - +4519.3, +36.4
      - +4501.0, +28.1
-     - +4436.6, +28.1
+     - +4438.8, +28.1
      - +722.1, +30.9
      - +688.2, +28.5
    * - Setup, hold shift FF (sign-off, ps)
      - +4609.1, +14.4
-     - +4606.2, +13.5
+     - +4606.0, +13.3
      - +4586.5, +10.3
-     - +4578.5, +9.0
+     - +4576.0, +9.0
      - +825.3, +10.4
      - +814.6, +8.8
    * - RVT, LVT, SLVT
      - 0.0%, 99.0%, 1.0%
-     - 61.5%, 38.2%, 0.4%
+     - 66.0%, 33.7%, 0.3%
      - 0.0%, 97.9%, 2.1%
-     - 53.5%, 44.6%, 1.9%
+     - 63.3%, 35.0%, 1.8%
      - 0.0%, 96.7%, 3.3%
-     - 62.9%, 34.5%, 2.6%
+     - 63.1%, 34.4%, 2.5%
    * - IR drop (%)
      - VDD 0.24206, VSS 0.34619
-     - VDD 0.23524, VSS 0.34397
+     - VDD 0.23778, VSS 0.34603
      - VDD 0.42333, VSS 0.23984
-     - VDD 0.39365, VSS 0.23825
+     - VDD 0.39317, VSS 0.23794
      - VDD 0.35635, VSS 0.3354
-     - VDD 0.31952, VSS 0.3146
+     - VDD 0.31952, VSS 0.31444
    * - Wire length (um)
      - 88,747
-     - 88,849
+     - 88,920
      - 76,656
-     - 76,751
+     - 76,801
      - 159,442
-     - 159,949
+     - 159,952
    * - Router markers, DRC markers
      - 0, 0
      - 0, 0
@@ -660,39 +671,39 @@ key-and-sort 28, top 30). The B2 figures come from run release-4.
      - pass
    * - Threshold swaps
      - 
-     - logic LVT to RVT 1509; logic SLVT to LVT 1; logic SLVT to RVT 34; repair_buffer LVT to RVT 1362
+     - logic LVT to RVT 1787; logic SLVT to LVT 2; logic SLVT to RVT 40; repair_buffer LVT to RVT 1367
      - 
-     - logic LVT to RVT 3070; logic SLVT to LVT 9; logic SLVT to RVT 7; repair_buffer LVT to RVT 2743; repair_buffer SLVT to LVT 7; repair_buffer SLVT to RVT 8
+     - logic LVT to RVT 4696; logic SLVT to LVT 25; logic SLVT to RVT 17; repair_buffer LVT to RVT 2753; repair_buffer SLVT to LVT 8; repair_buffer SLVT to RVT 9
      - 
-     - logic LVT to RVT 1705; logic SLVT to LVT 6; logic SLVT to RVT 69; repair_buffer LVT to RVT 5060; repair_buffer SLVT to RVT 25
+     - logic LVT to RVT 1719; logic SLVT to LVT 6; logic SLVT to RVT 72; repair_buffer LVT to RVT 5068; repair_buffer SLVT to RVT 25
    * - Cells downsized
      - 
-     - 1435
+     - 1466
      - 
-     - 3209
+     - 3215
      - 
      - 3574
    * - Nets rerouted (sign-off)
      - 
-     - 2281
+     - 2434
      - 
-     - 5553
+     - 5745
      - 
-     - 6088
+     - 6087
    * - Cells resized (sign-off frozen check)
      - 
-     - 4341
+     - 4662
      - 
-     - 9053
+     - 10723
      - 
-     - 10439
+     - 10464
    * - Flat setup, hold func SS (ps)
      - 
      - 
      - 
      - 
      - +49.3, +28.2
-     - +11.9, +28.1
+     - +13.1, +28.1
    * - Flat setup, hold func FF (ps)
      - 
      - 
@@ -716,21 +727,18 @@ key-and-sort 28, top 30). The B2 figures come from run release-4.
      - +812.6, +9.0
 
 
-The block draws 63.12 mW against B2's 63.84 mW. Its logic power falls from 23.84 to 23.12 mW, by
-2.997%, which misses the target of 3% by 0.0007 mW. The stage saves about as much as in A3
-(0.714 mW against 0.717 mW), but B2's faster clock raises the dynamic power of the clock network,
-the registers and the SRAMs, which the stage may not change, so the same saving is a smaller share.
-The logic's leakage falls from 1.019 to 0.714 mW, by 30%. Setup at SS is +17.5, +29.0 and +37.0 ps
-at the sign-off, hold at FF +13.5, +9.0 and +8.8 ps, flat timing +11.9 ps setup at SS and +9.0 ps
-hold at FF in func, and the reset bound through the clear arcs +31.8 ps. The scan flush passed
-every chain.
+The block draws 63.07 mW against B2's 63.84 mW. Its logic power falls from 23.84 to 23.07 mW, by
+3.21%, which meets the target of 3% (power-8 reached 2.997%). The logic's leakage falls from 1.019
+to 0.690 mW, by 32%. Setup at SS is +11.2, +23.5 and +27.3 ps at the sign-off, hold at FF +13.3,
++9.0 and +8.8 ps, flat timing +13.1 ps setup at SS and +9.0 ps hold at FF in func, and the reset
+bound through the clear arcs +31.8 ps. The scan flush passed every chain.
 
-C3 (run signoff-13)
--------------------
+C3 (run release-5)
+------------------
 
-Run signoff-13 is the same on C3 (1.125 GHz): SIGNOFF PASS at all three levels (bank 29 checks,
-key-and-sort 28, top 30). C2's key-and-sort partition starts at 10.1 ps on the layout's timer,
-inside the working margin, so it got threshold swaps alone and kept its wires (9,939 changed
+The same run on C3 (1.125 GHz): SIGNOFF PASS at all three levels (bank 30 checks, key-and-sort 29,
+top 31). C2's key-and-sort partition starts at 10.1 ps on the layout's timer, inside the working
+margin, so it got threshold swaps alone, worked to 10 ps and kept its wires (10,419 changed
 instances at the sign-off's frozen check). The C2 figures come from run release-4.
 
 .. list-table::
@@ -752,70 +760,70 @@ instances at the sign-off's frozen check). The C2 figures come from run release-
      - PASS
    * - Power (mW)
      - 14.420
-     - 14.353
+     - 14.346
      - 3.356
-     - 3.223
+     - 3.217
      - 64.943
-     - 64.244
+     - 64.208
    * - Leakage, internal, switching (mW)
      - 0.626, 3.290, 0.504
-     - 0.593, 3.268, 0.493
+     - 0.589, 3.265, 0.492
      - 0.265, 2.134, 0.957
-     - 0.197, 2.074, 0.951
+     - 0.194, 2.072, 0.951
      - 0.314, 2.253, 1.339
-     - 0.212, 2.131, 1.265
+     - 0.212, 2.131, 1.266
    * - Logic leakage (mW)
      - 0.1101
-     - 0.0773
+     - 0.0734
      - 0.2654
-     - 0.1975
+     - 0.1944
      - 0.3141
      - 0.2118
    * - Setup, hold func SS (sign-off, ps)
      - +100.0, +37.8
-     - +18.2, +36.4
+     - +16.6, +36.4
      - +17.8, +25.1
-     - +18.0, +24.9
+     - +15.7, +24.9
      - +167.1, +30.9
      - +29.9, +28.5
    * - Setup, hold func FF (sign-off, ps)
      - +233.8, +14.4
-     - +221.3, +13.4
+     - +221.1, +13.4
      - +215.4, +9.6
      - +211.9, +9.5
      - +313.3, +10.4
      - +288.9, +8.8
    * - Setup, hold shift SS (sign-off, ps)
      - +4527.6, +37.8
-     - +4519.7, +36.4
+     - +4519.9, +36.4
      - +4501.0, +25.1
      - +4477.9, +24.9
      - +669.7, +30.9
      - +653.9, +28.5
    * - Setup, hold shift FF (sign-off, ps)
      - +4609.1, +14.4
-     - +4606.3, +13.4
+     - +4606.2, +13.4
      - +4586.2, +9.6
      - +4580.7, +9.5
      - +772.9, +10.4
      - +768.4, +8.8
    * - RVT, LVT, SLVT
      - 0.0%, 99.0%, 1.0%
-     - 59.9%, 39.5%, 0.6%
+     - 65.1%, 34.4%, 0.5%
      - 0.0%, 97.8%, 2.2%
-     - 58.8%, 39.2%, 2.0%
+     - 61.6%, 36.5%, 1.9%
      - 0.0%, 96.7%, 3.3%
      - 63.0%, 34.4%, 2.6%
    * - IR drop (%)
      - VDD 0.25492, VSS 0.36698
-     - VDD 0.24968, VSS 0.36444
+     - VDD 0.25063, VSS 0.36587
      - VDD 0.44603, VSS 0.25317
-     - VDD 0.43381, VSS 0.25127
+     - VDD 0.43381, VSS 0.25111
      - VDD 0.37429, VSS 0.35238
      - VDD 0.3381, VSS 0.32825
    * - Wire length (um)
      - 88,747
-     - 88,870
+     - 88,878
      - 76,657
      - 76,657
      - 159,442
@@ -836,30 +844,30 @@ instances at the sign-off's frozen check). The C2 figures come from run release-
      - pass
    * - Threshold swaps
      - 
-     - logic LVT to RVT 1451; logic SLVT to LVT 6; logic SLVT to RVT 16; repair_buffer LVT to RVT 1367
+     - logic LVT to RVT 1791; logic SLVT to LVT 8; logic SLVT to RVT 22; repair_buffer LVT to RVT 1374
      - 
-     - logic LVT to RVT 6451; logic SLVT to LVT 11; logic SLVT to RVT 14; repair_buffer LVT to RVT 3457; repair_buffer SLVT to LVT 4; repair_buffer SLVT to RVT 2
+     - logic LVT to RVT 6910; logic SLVT to LVT 20; logic SLVT to RVT 18; repair_buffer LVT to RVT 3462; repair_buffer SLVT to LVT 5; repair_buffer SLVT to RVT 4
      - 
      - logic LVT to RVT 1725; logic SLVT to LVT 8; logic SLVT to RVT 61; repair_buffer LVT to RVT 5079; repair_buffer SLVT to RVT 26
    * - Cells downsized
      - 
-     - 1397
+     - 1409
      - 
      - 0
      - 
      - 3550
    * - Nets rerouted (sign-off)
      - 
-     - 2238
+     - 2311
      - 
      - 0
      - 
      - 6061
    * - Cells resized (sign-off frozen check)
      - 
-     - 4237
+     - 4604
      - 
-     - 9939
+     - 10419
      - 
      - 10449
    * - Flat setup, hold func SS (ps)
@@ -868,7 +876,7 @@ instances at the sign-off's frozen check). The C2 figures come from run release-
      - 
      - 
      - +10.1, +26.3
-     - +10.1, +26.2
+     - +10.0, +26.2
    * - Flat setup, hold func FF (ps)
      - 
      - 
@@ -892,18 +900,19 @@ instances at the sign-off's frozen check). The C2 figures come from run release-
      - +766.8, +9.0
 
 
-The block draws 64.24 mW against C2's 64.94 mW. Its logic power falls from 24.94 to 24.24 mW, by
-2.8%, which misses the target of 3%, for the same reason as B3 and more so: the faster clock raises
-what the stage may not touch, and the key-and-sort partition, which starts inside the working
-margin, could not be downsized. The logic's leakage falls from 1.020 to 0.718 mW, by 30%. Setup at
-SS is +18.2, +18.0 and +29.9 ps at the sign-off, hold at FF +13.4, +9.5 and +8.8 ps, flat timing
-+10.1 ps setup at SS and +9.0 ps hold at FF in func, and the reset bound through the clear arcs
-+32.4 ps. The scan flush passed every chain.
+The block draws 64.21 mW against C2's 64.94 mW. Its logic power falls from 24.94 to 24.21 mW, by
+2.95%, which misses the target of 3% by 0.014 mW. The faster clock raises what the stage may not
+touch (the clock network, the registers and the SRAMs), and the key-and-sort partition, which
+starts inside the working margin, cannot be downsized: run power-10 tried and stopped under the
+margin. The logic's leakage falls from 1.020 to 0.700 mW, by 31%. Setup at SS is +16.6, +15.7 and
++29.9 ps at the sign-off, hold at FF +13.4, +9.5 and +8.8 ps, flat timing +10.0 ps setup at SS and
++9.0 ps hold at FF in func, and the reset bound through the clear arcs +32.4 ps. The scan flush
+passed every chain.
 
 Whole block
 -----------
 
-Written by ``scripts/power_table.py`` from runs release-4 and signoff-11 to signoff-13:
+Written by ``scripts/power_table.py`` from runs release-4 and release-5:
 
 .. list-table::
    :header-rows: 1
@@ -923,12 +932,12 @@ Written by ``scripts/power_table.py`` from runs release-4 and signoff-11 to sign
      - 98.1%
      - 1.9%
    * - A3
-     - 62.40
-     - 22.40
-     - 0.705
-     - 61.3%
-     - 37.3%
-     - 1.4%
+     - 62.35
+     - 22.35
+     - 0.683
+     - 65.0%
+     - 33.9%
+     - 1.2%
    * - B2
      - 63.84
      - 23.84
@@ -937,12 +946,12 @@ Written by ``scripts/power_table.py`` from runs release-4 and signoff-11 to sign
      - 98.1%
      - 1.9%
    * - B3
-     - 63.12
-     - 23.12
-     - 0.714
-     - 59.7%
-     - 38.9%
-     - 1.4%
+     - 63.07
+     - 23.07
+     - 0.690
+     - 64.5%
+     - 34.2%
+     - 1.3%
    * - C2
      - 64.94
      - 24.94
@@ -951,22 +960,33 @@ Written by ``scripts/power_table.py`` from runs release-4 and signoff-11 to sign
      - 98.1%
      - 1.9%
    * - C3
-     - 64.24
-     - 24.24
-     - 0.718
-     - 60.4%
-     - 38.0%
+     - 64.21
+     - 24.21
+     - 0.700
+     - 63.5%
+     - 35.0%
      - 1.5%
 
+
+Attempts at the targets
+-----------------------
+
+- Logic power, 3% at each revision: met at A3 (3.29%) and B3 (3.21%), missed at C3 (2.95%, best
+  figure, 0.014 mW short). Three attempts: power-8 (2.80%), power-9 (2.95%, adopted) and power-10
+  (downsizing in C3's key-and-sort partition, which stopped under the 10 ps margin). What limits
+  it: the key-and-sort partition of C2 starts at 10.1 ps, so its wires cannot be routed again
+  without losing the margin, and the classes the stage may not touch draw more at 1.125 GHz.
+- Logic leakage, half at each revision: missed (33%, 32%, 31%). Out of reach of in-place changes
+  under the stage's rules, as the measurement showed: registers, clock cells and port buffers keep
+  0.58 mW of the 1.02 mW.
 
 What was not run
 ----------------
 
-- No release run: A3, B3 and C3 were signed off on the working build without the release bars,
-  not from a clean checkout by ``make signoff``.
-- The power targets missed at B3 (2.997%) and C3 (2.8%), and the leakage target at all three, were
-  not tried again with other settings. Further cuts would need a change to what the stage may touch
-  (registers or clock cells), which its rules bar.
+- Leakage and logic power were not tried with registers, clock cells or port buffers changed,
+  which the stage's rules bar, nor with other margins than the stated ones.
+- The release run split the A2, B2 and C2 tops' power from ``--only power`` runs, which give their
+  own cells alone; the tables above use the split of commit 7212be6 on the same files.
 - The threshold picture, ``runs/img/threshold_a3.png``, is written by ``scripts/vt_picture.py``
-  (``make threshold-picture``) from A3's partition DEFs: RVT blue, LVT green, SLVT red. Registers,
+  (``make threshold-picture``) from A3's partition DEFs of power-9, equal to release-5's: RVT blue, LVT green, SLVT red. Registers,
   which keep LVT, make up most of the green area.
