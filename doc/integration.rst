@@ -101,7 +101,8 @@ C1, then A2, B2 and C2) are built at their own commits, named in the README.
 
 The figures below are the project's own timing of the final layouts, not the sign-off's. They come
 from ``make handoff`` on A2, B2 and C2 at commit b060781 (run handoff-4 in ``runs/handoff.rst``).
-Those of A3, B3 and C3 (run handoff-5) are in the same record.
+Those of A3, B3 and C3 of release 1.4 (run handoff-6, on the build of release run release-5) are in
+the same record.
 
 The top's LEF abstract
 ~~~~~~~~~~~~~~~~~~~~~~

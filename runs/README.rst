@@ -770,3 +770,33 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - stage stopped under its 10 ps margin; not adopted, ``power.rst``
+   * - frozen-retry-1
+     - 7df4b16
+     - ``vxp_bank`` B2
+     - the frozen check of an unchanged level tried again with sign-off 1.6d
+     -
+     -
+     -
+     -
+     -
+     - stops as before ("frozen.start is the final layout itself"); the 'tool:' rows stay, ``release.rst``
+   * - release-5
+     - 7df4b16
+     - all three, A3, B3, C3
+     - whole sign-off with the release bars, clean checkout, ``make signoff`` exit status 0
+     - +13.9, +28.1, +36.7 (A3); +11.2, +23.5, +27.3 (B3); +16.6, +15.7, +29.9 (C3) (sign-off)
+     - 0
+     - +13.4, +9.0, +8.8 (A3); +13.3, +9.0, +8.8 (B3); +13.4, +9.5, +8.8 (C3) (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at all nine levels; block logic power 3.29%, 3.21%, 2.95% under A2, B2, C2; logic leakage 33%, 32%, 31% less, ``release.rst``, ``power.rst``
+   * - handoff-6
+     - 7df4b16
+     - all three, A3, B3, C3
+     - ``make handoff`` on release-5's build
+     -
+     -
+     -
+     -
+     -
+     - SDC equal in 216 figures, models within 0.74 ps after clock arrival, views within 1.3 ps of flat, die shapes inside at all nine levels, ``handoff.rst``

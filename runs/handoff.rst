@@ -206,3 +206,23 @@ s. It passed:
     die-shapes: build/handoff/revA3/kopje_vxp/kopje_vxp.lef: 877 shapes, 0 outside the macro's 362.880 x 192.510 um
 
 ``make check-pins`` passed on A2, A3, B3 and C3 in the same build.
+
+A3, B3 and C3 of release 1.4 (run handoff-6)
+--------------------------------------------
+
+Run handoff-6 is ``make handoff THREADS=4`` on the build folder of the release run release-5 (commit
+7df4b16), right after ``make signoff`` had ended, on the layouts of the power stage of run power-9.
+It wrote the views of A3, B3 and C3 and read them back in 5 min 34 s, exit status 0. It passed:
+
+- The standalone SDC gave the same worst slack as the project's constraints in every figure of
+  every level, mode and corner (216 figures, difference 0.0 ps).
+- Each revision's top LEF read back as a block of 362.880 x 192.510 um with 442 pins (330 on the
+  north edge, 110 on the west edge), placed and wired in a scratch floorplan.
+- The top's models differ from flat timing by the clock arrival of each port group and by at most
+  0.74 ps besides (``reg_outputs`` setup at SS in A3).
+- The top timed from the partitions' views read setup across the partitions' edges at SS of
+  +291.2, +250.0 and +205.5 ps (flat +290.0, +248.9 and +204.4 ps), and hold at FF of +43.6, +43.7
+  and +43.8 ps (flat 1.2 to 1.3 ps less).
+- The die-shape check passed on the GDS and LEF of all nine levels.
+
+``make check-pins`` passed in the same build as part of ``make signoff``.

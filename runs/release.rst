@@ -1,3 +1,182 @@
+Release 1.4
+===========
+
+Release 1.4 is commit 7df4b16. It delivers A3, B3 and C3: A2, B2 and C2 of release 1.3 with their
+power recovered in place by the stage of run power-9, a change of implants and cell sizes on the
+same placement and routing (``power.rst``). Run release-5 built it from a fresh clone of that commit
+with an empty build folder and ran::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release
+
+The target built every level of A2, B2 and C2 and then A3, B3 and C3 on them, flushed the scan
+chains of A3, B3 and C3, ran the whole sign-off of every level of each with the release bars
+(sign-off command 1.6d, eight jobs, one run at a time), the sign-off's power check alone on every
+level of A2, B2 and C2, the power split of all six, and the project's own checks on A3, B3 and C3.
+It took 2 hours 21 minutes (06:35:52 to 08:57:18 UTC on 2026-12-24): synthesis, the six layouts and
+the scan flushes about 32 minutes, the nine whole sign-off runs 87, the nine power runs 19 and the
+power split, own checks and pin check 3. The most memory in use at once, sampled every 20 s, was
+11,364 MiB. ``make`` exited with status 0.
+
+Verdicts
+--------
+
+Every level of every delivered revision passes the release bars with nothing open::
+
+    SIGNOFF PASS vxp_bank-a3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort-a3: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS kopje_vxp-a3: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vxp_bank-b3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort-b3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kopje_vxp-b3: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vxp_bank-c3: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort-c3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kopje_vxp-c3: 31 passed; not applicable: antenna, rebuilt, faults
+
+The frozen check judged every level against its A2, B2 or C2 start and passed, with its keep list
+(ports, pins, pin order, outline, clock tree, logic, placement). ``record`` passed in all nine
+runs against ``runs/signoff.csv``, which then held the figures of runs signoff-11 to signoff-13. The
+A2, B2 and C2 runs are the power check alone (``SIGNOFF PARTIAL``), for the before-and-after power;
+release 1.3 stays their sign-off.
+
+Figures
+-------
+
+Timing, drop and power are the sign-off's own in run release-5: setup at SS and hold at FF, the
+worse of func and shift, the worse rail's static drop, power of the workload run at SS. The changed
+instances are the sign-off's frozen check against the start (the cells resized by the power stage;
+none added or removed), and the SLVT share comes from the level checks of ``make checks-a3``,
+``-b3`` and ``-c3``, fill and taps left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Setup (ps)
+     - Hold (ps)
+     - Changed instances
+     - SLVT
+     - Drop VDD / VSS
+     - Power (mW)
+   * - ``vxp_bank``
+     - A3
+     - +13.9
+     - +13.4
+     - 4,683
+     - 0.2%
+     - 0.23% / 0.33%
+     - 14.03
+   * - ``vxp_keysort``
+     - A3
+     - +28.1
+     - +9.0
+     - 10,975
+     - 1.5%
+     - 0.38% / 0.23%
+     - 2.92
+   * - ``kopje_vxp``
+     - A3
+     - +36.7
+     - +8.8
+     - 10,476
+     - 2.5% (block 1.2%)
+     - 0.31% / 0.30%
+     - 62.35
+   * - ``vxp_bank``
+     - B3
+     - +11.2
+     - +13.3
+     - 4,662
+     - 0.3%
+     - 0.24% / 0.35%
+     - 14.15
+   * - ``vxp_keysort``
+     - B3
+     - +23.5
+     - +9.0
+     - 10,723
+     - 1.8%
+     - 0.39% / 0.24%
+     - 3.03
+   * - ``kopje_vxp``
+     - B3
+     - +27.3
+     - +8.8
+     - 10,464
+     - 2.5% (block 1.3%)
+     - 0.32% / 0.31%
+     - 63.07
+   * - ``vxp_bank``
+     - C3
+     - +16.6
+     - +13.4
+     - 4,604
+     - 0.5%
+     - 0.25% / 0.37%
+     - 14.35
+   * - ``vxp_keysort``
+     - C3
+     - +15.7
+     - +9.5
+     - 10,419
+     - 1.9%
+     - 0.43% / 0.25%
+     - 3.22
+   * - ``kopje_vxp``
+     - C3
+     - +29.9
+     - +8.8
+     - 10,449
+     - 2.6% (block 1.5%)
+     - 0.34% / 0.33%
+     - 64.21
+
+Block logic power (the sign-off's power less 2.5 mW for each SRAM) falls by 3.29% (A3 against A2),
+3.21% (B3 against B2) and 2.95% (C3 against C2); the logic's leakage by 33%, 32% and 31%. No level's
+power rises. The C3 figure misses the 3% target; the leakage target of half is missed at all three
+(``power.rst``). Every setup figure keeps the stage's 10 ps margin, and every hold figure is
+non-negative.
+
+Own checks
+----------
+
+Every own check that ``make signoff`` runs passed on A3, B3 and C3:
+
+- The scan flush passed all 16 chains of the final netlists at the top (2 in the bank, 4 in the
+  key-and-sort partition) in each revision, 66 chain runs in all.
+- Flat timing across the hierarchy met setup and hold in both modes at SS and FF. Func setup at SS
+  and hold at FF: +11.7 and +9.0 ps (A3), +13.1 and +9.0 ps (B3), +10.0 and +9.0 ps (C3). Shift
+  setup at SS: +699.2, +682.4 and +646.1 ps.
+- The level checks passed 10 of 10 in each revision, the four-state reset run ended with
+  ``RESET X PASS`` in each, and the exception check passed in both modes at SS and FF; the reset
+  bound through the clear arcs reads +30.1, +31.8 and +32.4 ps, and the bound at the register port
+  outputs +9,209.8 ps at the least.
+- ``make check-pins`` found every signal pin of every level equal to its list in ``flow/pins/``.
+
+The power split (``make power-split``) took the A2, B2 and C2 tops' power from runs of the power
+check alone, which give the top's own cells without its partitions, so its block figures for those
+three read 3.61, 3.73 and 3.91 mW. It did not fail. Commit 7212be6 adds the partitions' runs to
+such a figure and fails on a mismatch; ``power.rst`` uses it on the same files.
+
+``make handoff`` then ran on the same build folder (5 min 34 s, exit status 0, run handoff-6 in
+``handoff.rst``): the standalone SDC gave the same worst slack in all 216 figures, the top's models
+agreed with flat timing within 0.74 ps once the clock arrival is taken out, the top timed from the
+partitions' views was within 1.3 ps of flat timing, and the die-shape check passed on the GDS and
+LEF of all nine levels.
+
+Not run or not judged
+---------------------
+
+- B2 and C2 are not signed off again; release 1.3 delivered them, with the unchanged levels on
+  'tool:' rows. The frozen check was tried again on B2's bank after the release with sign-off 1.6d
+  (run frozen-retry-1): it stops as before with "frozen.start is the final layout itself", so the
+  rows of ``signoff/pending`` stay with the same wording.
+- The frozen RTL keeps its FIFO assertions, which can fire from some random power-up states
+  (``eco_revc.rst``); every delivered revision's sign-off reads the patched copy.
+- The SRAM has only a typical timing view and no layout, so every figure that involves it is an
+  estimate, and it is a black box in DRC and LVS. The sign-off's DRC runs on sampled windows.
+- Releases 1.0 to 1.3 were not rebuilt; each is built at its own commit (README).
+
 Release 1.3
 ===========
 

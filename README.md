@@ -13,15 +13,15 @@ recovered in place, a change of implants and cell sizes on the same placement an
 
 ## Status
 
-Release 1.3 (commit f650001, run release-4) is the last release; it delivers A2, B2 and C2. Release
-1.4, which is to deliver A3, B3 and C3, has not been run: no `make signoff` from a clean checkout
-covers them yet. The figures below come from runs signoff-11 to signoff-13, whole sign-off runs
-with `--record` on a working build at commit 54bb56e (sign-off command 1.6d,
-[runs/power.rst](runs/power.rst)), and the A2, B2 and C2 figures from run release-4. Commit fef2bc4 changed the power stage after those runs (run power-9, which undoes fewer
-changes), so the layouts built at this commit differ from the ones these figures describe; its
-partial sign-off runs are in [runs/power.rst](runs/power.rst).
+Release 1.4 is commit 7df4b16. It delivers A3, B3 and C3. Run release-5 built it from a clean
+checkout with an empty build folder: `make signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3
+SIGNOFF_FLAGS=--release` exited with status 0 after 2 h 21 min, with SIGNOFF PASS under the release
+bars at every level of A3, B3 and C3 (sign-off command 1.6d, [runs/release.rst](runs/release.rst)).
+The figures below come from that run, and the A2, B2 and C2 figures from run release-4 of release
+1.3 (commit f650001). The records after 7df4b16 (up to this README's commit) change no design file;
+one fixes the power split's block figure of a start (commit 7212be6). Earlier releases are built at their own
+commits: 1.0 at 359a7ac, 1.1 at 39d42c8, 1.2 at f15e453 and 1.3 at f650001.
 
-A3, B3 and C3 are signed off in these runs: SIGNOFF PASS at every level, without the release bars.
 A scripted stage swaps logic cells and repair buffers to RVT, downsizes them within their outlines
 and routes the downsized cells' nets again, while every path keeps 10 ps of setup slack; registers,
 clock cells and port buffers are not touched ([doc/specification.rst](doc/specification.rst),
@@ -29,39 +29,40 @@ Power recovery). The sign-off's frozen check judges every level against its A2, 
 
 | Level | Layout | Setup slack (SS) | Hold slack (FF) | Power | Logic leakage | Changed instances: timing ECO / power stage | SLVT share (at most 35%) | Static IR drop (at most 1.5%) | Verdict, run |
 |---|---|---|---|---|---|---|---|---|---|
-| `vxp_bank` | A3 | +30.6 ps | +13.4 ps | 14.03 mW | 0.075 mW | none / 4423 | 0.5% | 0.33% | SIGNOFF PASS, signoff-11 |
-| `vxp_keysort` | A3 | +27.5 ps | +9.0 ps | 2.94 mW | 0.193 mW | none / 9726 | 1.7% | 0.38% | SIGNOFF PASS, signoff-11 |
-| `kopje_vxp` | A3 | +36.7 ps | +8.8 ps | 62.40 mW | 0.211 mW | none / 10476 | 2.5% (block 1.4%) | 0.31% | SIGNOFF PASS, signoff-11 |
-| `vxp_bank` | B3 | +17.5 ps | +13.5 ps | 14.16 mW | 0.076 mW | 0 / 4341 | 0.4% | 0.34% | SIGNOFF PASS, signoff-12 |
-| `vxp_keysort` | B3 | +29.0 ps | +9.0 ps | 3.05 mW | 0.199 mW | 0 / 9053 | 1.9% | 0.39% | SIGNOFF PASS, signoff-12 |
-| `kopje_vxp` | B3 | +37.0 ps | +8.8 ps | 63.12 mW | 0.212 mW | 0 / 10439 | 2.6% (block 1.4%) | 0.32% | SIGNOFF PASS, signoff-12 |
-| `vxp_bank` | C3 | +18.2 ps | +13.4 ps | 14.35 mW | 0.077 mW | 0 / 4237 | 0.6% | 0.36% | SIGNOFF PASS, signoff-13 |
-| `vxp_keysort` | C3 | +18.0 ps | +9.5 ps | 3.22 mW | 0.197 mW | 14 (0.11%) / 9939 | 2.0% | 0.43% | SIGNOFF PASS, signoff-13 |
-| `kopje_vxp` | C3 | +29.9 ps | +8.8 ps | 64.24 mW | 0.212 mW | 0 / 10449 | 2.6% (block 1.5%) | 0.34% | SIGNOFF PASS, signoff-13 |
+| `vxp_bank` | A3 | +13.9 ps | +13.4 ps | 14.03 mW | 0.072 mW | none / 4683 | 0.2% | 0.33% | SIGNOFF PASS, release-5 |
+| `vxp_keysort` | A3 | +28.1 ps | +9.0 ps | 2.92 mW | 0.185 mW | none / 10975 | 1.5% | 0.38% | SIGNOFF PASS, release-5 |
+| `kopje_vxp` | A3 | +36.7 ps | +8.8 ps | 62.35 mW | 0.211 mW | none / 10476 | 2.5% (block 1.2%) | 0.31% | SIGNOFF PASS, release-5 |
+| `vxp_bank` | B3 | +11.2 ps | +13.3 ps | 14.15 mW | 0.072 mW | 0 / 4662 | 0.3% | 0.35% | SIGNOFF PASS, release-5 |
+| `vxp_keysort` | B3 | +23.5 ps | +9.0 ps | 3.03 mW | 0.189 mW | 0 / 10723 | 1.8% | 0.39% | SIGNOFF PASS, release-5 |
+| `kopje_vxp` | B3 | +27.3 ps | +8.8 ps | 63.07 mW | 0.211 mW | 0 / 10464 | 2.5% (block 1.3%) | 0.32% | SIGNOFF PASS, release-5 |
+| `vxp_bank` | C3 | +16.6 ps | +13.4 ps | 14.35 mW | 0.073 mW | 0 / 4604 | 0.5% | 0.37% | SIGNOFF PASS, release-5 |
+| `vxp_keysort` | C3 | +15.7 ps | +9.5 ps | 3.22 mW | 0.194 mW | 14 (0.11%) / 10419 | 1.9% | 0.43% | SIGNOFF PASS, release-5 |
+| `kopje_vxp` | C3 | +29.9 ps | +8.8 ps | 64.21 mW | 0.212 mW | 0 / 10449 | 2.6% (block 1.5%) | 0.34% | SIGNOFF PASS, release-5 |
 
 Timing, drop (the worse rail), power and verdicts are the sign-off's own. Leakage is the logic's,
-SRAMs left out, from `make power-split` on the same runs. Changed instances are the timing ECO's
-(own comparison and the sign-off's frozen check at release 1.3) and the power stage's (the
-sign-off's frozen check), and the SLVT share comes from `make checks-a3` and the like.
+SRAMs left out, from the power split of the same run's files. Changed instances are the timing
+ECO's (own comparison and the sign-off's frozen check at release 1.3) and the power stage's (the
+sign-off's frozen check), and the SLVT share comes from `make checks-a3` and the like in the same
+run.
 
 RTL freeze: commit 0a61763. The die outline is fixed at 362.88 x 192.51 um (ratio 1.88, long side
 north). The main figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 | Target (requirements and the power recovery's) | Goal | A3 (against A2) | B3 (against B2) | C3 (against C2) | Source |
 |---|---|---|---|---|---|
-| Core clock | 0.9804 ns (A), 0.9412 ns (B), 0.8888 ns (C) | setup slack +30.6, +27.5, +36.7 ps (bank, key-and-sort, top) | +17.5, +29.0, +37.0 ps | +18.2, +18.0, +29.9 ps | sign-off |
+| Core clock | 0.9804 ns (A), 0.9412 ns (B), 0.8888 ns (C) | setup slack +13.9, +28.1, +36.7 ps (bank, key-and-sort, top) | +11.2, +23.5, +27.3 ps | +16.6, +15.7, +29.9 ps | sign-off, release-5 |
 | Power stage's setup margin | at least 10 ps in both modes at SS | met at every level | met | met | sign-off |
-| Hold, SS and FF | no negative slack, 8 ps uncertainty | +13.4, +9.0, +8.8 ps at FF | +13.5, +9.0, +8.8 ps | +13.4, +9.5, +8.8 ps | sign-off |
-| Flat timing across the hierarchy | no negative slack | setup +11.7 ps at SS, hold +9.0 ps at FF (func); +699.2, +9.0 ps (shift) | +11.9, +9.0; +682.4, +9.0 ps | +10.1, +9.0; +646.1, +9.0 ps | `make checks-a3` and the like |
-| Logic power (the sign-off's power less 2.5 mW a SRAM) | at least 3% less | 23.11 to 22.40 mW, 3.1% less | 23.84 to 23.12 mW, 2.997% less (missed) | 24.94 to 24.24 mW, 2.8% less (missed) | sign-off power, [runs/power.rst](runs/power.rst) |
-| Logic leakage at SS | at least half less | 1.019 to 0.705 mW, 31% less (missed) | 1.019 to 0.714 mW, 30% less (missed) | 1.020 to 0.718 mW, 30% less (missed) | `make power-split` |
-| Block power, workload run at SS | no level's power rises | 63.11 to 62.40 mW, every level lower | 63.84 to 63.12 mW | 64.94 to 64.24 mW | sign-off power |
-| Changed instances | timing ECO at most 4% a level; power stage within its frozen table | power stage 4,423, 9,726 and 10,476 | ECO none; stage 4,341, 9,053, 10,439 | ECO 14 in the key-and-sort partition (0.11%); stage 4,237, 9,939, 10,449 | sign-off frozen check |
-| SLVT share | at most 35%, no higher than the start | 1.4% of the block (A2 1.9%) | 1.4% (1.9%) | 1.5% (1.9%) | `make checks-a3` and the like |
+| Hold, SS and FF | no negative slack, 8 ps uncertainty | +13.4, +9.0, +8.8 ps at FF | +13.3, +9.0, +8.8 ps | +13.4, +9.5, +8.8 ps | sign-off, release-5 |
+| Flat timing across the hierarchy | no negative slack | setup +11.7 ps at SS, hold +9.0 ps at FF (func); +699.2, +9.0 ps (shift) | +13.1, +9.0; +682.4, +9.0 ps | +10.0, +9.0; +646.1, +9.0 ps | `make checks-a3` and the like |
+| Logic power (the sign-off's power less 2.5 mW a SRAM) | at least 3% less | 23.11 to 22.35 mW, 3.29% less | 23.84 to 23.07 mW, 3.21% less | 24.94 to 24.21 mW, 2.95% less (missed) | sign-off power, [runs/power.rst](runs/power.rst) |
+| Logic leakage at SS | at least half less | 1.019 to 0.683 mW, 33% less (missed) | 1.019 to 0.690 mW, 32% less (missed) | 1.020 to 0.700 mW, 31% less (missed) | `make power-split` |
+| Block power, workload run at SS | no level's power rises | 63.11 to 62.35 mW, every level lower | 63.84 to 63.07 mW, every level lower | 64.94 to 64.21 mW, every level lower | sign-off power |
+| Changed instances | timing ECO at most 4% a level; power stage within its frozen table | power stage 4,683, 10,975 and 10,476 | ECO none; stage 4,662, 10,723, 10,464 | ECO 14 in the key-and-sort partition (0.11%); stage 4,604, 10,419, 10,449 | sign-off frozen check |
+| SLVT share | at most 35%, no higher than the start | 1.2% of the block (A2 1.9%) | 1.3% (1.9%) | 1.5% (1.9%) | `make checks-a3` and the like |
 | Tile period | at most 2,068 cycles, unchanged | 2,050 cycles | 2,050 cycles | 2,050 cycles | workload run |
 | Static IR drop | at most 1.5% | 0.38% (key-and-sort VDD) | 0.39% | 0.43% | sign-off |
 | Outline | about 2:1, long side north; fixed at RTL freeze | 362.88 x 192.51 um, 1.88 | the same | the same | sign-off goal |
-| Shapes within the die | every level's GDS and LEF | none outside | none outside | none outside | `make handoff`, run handoff-5 |
+| Shapes within the die | every level's GDS and LEF | none outside | none outside | none outside | `make handoff`, run handoff-6 |
 | Signal pins | those of the released revision A | equal at every level | the same | the same | `make check-pins`, sign-off frozen check |
 | Cells | about 109,000 placed (estimate) | 61,707 placed, 41,814 synthesized | the same | the same | flow |
 | Scan | 16 chains | 16 chains flushed in the final netlists | the same | the same | `make flush-final-a3` and the like |
@@ -69,12 +70,11 @@ north). The main figures are kept in [runs/signoff.csv](runs/signoff.csv).
 
 Open items and known weaknesses, one line each:
 
-- Release 1.4 has not been run: A3, B3 and C3 are signed off in working-build runs without the release bars, not yet by `make signoff` from a clean checkout ([runs/power.rst](runs/power.rst)).
-- The logic's leakage falls by about 30% at each revision, not by half: registers, clock cells and port buffers, which the power stage may not change, keep 57% of it ([runs/power.rst](runs/power.rst)).
-- The logic power of B3 and C3 falls by 2.997% and 2.8%, short of the 3% target; registers, the clock network and the SRAMs, which the stage may not change, draw more at their faster clocks ([runs/power.rst](runs/power.rst)).
-- The levels of release 1.3's B2 and C2 that the ECOs left unchanged still fail the frozen check (the 'tool:' rows in `signoff/pending`); B3 and C3, which differ from them, are judged by it ([runs/release.rst](runs/release.rst)).
+- The logic's leakage falls by 31 to 33% at each revision, not by half: registers, clock cells and port buffers, which the power stage may not change, keep 57% of it ([runs/power.rst](runs/power.rst)).
+- C3's logic power falls by 2.95%, 0.014 mW short of the 3% target, after three attempts (power-8 to power-10): its key-and-sort partition starts inside the working margin, so it cannot be downsized ([runs/power.rst](runs/power.rst)).
+- The levels of release 1.3's B2 and C2 that the ECOs left unchanged still fail the frozen check (the 'tool:' rows in `signoff/pending`); B3 and C3, which differ from them, are judged by it; tried again with sign-off 1.6d in run frozen-retry-1 ([runs/release.rst](runs/release.rst)).
 - The frozen RTL's FIFO assertions fire from some random power-up states; the sign-off reads a patched copy ([runs/eco_revc.rst](runs/eco_revc.rst)).
-- The layout's own timer read setup 0 to 22 ps worse than the sign-off on A2, but up to 9.3 ps better on the power-recovered bank, so the power stage works to 20 ps ([runs/power.rst](runs/power.rst)).
+- The layout's own timer read setup 0 to 22 ps worse than the sign-off on A2, but up to 9.3 ps better on the power-recovered bank, so the power stage works to 20 ps where it routes wires again; B3's bank keeps +11.2 ps at the sign-off, 1.2 ps above the stage's margin ([runs/power.rst](runs/power.rst)).
 - The partitions do not keep their port buffers from repair as the top does; holding them changes every layout (run portbuf-1, [runs/layout_rev2.rst](runs/layout_rev2.rst)).
 - The SRAM has no layout and a typical view only: its figures are estimates and it is a black box in DRC and LVS ([doc/specification.rst](doc/specification.rst)).
 - The reset bounds through the clear arcs stand in their own constraint files, which the exception check and the hand-off SDC read, because the sign-off times no clear arc ([runs/exceptions.rst](runs/exceptions.rst)).
