@@ -800,3 +800,33 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - SDC equal in 216 figures, models within 0.74 ps after clock arrival, views within 1.3 ps of flat, die shapes inside at all nine levels, ``handoff.rst``
+   * - signoff-14
+     - 284d240
+     - all three, A3
+     - whole sign-off, ``--record``, on the working build (layouts equal to release-5's)
+     - +13.9, +28.1, +36.7 (sign-off)
+     - 0
+     - +13.4, +9.0, +8.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at every level; block 62.35 mW; writes release-5's figures to ``signoff.csv``, ``release.rst``
+   * - signoff-15
+     - 284d240
+     - all three, B3
+     - whole sign-off, ``--record``, on the working build (layouts equal to release-5's)
+     - +11.2, +23.5, +27.3 (sign-off)
+     - 0
+     - +13.3, +9.0, +8.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at every level; block 63.07 mW; writes release-5's figures to ``signoff.csv``, ``release.rst``
+   * - signoff-16
+     - 284d240
+     - all three, C3
+     - whole sign-off, ``--record``, on the working build (layouts equal to release-5's)
+     - +16.6, +15.7, +29.9 (sign-off)
+     - 0
+     - +13.4, +9.5, +8.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at every level; block 64.21 mW; writes release-5's figures to ``signoff.csv``, ``release.rst``

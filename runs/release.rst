@@ -177,6 +177,13 @@ Not run or not judged
   estimate, and it is a black box in DRC and LVS. The sign-off's DRC runs on sampled windows.
 - Releases 1.0 to 1.3 were not rebuilt; each is built at its own commit (README).
 
+After the release, runs signoff-14 to signoff-16 ran the whole sign-off of A3, B3 and C3 again with
+``--record`` (no release bars) on the working build at commit 284d240, whose DEF, netlist and
+parasitics equal release-5's byte for byte, so that ``runs/signoff.csv`` holds the delivered
+layouts' figures. SIGNOFF PASS at all nine levels, and every figure equals release-5's but the
+simulation time and the bank's control mutant share (90% without the release bars, 75% with them,
+a different draw).
+
 Release 1.3
 ===========
 

@@ -36,7 +36,7 @@ kopje_vxp-a3,exceptions,18
 kopje_vxp-a3,hold_slack_ns,0.008763
 kopje_vxp-a3,max_delays_ns,5.9804
 kopje_vxp-a3,period_ns,0.9804
-kopje_vxp-a3,power_mw,62.3966
+kopje_vxp-a3,power_mw,62.3536
 kopje_vxp-a3,setup_slack_ns,0.036728
 kopje_vxp-a3,synth_cells,9513
 kopje_vxp-a3,timed_endpoints,21054
@@ -50,11 +50,11 @@ kopje_vxp-b3,exceptions,18
 kopje_vxp-b3,hold_slack_ns,0.008759
 kopje_vxp-b3,max_delays_ns,5.9412
 kopje_vxp-b3,period_ns,0.9412
-kopje_vxp-b3,power_mw,63.1245
-kopje_vxp-b3,setup_slack_ns,0.037048
+kopje_vxp-b3,power_mw,63.0749
+kopje_vxp-b3,setup_slack_ns,0.027254
 kopje_vxp-b3,synth_cells,9513
 kopje_vxp-b3,timed_endpoints,21054
-kopje_vxp-b3,wire_length_um,159949
+kopje_vxp-b3,wire_length_um,159952
 kopje_vxp-c3,bench_tile_cycles,2050
 kopje_vxp-c3,cell_area_um2,2792.16
 kopje_vxp-c3,core_area_um2,8230.12
@@ -64,7 +64,7 @@ kopje_vxp-c3,exceptions,18
 kopje_vxp-c3,hold_slack_ns,0.008765
 kopje_vxp-c3,max_delays_ns,5.8888
 kopje_vxp-c3,period_ns,0.8888
-kopje_vxp-c3,power_mw,64.2444
+kopje_vxp-c3,power_mw,64.2079
 kopje_vxp-c3,setup_slack_ns,0.029887
 kopje_vxp-c3,synth_cells,9513
 kopje_vxp-c3,timed_endpoints,21054
@@ -126,47 +126,47 @@ vxp_bank-a2,synth_cells,4877
 vxp_bank-a2,timed_endpoints,8400
 vxp_bank-a2,wire_length_um,88746.8
 vxp_bank-a3,bench_tile_cycles,2050
-vxp_bank-a3,cell_area_um2,1178.98
+vxp_bank-a3,cell_area_um2,1178.31
 vxp_bank-a3,core_area_um2,6221.17
 vxp_bank-a3,die_area_um2,12227.6
 vxp_bank-a3,excepted_endpoints,8
 vxp_bank-a3,exceptions,6
-vxp_bank-a3,hold_slack_ns,0.013448
+vxp_bank-a3,hold_slack_ns,0.013444
 vxp_bank-a3,max_delays_ns,5
 vxp_bank-a3,period_ns,0.9804
-vxp_bank-a3,power_mw,14.0342
-vxp_bank-a3,setup_slack_ns,0.030603
+vxp_bank-a3,power_mw,14.0269
+vxp_bank-a3,setup_slack_ns,0.013948
 vxp_bank-a3,synth_cells,4877
 vxp_bank-a3,timed_endpoints,8400
-vxp_bank-a3,wire_length_um,88806
+vxp_bank-a3,wire_length_um,88858.1
 vxp_bank-b3,bench_tile_cycles,2050
-vxp_bank-b3,cell_area_um2,1179.76
+vxp_bank-b3,cell_area_um2,1179.11
 vxp_bank-b3,core_area_um2,6221.17
 vxp_bank-b3,die_area_um2,12227.6
 vxp_bank-b3,excepted_endpoints,8
 vxp_bank-b3,exceptions,6
-vxp_bank-b3,hold_slack_ns,0.013456
+vxp_bank-b3,hold_slack_ns,0.013338
 vxp_bank-b3,max_delays_ns,5
 vxp_bank-b3,period_ns,0.9412
-vxp_bank-b3,power_mw,14.1609
-vxp_bank-b3,setup_slack_ns,0.017474
+vxp_bank-b3,power_mw,14.1531
+vxp_bank-b3,setup_slack_ns,0.011218
 vxp_bank-b3,synth_cells,4877
 vxp_bank-b3,timed_endpoints,8400
-vxp_bank-b3,wire_length_um,88848.7
+vxp_bank-b3,wire_length_um,88919.9
 vxp_bank-c3,bench_tile_cycles,2050
-vxp_bank-c3,cell_area_um2,1180.59
+vxp_bank-c3,cell_area_um2,1180.21
 vxp_bank-c3,core_area_um2,6221.17
 vxp_bank-c3,die_area_um2,12227.6
 vxp_bank-c3,excepted_endpoints,8
 vxp_bank-c3,exceptions,6
-vxp_bank-c3,hold_slack_ns,0.013415
+vxp_bank-c3,hold_slack_ns,0.013371
 vxp_bank-c3,max_delays_ns,5
 vxp_bank-c3,period_ns,0.8888
-vxp_bank-c3,power_mw,14.3535
-vxp_bank-c3,setup_slack_ns,0.018218
+vxp_bank-c3,power_mw,14.3457
+vxp_bank-c3,setup_slack_ns,0.01656
 vxp_bank-c3,synth_cells,4877
 vxp_bank-c3,timed_endpoints,8400
-vxp_bank-c3,wire_length_um,88870
+vxp_bank-c3,wire_length_um,88878.5
 vxp_bank-revb,bench_tile_cycles,2050
 vxp_bank-revb,cell_area_um2,1196.27
 vxp_bank-revb,core_area_um2,6221.17
@@ -224,33 +224,33 @@ vxp_keysort-a2,synth_cells,12772
 vxp_keysort-a2,timed_endpoints,17978
 vxp_keysort-a2,wire_length_um,76655.7
 vxp_keysort-a3,bench_tile_cycles,2050
-vxp_keysort-a3,cell_area_um2,2833.83
+vxp_keysort-a3,cell_area_um2,2833.74
 vxp_keysort-a3,core_area_um2,4353
 vxp_keysort-a3,die_area_um2,4367
 vxp_keysort-a3,excepted_endpoints,16
 vxp_keysort-a3,exceptions,6
-vxp_keysort-a3,hold_slack_ns,0.00904
+vxp_keysort-a3,hold_slack_ns,0.009016
 vxp_keysort-a3,max_delays_ns,5
 vxp_keysort-a3,period_ns,0.9804
-vxp_keysort-a3,power_mw,2.93731
-vxp_keysort-a3,setup_slack_ns,0.027526
+vxp_keysort-a3,power_mw,2.92275
+vxp_keysort-a3,setup_slack_ns,0.028061
 vxp_keysort-a3,synth_cells,12772
 vxp_keysort-a3,timed_endpoints,17978
-vxp_keysort-a3,wire_length_um,76721.3
+vxp_keysort-a3,wire_length_um,76781.6
 vxp_keysort-b3,bench_tile_cycles,2050
-vxp_keysort-b3,cell_area_um2,2834.54
+vxp_keysort-b3,cell_area_um2,2834.4
 vxp_keysort-b3,core_area_um2,4353
 vxp_keysort-b3,die_area_um2,4367
 vxp_keysort-b3,excepted_endpoints,16
 vxp_keysort-b3,exceptions,6
-vxp_keysort-b3,hold_slack_ns,0.00904
+vxp_keysort-b3,hold_slack_ns,0.009005
 vxp_keysort-b3,max_delays_ns,5
 vxp_keysort-b3,period_ns,0.9412
-vxp_keysort-b3,power_mw,3.04575
-vxp_keysort-b3,setup_slack_ns,0.02902
+vxp_keysort-b3,power_mw,3.02821
+vxp_keysort-b3,setup_slack_ns,0.023451
 vxp_keysort-b3,synth_cells,12772
 vxp_keysort-b3,timed_endpoints,17978
-vxp_keysort-b3,wire_length_um,76750.8
+vxp_keysort-b3,wire_length_um,76800.5
 vxp_keysort-c3,bench_tile_cycles,2050
 vxp_keysort-c3,cell_area_um2,2885.54
 vxp_keysort-c3,core_area_um2,4353
@@ -260,8 +260,8 @@ vxp_keysort-c3,exceptions,6
 vxp_keysort-c3,hold_slack_ns,0.009541
 vxp_keysort-c3,max_delays_ns,5
 vxp_keysort-c3,period_ns,0.8888
-vxp_keysort-c3,power_mw,3.22262
-vxp_keysort-c3,setup_slack_ns,0.018011
+vxp_keysort-c3,power_mw,3.21723
+vxp_keysort-c3,setup_slack_ns,0.015724
 vxp_keysort-c3,synth_cells,12772
 vxp_keysort-c3,timed_endpoints,17978
 vxp_keysort-c3,wire_length_um,76656.7
