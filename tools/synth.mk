@@ -80,3 +80,14 @@ $(addprefix equiv-chain-,$(EQUIV_CHAIN_LEVELS)): equiv-chain-%: $(EQUIV_NETLIST)
 	python3 tools/strip_ports.py --top $* --port scan_out $< $(EQUIV_CHAIN_DIR)/layout/in/net.v
 	cd $$(realpath $(EQUIV_CHAIN_DIR)/layout) && $(EQUIV) --config $(CURDIR)/tools/equiv_chain_$*.yaml
 	@echo "equiv-chain: both links of $* proved"
+
+# Resynthesis of the bank and the top from the RTL with the overflow mark, the reference of the
+# functional ECO of A4, B4 and C4. flow/overflow.mk makes the patched copy.
+build/overflow/vxp_bank/synth/netlist.v: tools/synth.tcl constraints/a4/vxp_bank.func.sdc build/overflow/rtl/patched
+	RTL_DIR=build/overflow/rtl SDC_DIR=constraints/a4 THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl vxp_bank $(@D)
+
+build/overflow/kopje_vxp/synth/netlist.v: tools/synth.tcl constraints/kopje_vxp.func.sdc build/overflow/rtl/patched
+	RTL_DIR=build/overflow/rtl THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl kopje_vxp $(@D)
+
+.PHONY: synth-overflow
+synth-overflow: build/overflow/vxp_bank/synth/netlist.v build/overflow/kopje_vxp/synth/netlist.v

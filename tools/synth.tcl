@@ -63,9 +63,12 @@ set_keep_registers
 set_design_rules -same_polarity
 
 # read the RTL, with the package first
-set sources [list rtl/vxp_pkg.sv]
-foreach file [lsort [glob rtl/*.sv]] {
-    if {$file ne "rtl/vxp_pkg.sv"} {
+# RTL_DIR names a patched copy of the RTL, and SDC_DIR the constraints that go with it.
+set rtl_dir [expr {[info exists ::env(RTL_DIR)] ? $::env(RTL_DIR) : "rtl"}]
+set sdc_dir [expr {[info exists ::env(SDC_DIR)] ? $::env(SDC_DIR) : "constraints"}]
+set sources [list $rtl_dir/vxp_pkg.sv]
+foreach file [lsort [glob $rtl_dir/*.sv]] {
+    if {$file ne "$rtl_dir/vxp_pkg.sv"} {
         lappend sources $file
     }
 }
@@ -81,8 +84,8 @@ if {$level eq "kopje_vxp"} {
 read_rtl {*}$rtl_options {*}$sources
 
 # read the functional constraints
-puts "synth: reading constraints/$level.func.sdc"
-read_sdc -read_dir /opt/signoff constraints/$level.func.sdc
+puts "synth: reading $sdc_dir/$level.func.sdc"
+read_sdc -read_dir /opt/signoff $sdc_dir/$level.func.sdc
 
 # keep every clock gate, enabled or not
 set clock_gates [get_cells -hierarchical -quiet -filter "ref_name =~ ICG*"]
