@@ -40,6 +40,16 @@ the rest of that tile, because the first beat accepted after the reset starts a 
 sink may apply back-pressure at any time. Each output tile is exactly 2,048 beats, and a tile whose
 points were all dropped still produces 2,048 empty beats.
 
+Overflow mark
+-------------
+
+Revisions A4, B4 and C4 set ``vx_tdata[245]`` on the beat of each voxel that lost a point of its
+tile because it was full, with the mask 1111. A consumer can use it to tell which voxels lost points,
+where earlier revisions give only the per-bank overflow counts, which are unchanged. Sample the bit
+with the beat, as the rest of ``vx_tdata``: it is unknown after power-up until the first beat. The
+pins, outline and pin order are those of the other revisions, so A4, B4 and C4 fit the same slot.
+Earlier revisions drive the bit low, and logic that reads it sees no mark there.
+
 Scan
 ----
 

@@ -135,13 +135,24 @@ Each slot has the following format. An empty slot is all zero and its mask bit i
      - y offset from the voxel mean
    * - [52:45]
      - z offset from the voxel mean
-   * - [63:53]
+   * - [53]
+     - Overflow mark, in slot 3 of revisions A4, B4 and C4 (see below). Zero in slots 0 to 2 and
+       in every slot of earlier revisions.
+   * - [63:54]
      - Zero
 
 The points of a voxel fill its slots in arrival order, from slot 0 upwards. A voxel holds four points
 at most, and the mask is therefore one of 0000, 0001, 0011, 0111 and 1111. A fifth or later point to
-a voxel is dropped and counted in that bank's overflow count. The output beat carries no overflow
-mark, so read the overflow counts to find out whether a tile lost points this way.
+a voxel is dropped and counted in that bank's overflow count.
+
+In revisions A4, B4 and C4, ``vx_tdata[245]`` (bit 53 of slot 3) is the overflow mark. It is set on
+the beat of a voxel from which at least one point of the same tile was dropped because the voxel was
+full. Such a voxel holds four points, so its mask is 1111 whenever the mark is set. The mark belongs
+to its tile alone and never carries into another tile, across a buffer swap or a core reset. The
+overflow counts are the same as without the mark. Like the rest of ``vx_tdata``, the bit has a value
+only while ``vx_tvalid`` is high: after power-up it is unknown until the first beat, and between
+beats it holds the last beat's mark. Revisions A3, B3, C3 and earlier carry no mark, and there you
+must read the overflow counts to find out whether a tile lost points this way.
 
 For a voxel with n points, the mean on each axis is ``floor((sum + floor(n / 2)) / n)``, where sum is
 the total of the n local coordinates on that axis, so the mean is rounded to the nearest integer with

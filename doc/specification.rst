@@ -58,7 +58,7 @@ Internal formats
      - 39
      - [28:0] record, [37:29] bank address, [38] end of tile
    * - drain beat
-     - 212 + 4
+     - 212 + 4, and 1 for the overflow flag in revisions A4, B4 and C4
      - four 53-bit slots (the low 53 bits of the output slot) and the slot mask
 
 The drain beat leaves out the 11 zero bits of each output slot, and the top adds them at the voxel
@@ -157,9 +157,10 @@ word of one tile is left for the next.
 
 A point to a voxel that already holds four points is dropped. ``vxp_rmw`` then sets the overflow flag
 (bit 119) of the stored word and pulses ``cnt_overflow``, which the top counts per bank. The flag is
-only a record in the SRAM word. The drop decision reads the count, the drain reads bits 118 to 0
-alone and writes the word back as zero, so the flag reaches no port and no register. The per-bank
-overflow counts are the only place where you can see an overflow.
+only a record in the SRAM word. The drop decision reads the count, and the drain writes the word
+back as zero. Up to revisions A3, B3 and C3 the drain reads bits 118 to 0 alone, so the flag reaches
+no port and no register, and the per-bank overflow counts are the only place where you can see an
+overflow. Revisions A4, B4 and C4 send it with the voxel as the overflow mark (see Overflow mark).
 
 ``vxp_drain`` reads addresses 0 to 511 of the drain buffer, computes the offsets, pads, writes zero
 back and pushes each voxel into a four-beat output queue. It sends a beat while it holds a credit from
@@ -196,7 +197,8 @@ for each one-cycle pulse on the ready port, which the receiver sends when it fre
      - 16 per bank
      - 7
    * - each bank to merge level one
-     - ``drn_valid``, ``drn_data[211:0]``, ``drn_mask[3:0]``, ``drn_ready``
+     - ``drn_valid``, ``drn_data[211:0]``, ``drn_mask[3:0]``, ``drn_ready``, and ``drn_overflow``
+       in revisions A4, B4 and C4
      - 2 per bank
      - 6
 
@@ -258,7 +260,8 @@ while fewer than four of its voxels have been read and not yet sent. A voxel rea
 sent from cycle r + 3. The drain sends the voxels in address order, at most one per cycle, in each
 cycle in which it holds a credit or a credit returns (``drn_ready`` sampled high at the edge that
 starts the cycle), and ``drn_valid`` is high in the cycle after the send. ``drn_data`` and
-``drn_mask`` change only with a beat and hold it until the next one. Beat k of a drain carries
+``drn_mask`` change only with a beat and hold it until the next one, and so does ``drn_overflow``
+in revisions A4, B4 and C4, which is the voxel's overflow flag. Beat k of a drain carries
 bank address k in the drain beat format, with the slots, means and offsets that the Kopje-VXP
 interface gives for the voxel stream and the empty slots zero.
 
@@ -284,13 +287,46 @@ they next change.
      - From cycle n + 2
    * - ``dist_ready``, ``drn_valid``, ``seq_ready``, ``seq_cleared``, ``cnt_overflow``
      - 0
-   * - ``drn_data``, ``drn_mask``
-     - the last beat, held across the reset (unknown until the first beat after power-up)
+   * - ``drn_data``, ``drn_mask``, ``drn_overflow``
+     - the last beat, held across the reset (unknown until the first beat after power-up). A beat
+       sent in cycle n + 1, whose ``drn_valid`` the reset clears, also loads them, so they can show
+       that voxel instead.
    * - ``scan_out``
      - zero in the RTL, the chain outputs in the netlist
 
 The clear writes zero into all four SRAMs, and ``seq_cleared`` rises at edge m + 257, the 256th
 edge after the last reset edge. The fill opens at the same edge.
+
+Overflow mark
+-------------
+
+Revisions A4, B4 and C4 carry the overflow flag of each voxel word to the voxel stream as
+``vx_tdata[245]``. They add it to A3, B3 and C3 as a functional ECO on the routed layouts. The fill
+engine, the SRAM words, the clear and the counts are as before.
+
+In the bank, ``vxp_bank_ctl`` returns bit 119 of the word that the drain reads, from the buffer being
+drained. ``vxp_drain`` registers it beside the voxel word, keeps it beside each queue entry, and
+registers the head entry's flag with slot 3's beat, which drives the new output ``drn_overflow``. In
+the top, merge level one keeps each bank's flag beside the upper half of each input buffer entry and
+of its pair register. Level two keeps it beside the upper half of each side buffer entry and of the
+main and skid output registers, and the main register's flag drives ``vx_tdata[245]``. Each new
+register takes the clock gate of the data it goes with, so the flag loads in the same cycles as its
+beat. None of them has a reset, like the beat data.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - New registers
+   * - bank
+     - ``u_drain.voxel_overflow``, ``u_drain.g_queue[0..3].stored_overflow``,
+       ``u_drain.g_beat[3].g_overflow.slot_overflow``
+   * - top
+     - ``stored_overflow`` of the eight level-one buffer entries and the two pair registers, of the
+       four side buffer entries, and ``u_merge.main_overflow`` and ``u_merge.skid_overflow``
+
+The drain's write of zero after each read and the clear after a core reset both cover bit 119, so a
+flag never outlives its tile.
 
 Throughput
 ----------
