@@ -172,6 +172,9 @@ FORCE:
 # A3, B3 and C3, power recovery in place on A2, B2 and C2
 -include flow/power.mk
 
+# A4, B4 and C4, the overflow mark on A3, B3 and C3
+-include flow/overflow.mk
+
 # hand-off views
 -include flow/handoff.mk
 

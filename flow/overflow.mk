@@ -1,0 +1,128 @@
+# A4, B4 and C4: the overflow mark as a functional ECO on the routed layouts of A3, B3 and C3
+
+# The RTL with the mark alone, which synthesis reads
+OVERFLOW_ROOT := build/overflow
+OVERFLOW_RTL := $(OVERFLOW_ROOT)/rtl/patched
+
+$(OVERFLOW_RTL): $(shell find rtl -type f) eco/overflow/rtl.patch
+	rm -rf $(OVERFLOW_ROOT)/rtl
+	mkdir -p $(OVERFLOW_ROOT)
+	cp -r rtl $(OVERFLOW_ROOT)/rtl
+	patch -d $(OVERFLOW_ROOT) -p1 < eco/overflow/rtl.patch
+	touch $@
+
+# The sign-off's copy of RTL, bench, model and cases: the RTL gets the assertion patches of eco/rtl
+# as well, like the delivered revisions' sign-off, and the generated cases of eco/overflow/cases
+# stand in place of the frozen ones.
+OVERFLOW_SOURCE := $(OVERFLOW_ROOT)/source/patched
+OVERFLOW_PATCHES := $(sort $(wildcard eco/rtl/*.patch)) eco/overflow/rtl.patch \
+	$(wildcard eco/overflow/model.patch eco/overflow/tb.patch)
+
+$(OVERFLOW_SOURCE): $(shell find rtl tb model tests -type f) $(OVERFLOW_PATCHES) \
+		$(shell find eco/overflow/cases -type f 2>/dev/null)
+	rm -rf $(OVERFLOW_ROOT)/source
+	mkdir -p $(OVERFLOW_ROOT)/source
+	cp -r rtl tb model tests $(OVERFLOW_ROOT)/source/
+	for patch in $(OVERFLOW_PATCHES); do patch -d $(OVERFLOW_ROOT)/source -p1 < $$patch || exit 1; done
+	if [ -d eco/overflow/cases ]; then \
+	  rm -rf $(OVERFLOW_ROOT)/source/tests/cases; \
+	  cp -r eco/overflow/cases $(OVERFLOW_ROOT)/source/tests/cases; \
+	fi
+	touch $@
+
+.PHONY: overflow-source
+overflow-source: $(OVERFLOW_RTL) $(OVERFLOW_SOURCE)
+
+# The ECO stage on each changed level, the bank and the top. The key-and-sort partition stays the
+# start's, and its folder in each revision links to the start's.
+OVERFLOW_REVISIONS := a4 b4 c4
+OVERFLOW_LEVELS := vxp_bank kopje_vxp
+OVERFLOW_PROGRESS := { grep --line-buffered -E '^(eco|abstract|gds|Error):' || true; }
+# The bank's new pin, on a free M5 track of its drain edge beside drn_data[52]
+OVERFLOW_PIN := M5 48780 - drn_data[52]
+
+overflow_start = $(if $(filter b4,$(1)),b3,$(if $(filter c4,$(1)),c3,a3))
+overflow_constraints = $(if $(filter vxp_bank,$(2)),constraints/$(1),$(call power_constraints,$(call overflow_start,$(1))))
+overflow_env = VT_TAGS="L SL R" BUILD_ROOT=build/$(1) START_ROOT=build/$(call overflow_start,$(1)) \
+	CONSTRAINT_DIR=$(call overflow_constraints,$(1),$(2)) ECO_PIN="$(OVERFLOW_PIN)"
+
+define overflow_revision
+.PHONY: $(1) checks-$(1) flush-final-$(1) $(addprefix eco-$(1)-,$(OVERFLOW_LEVELS)) \
+	$(addprefix gds-$(1)-,$(LEVELS)) $(addprefix signoff-$(1)-,$(OVERFLOW_LEVELS))
+$(1): $(addprefix gds-$(1)-,$(LEVELS))
+$(addprefix eco-$(1)-,$(OVERFLOW_LEVELS)): eco-$(1)-%: build/$(1)/%/final.odb ;
+$(addprefix gds-$(1)-,$(LEVELS)): gds-$(1)-%: build/$(1)/%/final.gds ;
+
+build/$(1)/vxp_keysort/final.gds: gds-$(call overflow_start,$(1))-vxp_keysort
+	mkdir -p build/$(1)
+	ln -sfn ../$(call overflow_start,$(1))/vxp_keysort build/$(1)/vxp_keysort
+
+# the patch, from the resynthesized netlist against the start's
+build/$(1)/%/eco/patch.tcl: build/overflow/%/synth/netlist.v build/$(call overflow_start,$(1))/%/final.v scripts/eco_patch.py
+	@mkdir -p $$(@D)
+	python3 scripts/eco_patch.py --synth $$< --start build/$(call overflow_start,$(1))/$$*/final.v --out $$@ \
+		> $$(@D)/patch.log
+	tail -n 4 $$(@D)/patch.log
+
+build/$(1)/%/eco/inputs.sha: build/$(1)/%/eco/patch.tcl build/$(call overflow_start,$(1))/%/final.odb \
+		build/$(call overflow_start,$(1))/%/final.def flow/overflow.tcl flow/config.tcl flow/%.tcl FORCE
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) --word "$$(PNR_RUN)" --word "$(OVERFLOW_PIN)"
+build/$(1)/kopje_vxp/eco/inputs.sha: build/$(1)/vxp_bank/abstract/views.sha build/$(1)/vxp_keysort/final.gds
+
+build/$(1)/vxp_bank/final.odb: build/$(1)/vxp_bank/eco/inputs.sha
+	@echo "layout: overflow mark on vxp_bank in $(1)"
+	$(call overflow_env,$(1),vxp_bank) LEVEL=vxp_bank $$(PNR_RUN) flow/overflow.tcl 2>&1 \
+		| tee build/$(1)/vxp_bank/eco/eco.log | $$(OVERFLOW_PROGRESS)
+build/$(1)/kopje_vxp/final.odb: build/$(1)/kopje_vxp/eco/inputs.sha
+	@echo "layout: overflow mark on kopje_vxp in $(1)"
+	$(call overflow_env,$(1),kopje_vxp) LEVEL=kopje_vxp $$(PNR_RUN) flow/overflow.tcl 2>&1 \
+		| tee build/$(1)/kopje_vxp/eco/eco.log | $$(OVERFLOW_PROGRESS)
+
+build/$(1)/%/final.def: build/$(1)/%/final.odb ;
+build/$(1)/%/final.v: build/$(1)/%/final.odb ;
+build/$(1)/%/final.spef: build/$(1)/%/final.odb ;
+
+# chains with the new registers
+build/$(1)/%/place/scan_chains.txt: build/$(1)/%/final.odb build/%/place/scan_chains.txt scripts/eco_chains.py
+	@mkdir -p $$(@D)
+	python3 scripts/eco_chains.py --start build/$$*/place/scan_chains.txt \
+		--inserts build/$(1)/$$*/eco/chain_inserts.txt --out $$@
+
+# the bank's views, each corner in a session of its own
+build/$(1)/vxp_bank/abstract/inputs.sha: build/$(1)/vxp_bank/final.odb build/$(1)/vxp_bank/final.spef \
+		constraints/$(1)/vxp_bank.func.sdc flow/abstract.tcl flow/config.tcl flow/vxp_bank.tcl FORCE
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) --word "$$(PNR_RUN)"
+build/$(1)/kopje_vxp/abstract/inputs.sha: build/$(1)/kopje_vxp/final.odb build/$(1)/kopje_vxp/final.spef \
+		$(call overflow_constraints,$(1),kopje_vxp)/kopje_vxp.func.sdc flow/abstract.tcl flow/config.tcl \
+		flow/kopje_vxp.tcl build/$(1)/vxp_bank/abstract/views.sha FORCE
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) --word "$$(PNR_RUN)"
+
+$(foreach level,$(OVERFLOW_LEVELS),build/$(1)/$(level)/abstract/views.sha): build/$(1)/%/abstract/views.sha: build/$(1)/%/abstract/inputs.sha
+	@echo "layout: abstract of $$* in $(1)"
+	$$(call overflow_env,$(1),$$*) LEVEL=$$* CORNER=ss $$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $$(@D)/ss.log | $$(OVERFLOW_PROGRESS)
+	$$(call overflow_env,$(1),$$*) LEVEL=$$* CORNER=ff $$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $$(@D)/ff.log | $$(OVERFLOW_PROGRESS)
+	$$(call overflow_env,$(1),$$*) LEVEL=$$* CORNER=tt $$(PNR_RUN) flow/abstract.tcl 2>&1 | tee $$(@D)/tt.log | $$(OVERFLOW_PROGRESS)
+	cd $$(@D) && sha256sum $$*.lef ss.lib ff.lib tt.lib > views.sha
+
+# GDS, the top's with the partitions' layouts of the same revision
+build/$(1)/%/gds/inputs.sha: build/$(1)/%/final.def flow/gds.py FORCE
+	@mkdir -p $$(@D)
+	@$$(STAMP) $$@ $$(filter-out FORCE,$$^) --word "$$(KLAYOUT_PYTHON)" --word "$$(PLATFORM_DIR)"
+build/$(1)/kopje_vxp/gds/inputs.sha: build/$(1)/vxp_bank/final.gds build/$(1)/vxp_bank/abstract/views.sha \
+	build/$(1)/vxp_keysort/final.gds
+
+$(foreach level,$(OVERFLOW_LEVELS),build/$(1)/$(level)/final.gds): build/$(1)/%/final.gds: build/$(1)/%/gds/inputs.sha
+	@echo "layout: GDS of $$* in $(1)"
+	$$(KLAYOUT_PYTHON) flow/gds.py --def build/$(1)/$$*/final.def --out $$@ \
+		--tech $$(PLATFORM_DIR)/KLayout/asap7.lyt --black-box fakeram_256x128 \
+		$$(addprefix --lef ,$$(POWER_LAYOUT_LEFS) $$(if $$(filter kopje_vxp,$$*),$(foreach p,$(PARTITIONS),build/$(1)/$(p)/abstract/$(p).lef))) \
+		$$(addprefix --gds ,$$(if $$(filter kopje_vxp,$$*),$(foreach p,$(PARTITIONS),build/$(1)/$(p)/final.gds)) $$(POWER_LAYOUT_GDS)) \
+		2>&1 | tee build/$(1)/$$*/gds/gds.log | $$(OVERFLOW_PROGRESS)
+
+# whole sign-off of a changed level
+$(addprefix signoff-$(1)-,$(OVERFLOW_LEVELS)): signoff-$(1)-%: gds-$(1)-% $$(OVERFLOW_SOURCE) build/overflow/%/synth/netlist.v
+	signoff run signoff/$$*.$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out build/signoff/$$*-$(1)
+endef
+$(foreach revision,$(OVERFLOW_REVISIONS),$(eval $(call overflow_revision,$(revision))))
