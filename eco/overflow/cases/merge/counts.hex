@@ -1,0 +1,9 @@
+000000000000002d0000000f0000000100000029
+0000000000000023000000260000000300000031
+000000000000001c00000017000000110000000d
+000000000000000e0000000d0000000400000017
+0000000000000002000000060000000300000002
+0000000000000000000000000000001000000000
+0000000000000000000000000000000000000000
+0000000000000000000000000000000000000000
+ffffffffffffffffffffffffffffffffffffffff

@@ -1,0 +1,12 @@
+0000000000000000000000000000000000000000
+0000000000000000000000000000000000000000
+0000000000000000000000000000000300000000
+0000000000000000000000020000000000000000
+0000000100000000000000020000000000000000
+00000000000000000000000a0000000000000000
+0000000000000000000000000000000000000000
+0000000000000000000000000000000000000000
+0000000000000000000000000000000000000000
+0000000100000000000000000000000000000000
+0000000000000000000000010000000100000000
+ffffffffffffffffffffffffffffffffffffffff

@@ -1,0 +1,11 @@
+000002e5000000170000002d0000003f0000000e
+000001dd0000004500000030000000510000001e
+000000c80000000a000000360000001000000012
+000000d2000000250000001d000000060000000c
+000000e300000021000000380000000b0000000d
+0000012d0000001300000051000000140000002b
+000000000000003f000000400000003c0000003e
+0000000000000039000000420000004700000042
+00000000000000140000000e0000000e00000012
+00000000000000110000000f0000001000000007
+ffffffffffffffffffffffffffffffffffffffff

@@ -1,0 +1,7 @@
+0000000600000000000000000000000000000000
+0000007700000000000000000000000000000000
+0000000600000000000000000000000000000000
+0000000a00000000000000000000000000000000
+0000001400000000000000000000000000000000
+00000006000000000000000d0000000500000006
+ffffffffffffffffffffffffffffffffffffffff

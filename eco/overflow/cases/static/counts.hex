@@ -1,0 +1,7 @@
+0000002b00000004000000120000000900000007
+0000003200000006000000080000001000000011
+0000002200000010000000040000000700000000
+0000000d00000000000000000000000000000000
+0000003c00000000000000000000000000000000
+0000001e00000000000000000000000000000000
+ffffffffffffffffffffffffffffffffffffffff

@@ -1,0 +1,9 @@
+0000000000000002000000020000000000000003
+0000000000000002000000020000000100000002
+0000000000000000000000010000000200000001
+0000000000000003000000030000000200000005
+0000000000000002000000020000000100000003
+0000000000000002000000040000000200000000
+0000000000000005000000020000000100000000
+0000000000000001000000030000000100000003
+ffffffffffffffffffffffffffffffffffffffff
