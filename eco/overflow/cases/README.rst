@@ -1,9 +1,9 @@
 Overflow mark cases
 ===================
 
-These cases are generated. They are written by ``model/gen_cases.py`` with ``eco/overflow/model.patch``
-applied, the reference model of the overflow mark, and are read by the testbench of revisions A4, B4
-and C4 in place of ``tests/cases``. Do not edit them by hand.
+These cases are generated. They are written by ``model/gen_cases.py`` with
+``eco/overflow/model.patch`` applied, the reference model of the overflow mark, and are read by the
+testbench of revisions A4, B4 and C4 in place of ``tests/cases``. Do not edit them by hand.
 
 To regenerate them, run from the repository root::
 
