@@ -219,3 +219,75 @@ Found in the closure of revision A
        per-bank overflow counts are the only place where an overflow can be seen. Known weakness.
      - None. The mutant stays a listed survivor.
 
+
+Review of the overflow mark
+---------------------------
+
+The overflow mark of revisions A4, B4 and C4 was reviewed before the ECO, from the specification,
+the interface, the change's description and its RTL patch alone, by working the cases below through
+the patched RTL by hand: the mark at voxel 0 and 2047 and at the first and last address of each
+bank, ``vx_tready`` held low, a buffer swap, a core reset in mid-tile and the tile after it, a voxel
+hit by 4, 5, 6 and 9 points, the fill engine's same-voxel path and a voxel read back. The flag
+stayed with its beat in every case that these files decide. The last column names the runs of the
+rev-4 testbench (``eco/overflow``) or the checks that cover each finding.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - V1
+     - The interface gave bits [63:53] of every slot as zero and said that the beat carries no
+       overflow mark, so a testbench written from it fails on every marked beat.
+     - serious
+     - The interface gives bit 53 of slot 3 as the mark of A4, B4 and C4, set only with the mask
+       1111, and keeps the rest of [63:53] zero.
+     - Every run of the rev-4 top testbench, which compares all 256 bits of every beat with the
+       model (``merge``: 139 marked beats)
+   * - V2
+     - The specification still said that the flag reaches no port and gave the drain beat, the
+       bank's link and its reset table without ``drn_overflow``, so the bank testbench had no rule
+       for the new port.
+     - minor
+     - The specification describes the mark, the new registers and ``drn_overflow`` beside
+       ``drn_data`` and ``drn_mask``, in the link table, the drain beat and the reset table.
+     - The rev-4 bank testbench, which compares ``drn_overflow`` on every beat (8 runs)
+   * - V3
+     - ``vx_tdata[245]`` comes from a register without reset, so it is unknown from power-up until
+       the first beat and holds the last mark between beats, where the bit was tied low before.
+     - note
+     - None in the RTL: the bit is part of ``vx_tdata``, whose other bits behave the same. The
+       interface and the integration notes state that it has a value only while ``vx_tvalid`` is
+       high.
+     - The top testbench judges the mark on beats taken alone. The sign-off's gate simulation
+       starts from random states.
+   * - V4
+     - The mark is right only if the fill engine leaves bit 119 set in the last word it writes for
+       a voxel, on the held-word path, the read-back path and the write-back at the end of tile.
+       The fill engine was not among the reviewed files.
+     - note
+     - None needed: ``vxp_rmw`` holds and writes the whole word up to bit 119 and sets the bit on
+       every drop, on both paths.
+     - ``merge`` tiles 4 and 5 (drops on the held word and on words read back, and a drop to key
+       2047 as the tile's last point), ``stalls`` and ``core_reset`` on the dense random tiles
+   * - V5
+     - The change adds a bank pin, new registers in the chains and new logic after revision A's
+       pins were frozen, and its description did not say how A4, B4 and C4 are built or proved.
+     - note
+     - A functional ECO on the routed A3, B3 and C3 (``runs/eco_overflow.rst``), with the bank's
+       new pin on its drain edge, equivalence against the resynthesized RTL, new chain lists and
+       revision 4's pin lists.
+     - The sign-off's equiv, rtl and frozen checks, the scan flush of the final netlists at the
+       new chain lengths, ``make check-pins``
+   * - V6
+     - A send in the cycle before the drain's reset takes effect loads the slot registers while
+       the reset clears ``drn_valid``, so ``drn_data``, ``drn_mask`` and now ``drn_overflow`` can
+       show a voxel that never left. This was already so before the change.
+     - note
+     - The reset table of the bank's ports says so. The top ignores the bank's outputs while
+       ``drn_valid`` is low.
+     - None. The bank testbench does not compare ``drn_overflow`` outside a beat.

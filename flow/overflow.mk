@@ -11,23 +11,18 @@ $(OVERFLOW_RTL): $(shell find rtl -type f) eco/overflow/rtl.patch
 	patch -d $(OVERFLOW_ROOT) -p1 < eco/overflow/rtl.patch
 	touch $@
 
-# The sign-off's copy of RTL, bench, model and cases: the RTL gets the assertion patches of eco/rtl
-# as well, like the delivered revisions' sign-off, and the generated cases of eco/overflow/cases
-# stand in place of the frozen ones.
+# The sign-off's copy of RTL, bench and model: the RTL gets the assertion patches of eco/rtl as well,
+# like the delivered revisions' sign-off. The patched bench reads the generated cases in
+# eco/overflow/cases from the project's root.
 OVERFLOW_SOURCE := $(OVERFLOW_ROOT)/source/patched
-OVERFLOW_PATCHES := $(sort $(wildcard eco/rtl/*.patch)) eco/overflow/rtl.patch \
-	$(wildcard eco/overflow/model.patch eco/overflow/tb.patch)
+OVERFLOW_PATCHES := $(sort $(wildcard eco/rtl/*.patch)) eco/overflow/rtl.patch eco/overflow/model.patch \
+	eco/overflow/tb.patch
 
-$(OVERFLOW_SOURCE): $(shell find rtl tb model tests -type f) $(OVERFLOW_PATCHES) \
-		$(shell find eco/overflow/cases -type f 2>/dev/null)
+$(OVERFLOW_SOURCE): $(shell find rtl tb model -type f) $(OVERFLOW_PATCHES)
 	rm -rf $(OVERFLOW_ROOT)/source
 	mkdir -p $(OVERFLOW_ROOT)/source
-	cp -r rtl tb model tests $(OVERFLOW_ROOT)/source/
+	cp -r rtl tb model $(OVERFLOW_ROOT)/source/
 	for patch in $(OVERFLOW_PATCHES); do patch -d $(OVERFLOW_ROOT)/source -p1 < $$patch || exit 1; done
-	if [ -d eco/overflow/cases ]; then \
-	  rm -rf $(OVERFLOW_ROOT)/source/tests/cases; \
-	  cp -r eco/overflow/cases $(OVERFLOW_ROOT)/source/tests/cases; \
-	fi
 	touch $@
 
 .PHONY: overflow-source
@@ -41,6 +36,10 @@ OVERFLOW_PROGRESS := { grep --line-buffered -E '^(eco|abstract|gds|Error):' || t
 # The bank's new pin, on a free M5 track of its drain edge beside drn_data[52]
 OVERFLOW_PIN := M5 48780 - drn_data[52]
 
+OVERFLOW_RESET_SOURCES := $(OVERFLOW_ROOT)/rtl/vxp_pkg.sv \
+	$(filter-out $(OVERFLOW_ROOT)/rtl/vxp_pkg.sv,$(patsubst rtl/%,$(OVERFLOW_ROOT)/rtl/%,$(wildcard rtl/*.sv))) \
+	rtl/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/reset_x_tb.sv
+
 overflow_start = $(if $(filter b4,$(1)),b3,$(if $(filter c4,$(1)),c3,a3))
 overflow_constraints = $(if $(filter vxp_bank,$(2)),constraints/$(1),$(call power_constraints,$(call overflow_start,$(1))))
 overflow_env = VT_TAGS="L SL R" BUILD_ROOT=build/$(1) START_ROOT=build/$(call overflow_start,$(1)) \
@@ -53,9 +52,13 @@ $(1): $(addprefix gds-$(1)-,$(LEVELS))
 $(addprefix eco-$(1)-,$(OVERFLOW_LEVELS)): eco-$(1)-%: build/$(1)/%/final.odb ;
 $(addprefix gds-$(1)-,$(LEVELS)): gds-$(1)-%: build/$(1)/%/final.gds ;
 
-build/$(1)/vxp_keysort/final.gds: gds-$(call overflow_start,$(1))-vxp_keysort
-	mkdir -p build/$(1)
-	ln -sfn ../$(call overflow_start,$(1))/vxp_keysort build/$(1)/vxp_keysort
+build/$(1)/vxp_keysort/final.gds: gds-$(call overflow_start,$(1))-vxp_keysort build/vxp_keysort/place/scan_chains.txt
+	rm -rf build/$(1)/vxp_keysort
+	mkdir -p build/$(1)/vxp_keysort/place
+	for file in final.odb final.def final.v final.spef final.gds abstract; do \
+	  ln -sfn ../../$(call overflow_start,$(1))/vxp_keysort/$$$$file build/$(1)/vxp_keysort/$$$$file; \
+	done
+	ln -sfn ../../../vxp_keysort/place/scan_chains.txt build/$(1)/vxp_keysort/place/scan_chains.txt
 
 # the patch, from the resynthesized netlist against the start's
 build/$(1)/%/eco/patch.tcl: build/overflow/%/synth/netlist.v build/$(call overflow_start,$(1))/%/final.v scripts/eco_patch.py
@@ -120,6 +123,37 @@ $(foreach level,$(OVERFLOW_LEVELS),build/$(1)/$(level)/final.gds): build/$(1)/%/
 		$$(addprefix --lef ,$$(POWER_LAYOUT_LEFS) $$(if $$(filter kopje_vxp,$$*),$(foreach p,$(PARTITIONS),build/$(1)/$(p)/abstract/$(p).lef))) \
 		$$(addprefix --gds ,$$(if $$(filter kopje_vxp,$$*),$(foreach p,$(PARTITIONS),build/$(1)/$(p)/final.gds)) $$(POWER_LAYOUT_GDS)) \
 		2>&1 | tee build/$(1)/$$*/gds/gds.log | $$(OVERFLOW_PROGRESS)
+
+# scan flush of the final netlists, against the chain lists with the new registers
+flush-final-$(1): $(addprefix flush-final-$(1)-,$(SCAN_LEVELS))
+$(addprefix flush-final-$(1)-,$(SCAN_LEVELS)): flush-final-$(1)-%: build/$(1)/%/flush/final/passed
+
+build/$(1)/kopje_vxp/flush/final/passed: $(foreach p,$(PARTITIONS),build/$(1)/$(p)/final.odb build/$(1)/$(p)/place/scan_chains.txt)
+build/$(1)/vxp_keysort/final.odb build/$(1)/vxp_keysort/place/scan_chains.txt: build/$(1)/vxp_keysort/final.gds ;
+
+build/$(1)/%/flush/final/passed: build/$(1)/%/final.odb build/$(1)/%/place/scan_chains.txt scripts/scan_flush.py \
+		rtl/models/fakeram_256x128.sv
+	@echo "flush: scan chains of $$* in the $(1) netlist"
+	python3 scripts/scan_flush.py $$* --stage final --build build/$(1) --chains-build build/$(1) \
+		--simulator "$$(call SIM_BENCH,$$(SCAN_THREADS))"
+	mkdir -p $$(@D)
+	touch $$@
+
+# slack of the paths through the new cells, each mode and corner in a session of its own
+.PHONY: eco-paths-$(1)
+eco-paths-$(1): $(foreach level,$(OVERFLOW_LEVELS),$(foreach session,$(FLAT_SESSIONS),eco-paths-$(1)-$(level)-$(session)))
+$(foreach level,$(OVERFLOW_LEVELS),$(foreach session,$(FLAT_SESSIONS),eco-paths-$(1)-$(level)-$(session))): eco-paths-$(1)-%: $(1)
+	level=$$$$(echo $$* | cut -d- -f1); session=$$$$(echo $$* | cut -d- -f2); \
+	case $$$$level in vxp_bank) sdc=constraints/$(1);; *) sdc=$(call overflow_constraints,$(1),kopje_vxp);; esac; \
+	VT_TAGS="L SL R" BUILD_ROOT=build/$(1) CONSTRAINT_DIR=$$$$sdc LEVEL=$$$$level MODE=$$$${session%_*} \
+		CORNER=$$$${session#*_} $$(PNR_RUN) scripts/eco_paths.tcl 2>&1 \
+		| tee build/$(1)/$$$$level/eco/paths_$$$$session.log | { grep --line-buffered -E '^(eco_paths|Error):' || true; }
+
+# the project's own checks, with the reset check on the RTL with the mark
+checks-$(1): $(1) $(OVERFLOW_RTL)
+	VT_TAGS="L SL R" BUILD_ROOT=build/$(1) CONSTRAINT_DIR=$(call overflow_constraints,$(1),kopje_vxp) \
+		$$(MAKE) -k checks CHECK_DIR=build/$(1)/checks LEVEL_BUILD=build/$(1) \
+		RESET_SOURCES="$(OVERFLOW_RESET_SOURCES)"
 
 # whole sign-off of a changed level
 $(addprefix signoff-$(1)-,$(OVERFLOW_LEVELS)): signoff-$(1)-%: gds-$(1)-% $$(OVERFLOW_SOURCE) build/overflow/%/synth/netlist.v

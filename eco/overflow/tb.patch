@@ -1,7 +1,6 @@
-diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
 --- a/tb/kopje_vxp_tb.sv
 +++ b/tb/kopje_vxp_tb.sv
-@@ -33,6 +33,12 @@
+@@ -33,6 +33,12 @@ module kopje_vxp_tb;
    localparam int TILE_PERIOD_LIMIT = 2068;
    localparam int MAX_VOXELS = MAX_TILES * TILE_BEATS;
  
@@ -14,7 +13,16 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
    // timing
    localparam real REG_PERIOD_NS   = 20.0;
    localparam real REG_PHASE_NS    = 7.3;
-@@ -253,6 +259,9 @@
+@@ -167,7 +173,7 @@ module kopje_vxp_tb;
+   endfunction
+ 
+   task automatic load_case(input string name);
+-    string dir = {"tests/cases/", name, "/"};
++    string dir = {"eco/overflow/cases/", name, "/"};
+     int total = 0;
+     int voxel = 0;
+ 
+@@ -253,6 +259,9 @@ module kopje_vxp_tb;
    int  out_beat = 0;
    int  out_voxel = 0;
    int  tiles_out = 0;
@@ -24,7 +32,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
  
    // Commit state that a core reset touches
    int          next_commit = 0;
-@@ -279,6 +288,7 @@
+@@ -279,6 +288,7 @@ module kopje_vxp_tb;
      end
      expected_tiles.delete();
      out_beat = 0;
@@ -32,7 +40,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
      clear_expected_counts();
      tile_base = src_next < num_beats ? beat_tile[src_next] : num_tiles;
      next_commit = tile_base;
-@@ -366,12 +376,32 @@
+@@ -366,12 +376,32 @@ module kopje_vxp_tb;
    bit     sink_state = 1'b1;
    longint first_beat_cycle [$];
  
@@ -65,7 +73,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
    task automatic take_beat();
      logic [255:0] want_data = '0;
      logic [3:0]   want_user = '0;
-@@ -393,16 +423,23 @@
+@@ -393,16 +423,23 @@ module kopje_vxp_tb;
        want_user = voxel_line[out_voxel][219:216];
        out_voxel++;
      end
@@ -91,7 +99,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
      end
    endtask
  
-@@ -426,7 +463,18 @@
+@@ -426,7 +463,18 @@ module kopje_vxp_tb;
        end
        default: sink_state = 1'b1;
      endcase
@@ -111,7 +119,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
    end
  
    // ---------------------------------------------------------------------------------------------
-@@ -487,6 +535,19 @@
+@@ -487,6 +535,19 @@ module kopje_vxp_tb;
      if (armed && reg_ack !== 1'b0) fail("reg_ack still high after reg_rst_n fell");
    end
  
@@ -131,7 +139,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
    // ---------------------------------------------------------------------------------------------
    // Register host
  
-@@ -738,6 +799,8 @@
+@@ -738,6 +799,8 @@ module kopje_vxp_tb;
      $display("[%0t] counters: %0d tiles, %0d drops, overflows %0d %0d %0d %0d", $time, tiles_in,
               expected_drops, expected_overflow[0], expected_overflow[1], expected_overflow[2],
               expected_overflow[3]);
@@ -140,7 +148,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
    endtask
  
    // After a core reset: the register side has seen it, the queue holds only what is expected and
-@@ -789,6 +852,7 @@
+@@ -789,6 +852,7 @@ module kopje_vxp_tb;
      int ahead;
      load_case("random");
      scramble = 1'b1;
@@ -148,7 +156,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
  
      // hold the first beat of tile 0 with no configuration
      start_streams(2, 2, tile_first_beat[1]);
-@@ -885,9 +949,17 @@
+@@ -885,9 +949,17 @@ module kopje_vxp_tb;
      check_counters();
    endtask
  
@@ -168,7 +176,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
      int resent;
      load_case("random");
      start_streams(1, 1);
-@@ -899,8 +971,7 @@
+@@ -899,8 +971,7 @@ module kopje_vxp_tb;
      core_reset_assert();
      #(40);
      core_reset_release();
@@ -178,7 +186,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
      check_after_core_reset(1'b1);
      commit_through(tile_base + 1);
  
-@@ -915,15 +986,29 @@
+@@ -915,15 +986,29 @@ module kopje_vxp_tb;
      core_reset_assert();
      #(25);
      core_reset_release();
@@ -210,7 +218,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
      commit_through(num_tiles - 1);
      wait_output_done();
      check_counters();
-@@ -972,6 +1057,7 @@
+@@ -972,6 +1057,7 @@ module kopje_vxp_tb;
      wait_accepted(src_stop);
      poll_status(ST_LEVEL | ST_CROSSING | ST_SNAPSHOT, ST_SNAPSHOT, "an empty queue", status);
      commit_into_reset(tile_cfg(5));
@@ -218,7 +226,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
      #(500);
      poll_status(ST_SNAPSHOT, ST_SNAPSHOT, "a snapshot", status);
      #(500);
-@@ -1215,8 +1301,11 @@
+@@ -1215,8 +1301,11 @@ module kopje_vxp_tb;
      wait_output_done();
      check_counters();
  
@@ -231,7 +239,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
      fork
        reg_reset_pulse(REG_HELD_NS);
        begin
-@@ -1232,10 +1321,6 @@
+@@ -1232,10 +1321,6 @@ module kopje_vxp_tb;
      join
      check_after_core_reset(1'b1);
      check_config_regs();
@@ -242,7 +250,7 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
      commit_through(0);
      wait_output_done();
      check_counters();
-@@ -1254,7 +1339,10 @@
+@@ -1254,7 +1339,10 @@ module kopje_vxp_tb;
  
      case (test_name)
        "workload":    run_workload();
@@ -254,10 +262,9 @@ diff -ruN a/tb/kopje_vxp_tb.sv b/tb/kopje_vxp_tb.sv
        "range":       run_case("range", 1, 1);
        "partial":     run_case("partial", 1, 1);
        "stalls":      run_stalls();
-diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
 --- a/tb/vxp_bank_tb.sv
 +++ b/tb/vxp_bank_tb.sv
-@@ -11,7 +11,7 @@
+@@ -11,7 +11,7 @@ module vxp_bank_tb;
    localparam int DRAIN_CREDITS = 2;
    localparam int DRAIN_QUEUE   = 4;
    localparam int CLEAR_WORDS   = 256;
@@ -266,7 +273,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
  
    // run limits
    localparam int  WATCHDOG_CYCLES = 20000;
-@@ -29,6 +29,7 @@
+@@ -29,6 +29,7 @@ module vxp_bank_tb;
    logic              drn_valid;
    logic [DRN_W-1:0]  drn_data;
    logic [SLOTS-1:0]  drn_mask;
@@ -274,7 +281,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
    logic              drn_ready = 1'b0;
    logic              seq_swap = 1'b0;
    logic              seq_ready;
-@@ -47,6 +48,7 @@
+@@ -47,6 +48,7 @@ module vxp_bank_tb;
      .drn_valid    (drn_valid),
      .drn_data     (drn_data),
      .drn_mask     (drn_mask),
@@ -282,7 +289,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
      .drn_ready    (drn_ready),
      .seq_swap     (seq_swap),
      .seq_ready    (seq_ready),
-@@ -120,8 +122,9 @@
+@@ -120,8 +122,9 @@ module vxp_bank_tb;
    bit fill_buffer = 1'b0;
  
    // voxel words of both buffers
@@ -294,7 +301,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
  
    // drain
    int                drain_position = BANK_WORDS;
-@@ -140,6 +143,7 @@
+@@ -140,6 +143,7 @@ module vxp_bank_tb;
    bit               expected_drn_valid = 1'b0;
    logic [DRN_W-1:0] expected_drn_data = '0;
    logic [SLOTS-1:0] expected_drn_mask = '0;
@@ -302,7 +309,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
    bit               data_known = 1'b0;
    bit               expected_seq_ready = 1'b0;
    bit               expected_seq_cleared = 1'b0;
-@@ -152,10 +156,12 @@
+@@ -152,10 +156,12 @@ module vxp_bank_tb;
    int total_points = 0;
    int total_overflows = 0;
    int total_beats = 0;
@@ -317,7 +324,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
      logic [SLOTS-1:0] mask = '0;
      logic [DRN_W-1:0] data = '0;
      int mean [3];
-@@ -174,13 +180,14 @@
+@@ -174,13 +180,14 @@ module vxp_bank_tb;
        data[slot * SLOT_W +: SLOT_W] = field;
        mask[slot] = 1'b1;
      end
@@ -333,7 +340,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
          for (int slot = 0; slot < SLOTS; slot++) word_record[buffer][word][slot] = '0;
        end
      end
-@@ -257,7 +264,7 @@
+@@ -257,7 +264,7 @@ module vxp_bank_tb;
      expected_dist_ready = take;
      expected_drn_valid = send;
      if (send) begin
@@ -342,7 +349,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
        data_known = 1'b1;
      end
      expected_seq_ready = cleared && !fill_open && idle && !swap_taken;
-@@ -278,6 +285,7 @@
+@@ -278,6 +285,7 @@ module vxp_bank_tb;
          total_points++;
          if (word_count[fill_buffer][head_address] == SLOTS) begin
            overflow_due[same_voxel ? 0 : 1] = 1'b1;
@@ -350,7 +357,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
            total_overflows++;
          end else begin
            word_record[fill_buffer][head_address][word_count[fill_buffer][head_address]] = head[REC_W-1:0];
-@@ -312,6 +320,7 @@
+@@ -312,6 +320,7 @@ module vxp_bank_tb;
        void'(drain_queue.pop_front());
        drain_sent++;
        total_beats++;
@@ -358,7 +365,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
        if (drain_sent == BANK_WORDS) begin
          drain_sent = 0;
          tiles_drained++;
-@@ -328,8 +337,10 @@
+@@ -328,8 +337,10 @@ module vxp_bank_tb;
      loaded_beat = writing_beat;
      drain_loaded = drain_writing;
      if (reading) begin
@@ -370,7 +377,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
        for (int slot = 0; slot < SLOTS; slot++) word_record[drain_from][drain_position][slot] = '0;
      end
      if (swap_taken) begin
-@@ -355,6 +366,10 @@
+@@ -355,6 +366,10 @@ module vxp_bank_tb;
      if (cnt_overflow !== expected_cnt_overflow) begin
        fail($sformatf("cnt_overflow %b, expected %b", cnt_overflow, expected_cnt_overflow));
      end
@@ -381,7 +388,7 @@ diff -ruN a/tb/vxp_bank_tb.sv b/tb/vxp_bank_tb.sv
      if (data_known && (drn_mask !== expected_drn_mask || drn_data !== expected_drn_data)) begin
        for (int slot = 0; slot < SLOTS; slot++) begin
          if (drn_mask[slot] !== expected_drn_mask[slot] || drn_data[slot * SLOT_W +: SLOT_W] !== expected_drn_data[slot * SLOT_W +: SLOT_W]) begin
-@@ -624,8 +639,8 @@
+@@ -624,8 +639,8 @@ module vxp_bank_tb;
        settle++;
        if (settle == SETTLE_CYCLES) begin
          if (total_drained == 0) fail("no tile was drained");

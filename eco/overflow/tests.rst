@@ -12,24 +12,14 @@ partition's extra bench.
 Layout
 ------
 
-The patches apply to a copy of the repository's sources. You build the copy in ``build/overflow``
-from the repository root, and you run every simulation from inside it, because the benches read
-``tests/cases/``::
-
-    rm -rf build/overflow
-    mkdir -p build/overflow
-    cp -r rtl tb model tests build/overflow/
-    for patch in $(ls eco/rtl/*.patch | sort); do patch -d build/overflow -p1 < $patch; done
-    patch -d build/overflow -p1 < eco/overflow/rtl.patch
-    patch -d build/overflow -p1 < eco/overflow/model.patch
-    patch -d build/overflow -p1 < eco/overflow/tb.patch
-    rm -rf build/overflow/tests/cases
-    cp -r eco/overflow/cases build/overflow/tests/cases
-
-The RTL patch is the change's own patch of the overflow mark, with SHA-256
-``2a048c50ca7f1246f11938baf96be77c23c535fbe891ccc2c81cdc0d68c40775``. It was not yet in
-``eco/overflow`` when these runs were made, so they applied the same file from the change's working
-folder. The runs below used exactly this copy.
+``make overflow-source`` copies the RTL, the benches and the model into ``build/overflow/source``
+and applies the assertion patches of ``eco/rtl``, ``rtl.patch``, ``model.patch`` and ``tb.patch``.
+The patched top bench reads its cases from ``eco/overflow/cases/``, so you run it from the
+repository root, as the sign-off does. The runs below were made before that path was set, on a copy
+of the same patches whose bench read ``tests/cases/`` with the generated cases copied there. The one
+line that names the folder is the only difference, and the ``merge`` run was repeated from the root
+on ``build/overflow/source`` with the same result (139 marked beats, ``BENCH PASS``), and failed
+on the RTL without the mark at the first marked beat (tile 0 beat 103).
 
 What the bench checks
 ---------------------
