@@ -17,6 +17,10 @@ set eco_port_buffer BUFx3_ASAP7_75t_L
 read_cells $corners
 if {$level eq "kopje_vxp"} {
   read_def $start_dir/final.def
+  # Give the layers and vias the resistances that the layout stages set in their databases, which a
+  # DEF does not carry. Without them the extraction read every wire of the top 15 to 50% more
+  # resistive than the start's.
+  source $platform_dir/setRC.tcl
 } else {
   read_db $start_dir/final.odb
 }
@@ -54,6 +58,45 @@ proc find_inst {name} {
   return $inst
 }
 
+# Tap each start net that the patch reads through one buffer beside the net's driver, so that the
+# start's paths see one small load more and no long branch. The first A4 layout read such nets
+# straight, and the flat setup slack of the top fell by 24 ps on a merge select net that took four
+# new loads.
+set eco_tap_buffer BUFx2_ASAP7_75t_L
+set taps [dict create]
+
+proc tap_net {net} {
+  global taps eco_tap_buffer new_insts tap_insts added_class touched_nets
+  set name [$net getName]
+  if {[dict exists $taps $name]} {
+    return [dict get $taps $name]
+  }
+  set block [ord::get_db_block]
+  set index [dict size $taps]
+  set tap [odb::dbNet_create $block eco_tap_$index]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $eco_tap_buffer] eco_tap_buffer_$index]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $tap
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    error "flow stop: the start net $name that the patch reads has no driver"
+  }
+  lassign [pin_center $driver] x y
+  dict set tap_insts [$buffer getName] [list $x $y]
+  dict set new_insts [$buffer getName] $buffer
+  dict incr added_class tap_buffer
+  dict set touched_nets $name $net
+  dict set touched_nets [$tap getName] $tap
+  dict set taps $name $tap
+  puts "eco: start net $name tapped by [$buffer getName] beside [[$driver getInst] getName]"
+  return $tap
+}
+
 # Return the net of a patch connection, making the nets that the patch adds
 proc patch_net {key} {
   global touched_nets
@@ -71,7 +114,7 @@ proc patch_net {key} {
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
         error "flow stop: no net on port $first"
       }
-      set net [$bterm getNet]
+      return [tap_net [$bterm getNet]]
     }
     pin {
       set inst [find_inst $first]
@@ -83,6 +126,8 @@ proc patch_net {key} {
       if {$net eq "NULL"} {
         set net [odb::dbNet_create $block [regsub -all {[^A-Za-z0-9]+} "eco_[$inst getName]_$second" _]]
         $iterm connect $net
+      } elseif {![string match eco_* [$net getName]]} {
+        return [tap_net $net]
       }
     }
     default {
@@ -120,6 +165,7 @@ proc inst_center {inst} {
 
 set touched_nets [dict create]
 set new_insts [dict create]
+set tap_insts [dict create]
 set added_class [dict create]
 
 # Make the cells of the cones
@@ -222,8 +268,14 @@ dict for {name inst} $new_insts {
     dict set places $name [list [expr {([$core xMin] + [$core xMax]) / 2}] [expr {([$core yMin] + [$core yMax]) / 2}]]
   }
 }
+dict for {name place} $tap_insts {
+  dict set places $name $place
+}
 for {set round 0} {$round < 20} {incr round} {
   dict for {name inst} $new_insts {
+    if {[dict exists $tap_insts $name]} {
+      continue
+    }
     set sum_x 0
     set sum_y 0
     set count 0
