@@ -54,3 +54,13 @@ sim-all: sim-files
 	done < $(SIM_DIR)/runs.txt; \
 	echo "sim: $$((total - failed)) passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# every run of the design description on the RTL and bench with the overflow mark (A4, B4 and C4)
+OVERFLOW_SIM_FILES = build/overflow/source/rtl/vxp_pkg.sv \
+	$(filter-out %/vxp_pkg.sv,$(patsubst rtl/%,build/overflow/source/rtl/%,$(sort $(wildcard rtl/*.sv)))) \
+	rtl/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv build/overflow/source/tb/kopje_vxp_tb.sv
+
+.PHONY: sim-overflow
+sim-overflow: build/overflow/source/patched
+	$(MAKE) --no-print-directory sim-all SIM_DIR=build/sim-overflow SIM_DESIGN=designs/a4/kopje_vxp.json \
+		SIM_FILES="$(OVERFLOW_SIM_FILES)"
