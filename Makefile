@@ -183,23 +183,28 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of every level of the delivered layouts, A3, B3 and C3, one at a time because a
+# Whole sign-off of every level of the delivered layouts, A4, B4 and C4, one at a time because a
 # run needs up to 36 GB, then the project's own checks on each. The top's run reads the
-# partitions' verdicts, so they go first. A2, B2 and C2 get the sign-off's power check alone, for
-# the power split against their successors. Releases 1.0 to 1.3 are built and signed off at their
-# own commits (README).
+# partitions' verdicts, so they go first. The key-and-sort partition is delivered as A3's, B3's and
+# C3's and is signed off under their configurations. The banks and tops of A3, B3 and C3 get the
+# sign-off's power check alone, for the power split against their successors. Releases 1.0 to 1.4
+# are built and signed off at their own commits (README).
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-DELIVERED := a3 b3 c3
+DELIVERED := a4 b4 c4
+DELIVERED_STARTS := a3 b3 c3
 .PHONY: signoff
-signoff: all revb revc $(DELIVERED) $(addprefix flush-final-,$(DELIVERED))
+signoff: all revb revc $(DELIVERED_STARTS) $(DELIVERED) $(addprefix flush-final-,$(DELIVERED))
 	status=0; \
+	for revision in $(DELIVERED_STARTS); do $(MAKE) signoff-$$revision-vxp_keysort || status=1; done; \
 	for revision in $(DELIVERED); do \
-	  for level in $(LEVELS); do $(MAKE) signoff-$$revision-$$level || status=1; done; \
+	  for level in $(OVERFLOW_LEVELS); do $(MAKE) signoff-$$revision-$$level || status=1; done; \
 	done; \
-	for level in $(LEVELS); do $(MAKE) power-a2-start-$$level power-revb-start-$$level power-revc-start-$$level || status=1; done; \
-	$(MAKE) power-split || status=1; \
+	for revision in $(DELIVERED_STARTS); do \
+	  for level in $(OVERFLOW_LEVELS); do $(MAKE) power-$$revision-start-$$level || status=1; done; \
+	done; \
+	$(MAKE) power-split POWER_SPLIT_LAYOUTS="$(DELIVERED_STARTS) $(DELIVERED)" || status=1; \
 	for revision in $(DELIVERED); do $(MAKE) -k checks-$$revision || status=1; done; \
 	$(MAKE) check-pins || status=1; \
 	exit $$status

@@ -4,17 +4,19 @@ HANDOFF := build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff
 HANDOFF_PROGRESS := { grep --line-buffered -E '^(abstract|handoff|lef|model|Error):' || true; }
-# The delivered layouts: A3, B3 and C3, the power recovery of A2 and of the timing ECOs B2 and C2
-# on it. HANDOFF_REVISIONS=C3 limits the views and their checks to one revision, and A2 B2 C2 gives
-# those of release 1.3's layouts.
-HANDOFF_REVISIONS ?= A3 B3 C3
+# The delivered layouts: A4, B4 and C4, the overflow mark added to A3, B3 and C3, which are the
+# power recovery of A2 and of the timing ECOs B2 and C2 on it. HANDOFF_REVISIONS=C4 limits the
+# views and their checks to one revision, and A3 B3 C3 gives those of release 1.4's layouts.
+HANDOFF_REVISIONS ?= A4 B4 C4
 
 # build folder, settings and constraints of each revision
 revision_tag = $(call lowercase,$(1))
 lowercase = $(subst A,a,$(subst B,b,$(subst C,c,$(1))))
 revision_build = $(if $(filter B2,$(1)),$(REVB),$(if $(filter C2,$(1)),$(REVC),$(if $(filter A2,$(1)),build,build/$(call revision_tag,$(1)))))
-revision_env = $(if $(filter B2,$(1)),$(REVB_ENV),$(if $(filter C2,$(1)),$(REVC_ENV),$(if $(filter A2,$(1)),,$(call power_env,$(call revision_tag,$(1))))))
-revision_constraints = $(if $(filter B2 B3,$(1)),constraints/revb,$(if $(filter C2 C3,$(1)),constraints/revc,constraints))
+revision_env = $(if $(filter B2,$(1)),$(REVB_ENV),$(if $(filter C2,$(1)),$(REVC_ENV),$(if $(filter A2,$(1)),,\
+	$(if $(filter A4 B4 C4,$(1)),$(call overflow_env,$(call revision_tag,$(1)),),$(call power_env,$(call revision_tag,$(1)))))))
+revision_constraints = $(if $(filter A4 B4 C4,$(1)),constraints/$(call revision_tag,$(1)),\
+	$(if $(filter B2 B3,$(1)),constraints/revb,$(if $(filter C2 C3,$(1)),constraints/revc,constraints)))
 revision_views = $(foreach level,$(LEVELS),$(call revision_build,$(1))/$(level)/abstract/views.sha)
 
 # The top's views come from its routed layout and the partitions' views of the same revision,

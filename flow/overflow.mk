@@ -41,7 +41,8 @@ OVERFLOW_RESET_SOURCES := $(OVERFLOW_ROOT)/rtl/vxp_pkg.sv \
 	rtl/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/reset_x_tb.sv
 
 overflow_start = $(if $(filter b4,$(1)),b3,$(if $(filter c4,$(1)),c3,a3))
-overflow_constraints = $(if $(filter vxp_bank,$(2)),constraints/$(1),$(call power_constraints,$(call overflow_start,$(1))))
+# Each revision's constraint folder links the top's and the key-and-sort partition's files of its start.
+overflow_constraints = constraints/$(1)
 overflow_env = VT_TAGS="L SL R" BUILD_ROOT=build/$(1) START_ROOT=build/$(call overflow_start,$(1)) \
 	CONSTRAINT_DIR=$(call overflow_constraints,$(1),$(2)) ECO_PIN="$(OVERFLOW_PIN)"
 
@@ -59,6 +60,8 @@ build/$(1)/vxp_keysort/final.gds: gds-$(call overflow_start,$(1))-vxp_keysort bu
 	  ln -sfn ../../$(call overflow_start,$(1))/vxp_keysort/$$$$file build/$(1)/vxp_keysort/$$$$file; \
 	done
 	ln -sfn ../../../vxp_keysort/place/scan_chains.txt build/$(1)/vxp_keysort/place/scan_chains.txt
+
+build/$(1)/vxp_keysort/final.odb build/$(1)/vxp_keysort/abstract/views.sha: build/$(1)/vxp_keysort/final.gds ;
 
 # the patch, from the resynthesized netlist against the start's
 build/$(1)/%/eco/patch.tcl: build/overflow/%/synth/netlist.v build/$(call overflow_start,$(1))/%/final.v scripts/eco_patch.py
@@ -129,7 +132,7 @@ flush-final-$(1): $(addprefix flush-final-$(1)-,$(SCAN_LEVELS))
 $(addprefix flush-final-$(1)-,$(SCAN_LEVELS)): flush-final-$(1)-%: build/$(1)/%/flush/final/passed
 
 build/$(1)/kopje_vxp/flush/final/passed: $(foreach p,$(PARTITIONS),build/$(1)/$(p)/final.odb build/$(1)/$(p)/place/scan_chains.txt)
-build/$(1)/vxp_keysort/final.odb build/$(1)/vxp_keysort/place/scan_chains.txt: build/$(1)/vxp_keysort/final.gds ;
+build/$(1)/vxp_keysort/place/scan_chains.txt: build/$(1)/vxp_keysort/final.gds ;
 
 build/$(1)/%/flush/final/passed: build/$(1)/%/final.odb build/$(1)/%/place/scan_chains.txt scripts/scan_flush.py \
 		rtl/models/fakeram_256x128.sv
@@ -144,8 +147,7 @@ build/$(1)/%/flush/final/passed: build/$(1)/%/final.odb build/$(1)/%/place/scan_
 eco-paths-$(1): $(foreach level,$(OVERFLOW_LEVELS),$(foreach session,$(FLAT_SESSIONS),eco-paths-$(1)-$(level)-$(session)))
 $(foreach level,$(OVERFLOW_LEVELS),$(foreach session,$(FLAT_SESSIONS),eco-paths-$(1)-$(level)-$(session))): eco-paths-$(1)-%: $(1)
 	level=$$$$(echo $$* | cut -d- -f1); session=$$$$(echo $$* | cut -d- -f2); \
-	case $$$$level in vxp_bank) sdc=constraints/$(1);; *) sdc=$(call overflow_constraints,$(1),kopje_vxp);; esac; \
-	VT_TAGS="L SL R" BUILD_ROOT=build/$(1) CONSTRAINT_DIR=$$$$sdc LEVEL=$$$$level MODE=$$$${session%_*} \
+	VT_TAGS="L SL R" BUILD_ROOT=build/$(1) CONSTRAINT_DIR=constraints/$(1) LEVEL=$$$$level MODE=$$$${session%_*} \
 		CORNER=$$$${session#*_} $$(PNR_RUN) scripts/eco_paths.tcl 2>&1 \
 		| tee build/$(1)/$$$$level/eco/paths_$$$$session.log | { grep --line-buffered -E '^(eco_paths|Error):' || true; }
 

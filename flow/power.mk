@@ -97,9 +97,9 @@ build/$(1)/%/flush/final/passed: build/$(1)/%/final.odb build/%/place/scan_chain
 endef
 $(foreach revision,$(POWER_REVISIONS),$(eval $(call power_revision,$(revision))))
 
-# The sign-off's power check alone on A2, B2 and C2, the stage's starts. Its folder is the one that
-# a whole run would write.
-POWER_STARTS := a2 revb revc
+# The sign-off's power check alone on A2, B2 and C2, the stage's starts, and on A3, B3 and C3, the
+# starts of the overflow mark. Its folder is the one that a whole run would write.
+POWER_STARTS := a2 revb revc a3 b3 c3
 define power_start_signoff
 .PHONY: $(addprefix power-$(1)-start-,$(LEVELS))
 $(addprefix power-$(1)-start-,$(LEVELS)): power-$(1)-start-%: $(if $(filter a2,$(1)),gds-%,gds-$(1)-%) $$(PATCHED_SOURCE)
@@ -108,7 +108,8 @@ endef
 $(foreach start,$(POWER_STARTS),$(eval $(call power_start_signoff,$(start))))
 
 # Power of each level by class and kind, from the power table of its last sign-off run, with each
-# cell's threshold and its setup slack in both modes. The sign-off runs come first.
+# cell's threshold and its setup slack in both modes. The sign-off runs come first. A4, B4 and C4
+# take the key-and-sort partition of A3, B3 and C3.
 POWER_SPLIT := build/power_split
 POWER_SPLIT_LAYOUTS ?= a2 revb revc a3 b3 c3
 
@@ -118,15 +119,21 @@ power-split:
 	status=0; \
 	for layout in $(POWER_SPLIT_LAYOUTS); do \
 	  case $$layout in a2) root=build;; *) root=build/$$layout;; esac; \
-	  case $$layout in revb|b3) sdc=constraints/revb;; revc|c3) sdc=constraints/revc;; *) sdc=constraints;; esac; \
-	  name=$$(echo $$layout | sed 's/^a2$$/A2/; s/^revb$$/B2/; s/^revc$$/C2/; s/^a3$$/A3/; s/^b3$$/B3/; s/^c3$$/C3/'); \
+	  case $$layout in revb|b3) sdc=constraints/revb;; revc|c3) sdc=constraints/revc;; [abc]4) sdc=constraints/$$layout;; \
+	    *) sdc=constraints;; esac; \
+	  name=$$(echo $$layout | sed 's/^a2$$/A2/; s/^revb$$/B2/; s/^revc$$/C2/; s/^\([abc][34]\)$$/\U\1/'); \
+	  keysort=$$(echo $$layout | sed 's/4$$/3/'); \
 	  for level in $(LEVELS); do \
+	    if [ $$keysort != $$layout ] && [ $$level = vxp_keysort ]; then \
+	      echo "power: $$level $$name is that of its start"; \
+	      continue; \
+	    fi; \
 	    echo "power: $$level $$name"; \
 	    VT_TAGS="L SL R" BUILD_ROOT=$$root CONSTRAINT_DIR=$$sdc LEVEL=$$level SLACK_TABLE=$(POWER_SPLIT)/$$level-$$layout.tsv \
 	      $(PNR_RUN) scripts/cell_slack.tcl > $(POWER_SPLIT)/$$level-$$layout.log 2>&1 || status=1; \
 	    partitions=""; \
 	    if [ $$level = kopje_vxp ]; then \
-	      partitions="--partition-run vxp_bank=build/signoff/vxp_bank-$$layout --partition-run vxp_keysort=build/signoff/vxp_keysort-$$layout"; \
+	      partitions="--partition-run vxp_bank=build/signoff/vxp_bank-$$layout --partition-run vxp_keysort=build/signoff/vxp_keysort-$$keysort"; \
 	    fi; \
 	    python3 scripts/power_split.py --level $$level --layout $$name --run build/signoff/$$level-$$layout \
 	      --slack $(POWER_SPLIT)/$$level-$$layout.tsv $$partitions --out $(POWER_SPLIT)/$$level-$$layout.json || status=1; \

@@ -41,6 +41,9 @@ for level in kopje_vxp vxp_bank vxp_keysort; do
   check "function-$level" signoff_check "signoff/$level.toml" "$out/$level.function" --only lock,design,bench,coverage,mutants
 done
 
+# the testbench of A4, B4 and C4 on the RTL with the overflow mark, in the simulator
+check overflow-bench make sim-overflow
+
 # synthesis, and the partitions through global placement with their chains stitched
 check synthesis make synth
 check place-vxp_bank make ci-place

@@ -24,7 +24,7 @@ foreach cell $eco_cells {
   lappend names [lindex $cell 0]
 }
 foreach inst [$block getInsts] {
-  if {[string match eco_output_* [$inst getName]]} {
+  if {[string match eco_output_* [$inst getName]] || [string match eco_tap_buffer_* [$inst getName]]} {
     lappend names [$inst getName]
   }
 }

@@ -1,0 +1,1 @@
+../kopje_vxp.shift.sdc

@@ -1,0 +1,1 @@
+../revb/kopje_vxp.func.clear_arcs.sdc

@@ -1,0 +1,1 @@
+../revb/kopje_vxp.func.sdc
