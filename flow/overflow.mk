@@ -53,7 +53,7 @@ $(1): $(addprefix gds-$(1)-,$(LEVELS))
 $(addprefix eco-$(1)-,$(OVERFLOW_LEVELS)): eco-$(1)-%: build/$(1)/%/final.odb ;
 $(addprefix gds-$(1)-,$(LEVELS)): gds-$(1)-%: build/$(1)/%/final.gds ;
 
-build/$(1)/vxp_keysort/final.gds: gds-$(call overflow_start,$(1))-vxp_keysort build/vxp_keysort/place/scan_chains.txt
+build/$(1)/vxp_keysort/final.gds: build/$(call overflow_start,$(1))/vxp_keysort/final.gds build/vxp_keysort/place/scan_chains.txt
 	rm -rf build/$(1)/vxp_keysort
 	mkdir -p build/$(1)/vxp_keysort/place
 	for file in final.odb final.def final.v final.spef final.gds abstract; do \
@@ -162,3 +162,13 @@ $(addprefix signoff-$(1)-,$(OVERFLOW_LEVELS)): signoff-$(1)-%: gds-$(1)-% $$(OVE
 	signoff run signoff/$$*.$(1).toml -j $$(SIGNOFF_JOBS) $$(SIGNOFF_FLAGS) --out build/signoff/$$*-$(1)
 endef
 $(foreach revision,$(OVERFLOW_REVISIONS),$(eval $(call overflow_revision,$(revision))))
+
+# Picture of the new cells of A4 on the A3 bank and top
+.PHONY: overflow-picture
+overflow-picture: runs/img/eco_overflow_a4.png
+runs/img/eco_overflow_a4.png: build/a4/vxp_bank/final.def build/a4/kopje_vxp/final.def scripts/eco_picture.py scripts/vt_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py \
+		--level "bank A4=build/a3/vxp_bank/final.def:build/a4/vxp_bank/final.def" \
+		--level "top A4=build/a3/kopje_vxp/final.def:build/a4/kopje_vxp/final.def" \
+		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(POWER_LAYOUT_LEFS))) \
+		--lef build/a4/vxp_bank/abstract/vxp_bank.lef --lef build/a4/vxp_keysort/abstract/vxp_keysort.lef --out $@

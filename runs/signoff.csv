@@ -41,6 +41,20 @@ kopje_vxp-a3,setup_slack_ns,0.036728
 kopje_vxp-a3,synth_cells,9513
 kopje_vxp-a3,timed_endpoints,21054
 kopje_vxp-a3,wire_length_um,159884
+kopje_vxp-a4,bench_tile_cycles,2050
+kopje_vxp-a4,cell_area_um2,2800.58
+kopje_vxp-a4,core_area_um2,8230.12
+kopje_vxp-a4,die_area_um2,69858
+kopje_vxp-a4,excepted_endpoints,1868
+kopje_vxp-a4,exceptions,18
+kopje_vxp-a4,hold_slack_ns,0.008764
+kopje_vxp-a4,max_delays_ns,5.9804
+kopje_vxp-a4,period_ns,0.9804
+kopje_vxp-a4,power_mw,62.3789
+kopje_vxp-a4,setup_slack_ns,0.028636
+kopje_vxp-a4,synth_cells,9555
+kopje_vxp-a4,timed_endpoints,21120
+kopje_vxp-a4,wire_length_um,161080
 kopje_vxp-b3,bench_tile_cycles,2050
 kopje_vxp-b3,cell_area_um2,2791.06
 kopje_vxp-b3,core_area_um2,8230.12
@@ -139,6 +153,20 @@ vxp_bank-a3,setup_slack_ns,0.013948
 vxp_bank-a3,synth_cells,4877
 vxp_bank-a3,timed_endpoints,8400
 vxp_bank-a3,wire_length_um,88858.1
+vxp_bank-a4,bench_tile_cycles,2050
+vxp_bank-a4,cell_area_um2,1182.77
+vxp_bank-a4,core_area_um2,6221.17
+vxp_bank-a4,die_area_um2,12227.6
+vxp_bank-a4,excepted_endpoints,8
+vxp_bank-a4,exceptions,6
+vxp_bank-a4,hold_slack_ns,0.013447
+vxp_bank-a4,max_delays_ns,5
+vxp_bank-a4,period_ns,0.9804
+vxp_bank-a4,power_mw,14.0299
+vxp_bank-a4,setup_slack_ns,0.013819
+vxp_bank-a4,synth_cells,4900
+vxp_bank-a4,timed_endpoints,8426
+vxp_bank-a4,wire_length_um,89441.1
 vxp_bank-b3,bench_tile_cycles,2050
 vxp_bank-b3,cell_area_um2,1179.11
 vxp_bank-b3,core_area_um2,6221.17
