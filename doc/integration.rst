@@ -59,16 +59,20 @@ while ``scan_en`` is high.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the delivered layouts under ``build/handoff/revA3/``,
-``build/handoff/revB3/`` and ``build/handoff/revC3/``, one folder per level, and then runs ``make
-handoff-check``, which reads them back (``HANDOFF_REVISIONS=C3`` limits both to one revision, and
-``HANDOFF_REVISIONS="A2 B2 C2"`` gives release 1.3's). A3, B3 and C3 are A2, B2 and C2 with their
+``make handoff`` builds the views of the delivered layouts under ``build/handoff/revA4/``,
+``build/handoff/revB4/`` and ``build/handoff/revC4/``, one folder per level, and then runs ``make
+handoff-check``, which reads them back (``HANDOFF_REVISIONS=C4`` limits both to one revision,
+``HANDOFF_REVISIONS="A3 B3 C3"`` gives release 1.4's and ``"A2 B2 C2"`` release 1.3's). A4, B4 and
+C4 are A3, B3 and C3 with the overflow mark added by a functional ECO on their routed layouts
+(``runs/eco_overflow.rst``): the banks have the new output ``drn_overflow`` and the top drives
+``vx_tdata[245]``, and their key-and-sort partition is that of A3, B3 and C3. A3, B3 and C3 are A2, B2 and C2 with their
 power recovered in place: thresholds swapped and cells downsized on the same placement and routing
 (``runs/power.rst``). A2 is layout revision 2 of revision A, a new layout of all layers from the
 frozen netlist with every shape inside the die (``runs/layout_rev2.rst``), and B2 and C2 are the
-timing ECOs of revisions B and C made on it. A3 runs ``clk`` at 0.9804 ns, B3 at 0.9412 ns and C3
-at 0.8888 ns. All of them have the same pins, outline and function as the released revision A, so
-any of them can be placed in the same slot. Their GDS holds RVT cells, so the RVT layouts of the
+timing ECOs of revisions B and C made on it. A3 and A4 run ``clk`` at 0.9804 ns, B3 and B4 at
+0.9412 ns and C3 and C4 at 0.8888 ns. All of them have the same top pins and outline as the
+released revision A, so any of them can be placed in the same slot, and the function of revision A,
+to which A4, B4 and C4 add the overflow mark. Their GDS holds RVT cells, so the RVT layouts of the
 cell library must be merged with it. Releases 1.0 to 1.3 (revisions A, B and C, then A1, B1 and
 C1, then A2, B2 and C2) are built at their own commits, named in the README.
 

@@ -172,3 +172,10 @@ runs/img/eco_overflow_a4.png: build/a4/vxp_bank/final.def build/a4/kopje_vxp/fin
 		--level "top A4=build/a3/kopje_vxp/final.def:build/a4/kopje_vxp/final.def" \
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(POWER_LAYOUT_LEFS))) \
 		--lef build/a4/vxp_bank/abstract/vxp_bank.lef --lef build/a4/vxp_keysort/abstract/vxp_keysort.lef --out $@
+
+# Before-and-after tables of the record, from the sign-off runs and own checks of the build
+.PHONY: overflow-table
+overflow-table:
+	python3 scripts/eco_table.py --pair a3=a4 --pair b3=b4 --pair c3=c4 \
+		--runs "$(OVERFLOW_TABLE_RUNS)" --out runs/eco_overflow_table.rst
+OVERFLOW_TABLE_RUNS ?= the whole sign-off runs and own checks of this build

@@ -830,3 +830,83 @@ beside this file give the paths, the causes and the fixes.
      - 0
      - 0
      - SIGNOFF PASS at every level; block 64.21 mW; writes release-5's figures to ``signoff.csv``, ``release.rst``
+   * - overflow-1
+     - f88bb93
+     - ``vxp_bank``, ``kopje_vxp``, A4
+     - functional ECO of the overflow mark on A3, start nets read straight
+     - +19.6 at the top (sign-off); flat -12.9
+     - -16.6 (flat)
+     - +8.8 (sign-off)
+     - 0
+     - 0
+     - 28 cells in the bank, 59 in the top; a merge select net took four new loads; ``eco_overflow.rst``
+   * - overflow-2
+     - 6210d15 without the resistances
+     - ``vxp_bank``, ``kopje_vxp``, A4
+     - start nets tapped through one buffer at the driver
+     - +3.0 (flat)
+     - 0
+     - +9.0 (flat)
+     - 0
+     - 0
+     - flat clock 5 ps late everywhere: the top's DEF start lacked the layers' resistances; ``eco_overflow.rst``
+   * - overflow-3
+     - 6210d15
+     - ``vxp_bank``, ``kopje_vxp``, A4, B4, C4
+     - taps, and the platform's resistances after the DEF
+     - +7.2, +7.4, +10.0 (flat)
+     - 0
+     - +9.0 at every revision (flat)
+     - 0
+     - 0
+     - adopted; 37 cells a bank, 69 in the top; new paths at least +119 setup, +15.0 hold; ``eco_overflow.rst``
+   * - signoff-17, signoff-18
+     - 6210d15
+     - ``vxp_bank``, ``kopje_vxp``, A4
+     - whole sign-off, ``--record``, on the working build
+     - +13.8, +28.6 (sign-off)
+     - 0
+     - +13.4, +8.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at both; block 62.38 mW (A3 62.35); ``eco_overflow.rst``
+   * - signoff-19, signoff-20
+     - 6210d15
+     - ``vxp_bank``, ``kopje_vxp``, B4
+     - whole sign-off, ``--record``, on the working build
+     - +11.1, +23.8 (sign-off)
+     - 0
+     - +13.4, +8.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at both; block 63.10 mW (B3 63.07); ``eco_overflow.rst``
+   * - signoff-21, signoff-22
+     - 6210d15
+     - ``vxp_bank``, ``kopje_vxp``, C4
+     - whole sign-off, ``--record``, on the working build
+     - +16.5, +20.7 (sign-off)
+     - 0
+     - +13.5, +8.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at both; block 64.24 mW (C3 64.21); ``eco_overflow.rst``
+   * - release-pending-1
+     - 9f6422b
+     - ``vxp_keysort``, A3
+     - whole sign-off with ``--release``, with the power recovery's rows in ``signoff/pending``
+     - +28.1 (sign-off)
+     - 0
+     - +9.0 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS; the release bars print nothing on rows of the project's own keys; ``eco_overflow.rst``
+   * - handoff-7
+     - 9f6422b
+     - all three, A4, B4, C4
+     - ``make handoff`` on the working build
+     -
+     -
+     -
+     -
+     -
+     - SDC equal in 216 figures, models within 0.74 ps after clock arrival, views within 1.2 ps of flat, die shapes inside at all nine levels, ``handoff.rst``

@@ -226,3 +226,24 @@ It wrote the views of A3, B3 and C3 and read them back in 5 min 34 s, exit statu
 - The die-shape check passed on the GDS and LEF of all nine levels.
 
 ``make check-pins`` passed in the same build as part of ``make signoff``.
+
+A4, B4 and C4, the overflow mark (run handoff-7)
+------------------------------------------------
+
+Run handoff-7 is ``make handoff THREADS=4`` on the working build at commit 9f6422b, on the layouts
+of runs signoff-17 to signoff-22 (``runs/eco_overflow.rst``), with the bank's new view in each
+revision and the key-and-sort partition of A3, B3 and C3. It wrote the views of A4, B4 and C4 and
+read them back, exit status 0. It passed:
+
+- The standalone SDC gave the same worst slack as the project's constraints in every figure of
+  every level, mode and corner (216 figures, difference 0.0 ps).
+- Each revision's top LEF read back as a block of 362.880 x 192.510 um with 442 pins (330 on the
+  north edge, 110 on the west edge), placed and wired in a scratch floorplan.
+- The top's models differ from flat timing by the clock arrival of each port group and by at most
+  0.74 ps besides.
+- The top timed from the partitions' views read setup across the partitions' edges at SS of
+  +290.2, +250.0 and +205.4 ps (flat +289.0, +248.8 and +204.2 ps), and hold at FF of +39.1, +38.3
+  and +38.8 ps (flat 1.1 ps less). The worst hold path across an edge is now a new one, from a
+  bank's ``slot_overflow`` to a merge level one ``stored_overflow`` (+38.0 ps flat in A4). In A3
+  the views read +43.6 ps on the old paths.
+- The die-shape check passed on the GDS and LEF of all nine levels.

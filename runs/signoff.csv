@@ -69,6 +69,20 @@ kopje_vxp-b3,setup_slack_ns,0.027254
 kopje_vxp-b3,synth_cells,9513
 kopje_vxp-b3,timed_endpoints,21054
 kopje_vxp-b3,wire_length_um,159952
+kopje_vxp-b4,bench_tile_cycles,2050
+kopje_vxp-b4,cell_area_um2,2800.82
+kopje_vxp-b4,core_area_um2,8230.12
+kopje_vxp-b4,die_area_um2,69858
+kopje_vxp-b4,excepted_endpoints,1868
+kopje_vxp-b4,exceptions,18
+kopje_vxp-b4,hold_slack_ns,0.00876
+kopje_vxp-b4,max_delays_ns,5.9412
+kopje_vxp-b4,period_ns,0.9412
+kopje_vxp-b4,power_mw,63.1013
+kopje_vxp-b4,setup_slack_ns,0.023776
+kopje_vxp-b4,synth_cells,9555
+kopje_vxp-b4,timed_endpoints,21120
+kopje_vxp-b4,wire_length_um,161155
 kopje_vxp-c3,bench_tile_cycles,2050
 kopje_vxp-c3,cell_area_um2,2792.16
 kopje_vxp-c3,core_area_um2,8230.12
@@ -83,6 +97,20 @@ kopje_vxp-c3,setup_slack_ns,0.029887
 kopje_vxp-c3,synth_cells,9513
 kopje_vxp-c3,timed_endpoints,21054
 kopje_vxp-c3,wire_length_um,160013
+kopje_vxp-c4,bench_tile_cycles,2050
+kopje_vxp-c4,cell_area_um2,2801.91
+kopje_vxp-c4,core_area_um2,8230.12
+kopje_vxp-c4,die_area_um2,69858
+kopje_vxp-c4,excepted_endpoints,1868
+kopje_vxp-c4,exceptions,18
+kopje_vxp-c4,hold_slack_ns,0.008765
+kopje_vxp-c4,max_delays_ns,5.8888
+kopje_vxp-c4,period_ns,0.8888
+kopje_vxp-c4,power_mw,64.235
+kopje_vxp-c4,setup_slack_ns,0.020691
+kopje_vxp-c4,synth_cells,9555
+kopje_vxp-c4,timed_endpoints,21120
+kopje_vxp-c4,wire_length_um,161204
 kopje_vxp-revb,bench_tile_cycles,2050
 kopje_vxp-revb,cell_area_um2,2855.13
 kopje_vxp-revb,core_area_um2,8230.12
@@ -181,6 +209,20 @@ vxp_bank-b3,setup_slack_ns,0.011218
 vxp_bank-b3,synth_cells,4877
 vxp_bank-b3,timed_endpoints,8400
 vxp_bank-b3,wire_length_um,88919.9
+vxp_bank-b4,bench_tile_cycles,2050
+vxp_bank-b4,cell_area_um2,1183.58
+vxp_bank-b4,core_area_um2,6221.17
+vxp_bank-b4,die_area_um2,12227.6
+vxp_bank-b4,excepted_endpoints,8
+vxp_bank-b4,exceptions,6
+vxp_bank-b4,hold_slack_ns,0.013446
+vxp_bank-b4,max_delays_ns,5
+vxp_bank-b4,period_ns,0.9412
+vxp_bank-b4,power_mw,14.1562
+vxp_bank-b4,setup_slack_ns,0.011145
+vxp_bank-b4,synth_cells,4900
+vxp_bank-b4,timed_endpoints,8426
+vxp_bank-b4,wire_length_um,89479.6
 vxp_bank-c3,bench_tile_cycles,2050
 vxp_bank-c3,cell_area_um2,1180.21
 vxp_bank-c3,core_area_um2,6221.17
@@ -195,6 +237,20 @@ vxp_bank-c3,setup_slack_ns,0.01656
 vxp_bank-c3,synth_cells,4877
 vxp_bank-c3,timed_endpoints,8400
 vxp_bank-c3,wire_length_um,88878.5
+vxp_bank-c4,bench_tile_cycles,2050
+vxp_bank-c4,cell_area_um2,1184.67
+vxp_bank-c4,core_area_um2,6221.17
+vxp_bank-c4,die_area_um2,12227.6
+vxp_bank-c4,excepted_endpoints,8
+vxp_bank-c4,exceptions,6
+vxp_bank-c4,hold_slack_ns,0.013524
+vxp_bank-c4,max_delays_ns,5
+vxp_bank-c4,period_ns,0.8888
+vxp_bank-c4,power_mw,14.3488
+vxp_bank-c4,setup_slack_ns,0.016496
+vxp_bank-c4,synth_cells,4900
+vxp_bank-c4,timed_endpoints,8426
+vxp_bank-c4,wire_length_um,89438.9
 vxp_bank-revb,bench_tile_cycles,2050
 vxp_bank-revb,cell_area_um2,1196.27
 vxp_bank-revb,core_area_um2,6221.17
