@@ -116,6 +116,19 @@ Other checks of A4, B4 and C4:
   pins and pin order are left out there. The top keeps ports, pins, pin order, outline,
   placement and clock tree, with its 16 new registers as the exception.
 
+Mutants and coverage of the new logic
+-------------------------------------
+
+The sign-off's mutant draw of the patched RTL (runs signoff-17 to signoff-22, the same draw at each
+revision) holds one mutant in the new logic, ``u_drain.g_queue[1].stored_overflow`` stuck at 1 in
+the bank, which is caught. The six hand-made mutants of the mark in ``eco/overflow/mutants``
+(``tests.rst``) are all caught by the top's bench, in 10 to 12 of its 12 runs. The bank's bench
+catches the three that reach the bank. The bank draw's two survivors, 90 and 109, are in the
+buffer control's clear and write enables, which the change does not touch. Coverage of the patched
+RTL by the top's bench leaves no line or branch of the bank uncovered. At the top, one line is left:
+the default item of ``vxp_regport``, which the change does not touch (``coverage/uncovered.txt``
+of runs signoff-17 and signoff-18).
+
 The power recovery's misses
 ---------------------------
 

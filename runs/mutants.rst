@@ -742,3 +742,41 @@ which is a weakness of the bench.
 Not run: the top and bank draws, which this bench does not touch, and the sign-off's gate-level
 check. The project's simulator passes all nine runs of the partition bench in four-state (commit
 37219c9).
+
+The bench of A4, B4 and C4
+--------------------------
+
+The rev-4 bench (``eco/overflow``) on the RTL with the overflow mark was measured by the whole
+sign-off runs signoff-17 and signoff-18 (A4, default draw; B4 and C4 draw the same mutants and give
+the same verdicts).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Draw
+     - Lines
+     - Branches
+     - All
+     - Control
+     - Survivors
+   * - ``vxp_bank``
+     - default
+     - 100%
+     - 100%
+     - 30 of 30 (1 more proved equivalent)
+     - 18 of 20
+     - 90, 109
+   * - ``kopje_vxp``
+     - default
+     - 99.86%
+     - 99.6%
+     - 30 of 30
+     - 20 of 20
+     - none
+
+The bank's survivors 90 (``u_ctl.fill_write`` stuck at 1 in the enable of ``a_write``) and 109
+(``u_ctl.clear_address[2]`` inverted) are in logic the change does not touch, and they survive the
+frozen bench as well (row ``vxp_bank``, default, now). The one mutant of the draw in the new logic,
+``u_drain.g_queue[1].stored_overflow`` stuck at 1, is caught. The top's uncovered line is the empty
+default of the register decoder, as before.
