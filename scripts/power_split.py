@@ -4,6 +4,7 @@
 import argparse
 import csv
 import json
+import re
 import math
 import sys
 
@@ -72,21 +73,30 @@ def main():
         name, folder = item.split("=", 1)
         with open(f"{folder}/report.json") as handle:
             partition_counts[name] = json.load(handle)["figures"]["power_mw"]
+    # The sign-off's power check states each partition that it counted with its own run's power.
+    counted = set()
+    for note in report["checks"].get("power", {}).get("notes", []):
+        match = re.match(r"each (\S+) counts with the [0-9.]+ mW of its own run", note)
+        if match:
+            counted.add(match.group(1))
+    uncounted_mw = 0.0
     for cell in cells.values():
         if cell["class"] == "partition":
             if cell["cell"] not in partition_counts:
                 fail(f"no sign-off run given for partition {cell['instance']} ({cell['cell']})")
             partitions_mw += partition_counts[cell["cell"]]
+            if cell["cell"] not in counted:
+                uncounted_mw += partition_counts[cell["cell"]]
 
     # Take the sign-off's figure of the whole level
-    # A top's run that leaves out the levels check (--only power) gives its own cells' power alone,
-    # without the partitions', so their runs' figures are added to it.
+    # A top's run that leaves out the levels check (--only power) counts a partition only where that
+    # partition's own whole run has passed, so the runs of the others are added to it.
     own_mw = sum(sum(kinds.values()) for kinds in split.values()) + stated_mw + partitions_mw
     signoff_mw = figures["power_mw"]
     scope = "level"
-    if partitions_mw > 0.0 and "levels" not in report["checks"]:
-        signoff_mw += partitions_mw
-        scope = "own cells, partitions' runs added"
+    if uncounted_mw > 0.0 and "levels" not in report["checks"]:
+        signoff_mw += uncounted_mw
+        scope = "own cells and the counted partitions, the other partitions' runs added"
     if abs(own_mw - signoff_mw) > 0.01:
         fail(f"own sum {own_mw:.4f} mW differs from the sign-off's {signoff_mw:.4f} mW ({scope})")
     logic = {kind: sum(split[name][kind] for name in CLASSES if name != "sram") for kind in KINDS}
