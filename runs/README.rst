@@ -910,3 +910,23 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - SDC equal in 216 figures, models within 0.74 ps after clock arrival, views within 1.2 ps of flat, die shapes inside at all nine levels, ``handoff.rst``
+   * - release-6
+     - 2825af6
+     - all three, A4, B4, C4
+     - ``make signoff`` with the release bars, fresh clone and empty build folder
+     - +13.8/+28.1/+28.6, +11.1/+23.5/+23.8, +16.5/+15.7/+20.7 (sign-off)
+     - 0
+     - +13.4 to +8.8 (sign-off)
+     - 0
+     - 0
+     - SIGNOFF PASS at all nine levels, own checks and pins pass; make exit 2 at the power split (partition counted twice); not a release; ``release.rst``
+   * - split-1
+     - after 3f74dd6
+     - tops and partitions, A3 to C4
+     - ``make power-split`` with the fixed split on release-6's build
+     -
+     -
+     -
+     -
+     -
+     - own sums equal the sign-off's at every level, exit 0; ``release.rst``

@@ -1,3 +1,143 @@
+Release 1.5, first run
+======================
+
+Release 1.5 is to deliver A4, B4 and C4, and commit 2825af6 was built for it. A4, B4 and C4 are A3, B3 and C3 of release 1.4 with the
+overflow mark on ``vx_tdata[245]`` added by a functional ECO on their routed layouts
+(``eco_overflow.rst``). Their key-and-sort partition is that of A3, B3 and C3. Run release-6 built
+it from a fresh clone of that commit with an empty build folder and ran::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release
+
+The target built every level of A2, B2 and C2, A3, B3 and C3 on them, resynthesized the bank and
+the top with the mark and made A4, B4 and C4 on A3, B3 and C3, flushed the scan chains of A4, B4
+and C4, and ran the whole sign-off with the release bars (sign-off command 1.6d, eight jobs, one run
+at a time) of the key-and-sort partitions of A3, B3 and C3 and of the banks and tops of A4, B4 and
+C4. It then ran the sign-off's power check alone on the banks and tops of A3, B3 and C3, the power
+split of all six, the project's own checks on A4, B4 and C4 and the pin check. It took
+2 hours 24 minutes (17:18:45 to 19:42:24 UTC on 2026-12-24): synthesis, the layouts and the scan
+flushes about 30 minutes, the nine whole sign-off runs 97, the six power runs 14, and the power
+split, own checks and pin check 3. The most memory in use at once, sampled every 20 s, was
+11,220 MiB.
+
+``make`` exited with an error (status 2 from the run's wrapper), so this run does not release 1.5.
+Every sign-off run and every own check passed. The power split failed at the three tops of A3, B3
+and C3::
+
+    power: FAIL own sum 62.3536 mW differs from the sign-off's 65.2764 mW (own cells, partitions' runs added)
+    power: FAIL own sum 63.0749 mW differs from the sign-off's 66.1031 mW (own cells, partitions' runs added)
+    power: FAIL own sum 64.2079 mW differs from the sign-off's 67.4251 mW (own cells, partitions' runs added)
+
+A top's power check alone counts each partition whose own whole run has passed in the same build
+(``each vxp_keysort counts with the 2.923 mW of its own run``). In release 1.4 no start's partition
+had a whole run, but here the key-and-sort partitions of A3, B3 and C3 do, and the split added them
+a second time. ``scripts/power_split.py`` now reads that note and adds only the partitions that the
+check did not count. Run split-1 repeated ``make power-split POWER_SPLIT_LAYOUTS="a3 b3 c3 a4 b4
+c4"`` with the fixed script on this build: every level's own sum equals the sign-off's (the tops of
+A3, B3 and C3 62.354, 63.075 and 64.208 mW), exit status 0. Release 1.5 needs ``make signoff``
+again from a commit with the fix.
+
+Verdicts
+--------
+
+Every level of A4, B4 and C4 passes the release bars with nothing open::
+
+    SIGNOFF PASS vxp_bank-a4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort-a3: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS kopje_vxp-a4: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vxp_bank-b4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort-b3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kopje_vxp-b4: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vxp_bank-c4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort-c3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS kopje_vxp-c4: 31 passed; not applicable: antenna, rebuilt, faults
+
+The frozen check judged each bank and top against its A3, B3 or C3 start and passed: 37 cells added
+at each bank and 69 at each top, none removed, resized or moved (68 to 70 nets routed again at a bank, 169 to 171 at a top).
+The key-and-sort partitions are judged against A2, B2 and C2 as in release 1.4. ``record`` passed
+in all nine runs against ``runs/signoff.csv``, which held the figures of runs signoff-14 to
+signoff-22. The power recovery's two rows of the project's own in ``signoff/pending`` left every
+verdict at PASS. The runs of A3, B3 and C3's banks and tops are the power check alone
+(``SIGNOFF PARTIAL``), for the before-and-after power; release 1.4 stays their sign-off.
+
+Figures
+-------
+
+Timing, drop and power are the sign-off's own in run release-6: setup at SS and hold at FF, the
+worse of func and shift, the worse rail's static drop, power of the workload run at SS (a top's
+power is the block's). Every figure equals that of runs signoff-17 to signoff-22 on the working
+build. The key-and-sort partitions' figures are those of release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Layout
+     - Setup (ps)
+     - Hold (ps)
+     - Cells added
+     - Drop
+     - Power (mW)
+     - Power of the start (mW)
+   * - ``vxp_bank``
+     - A4
+     - +13.8
+     - +13.4
+     - 37
+     - 0.33%
+     - 14.03
+     - 14.03
+   * - ``kopje_vxp``
+     - A4
+     - +28.6
+     - +8.8
+     - 69
+     - 0.31%
+     - 62.38
+     - 62.35
+   * - ``vxp_bank``
+     - B4
+     - +11.1
+     - +13.4
+     - 37
+     - 0.35%
+     - 14.16
+     - 14.15
+   * - ``kopje_vxp``
+     - B4
+     - +23.8
+     - +8.8
+     - 69
+     - 0.32%
+     - 63.10
+     - 63.07
+   * - ``vxp_bank``
+     - C4
+     - +16.5
+     - +13.5
+     - 37
+     - 0.37%
+     - 14.35
+     - 14.35
+   * - ``kopje_vxp``
+     - C4
+     - +20.7
+     - +8.8
+     - 69
+     - 0.34%
+     - 64.24
+     - 64.21
+
+In the same run, the scan flush passed every chain of A4, B4 and C4 at its new length, and the own
+checks passed on each: flat setup at SS +7.2, +7.4 and +10.0 ps and hold at FF +9.0 ps (func), the
+level checks 10 of 10, the reset check from unknown states and the exception check. ``make
+check-pins`` passed at all 21 levels of A2, A3, B3, C3, A4, B4 and C4.
+
+What was not run
+----------------
+
+``make handoff`` is not part of ``make signoff``. It ran on the working build as run handoff-7
+(``handoff.rst``), on layouts whose sign-off figures equal release-6's, and not on this build.
+
 Release 1.4
 ===========
 

@@ -26,20 +26,24 @@ on their routed layouts: 37 cells in each bank and 69 in the top, no start cell 
 new output `drn_overflow` on a free track of its drain edge
 ([runs/eco_overflow.rst](runs/eco_overflow.rst), the change, review and tests in
 [eco/overflow/](eco/overflow/README.rst)). Their key-and-sort partition is that of A3, B3 and C3.
-Whole sign-off runs signoff-17 to signoff-22 on the working build, on the layouts of the stage at
-commit 6210d15, give SIGNOFF PASS at the bank and the top of each. Release 1.5, `make signoff` over
-A4, B4 and C4 from a clean checkout with the release bars, has not been run yet. The figures below
-come from those runs, and those of A3, B3 and C3 from runs signoff-14 to signoff-16 on the same
-build, whose layouts equal release-5's.
+Run release-6 built commit 2825af6 from a clean checkout with an empty build folder (`make signoff
+THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release`, 2 h 24 min): SIGNOFF PASS under
+the release bars at every level of A4, B4 and C4, and every scan flush, own check and pin check
+passed, but `make` exited with status 2, because the project's power split counted the key-and-sort
+partition twice in the tops of A3, B3 and C3. The split is fixed (run split-1 on the same build
+passes), and release 1.5 is not yet made: `make signoff` must run again from the fixed commit
+([runs/release.rst](runs/release.rst)). The figures below are release-6's, equal to those of runs
+signoff-17 to signoff-22 on the working build, and those of A3, B3 and C3 come from runs
+signoff-14 to signoff-16, whose layouts equal release-5's.
 
 | Level | Layout | Setup slack (SS) | Hold slack (FF) | Power (start) | Cells added | SLVT share (start) | Static IR drop | Verdict, run |
 |---|---|---|---|---|---|---|---|---|
-| `vxp_bank` | A4 | +13.8 ps | +13.4 ps | 14.03 mW (14.03) | 37 | 14 of 7,098 (14 of 7,061) | 0.33% | SIGNOFF PASS, signoff-17 |
-| `kopje_vxp` | A4 | +28.6 ps | +8.8 ps | 62.38 mW (62.35) | 69 | 411 of 16,650 (411 of 16,581) | 0.31% | SIGNOFF PASS, signoff-18 |
-| `vxp_bank` | B4 | +11.1 ps | +13.4 ps | 14.16 mW (14.15) | 37 | 20 of 7,098 (20 of 7,061) | 0.35% | SIGNOFF PASS, signoff-19 |
-| `kopje_vxp` | B4 | +23.8 ps | +8.8 ps | 63.10 mW (63.07) | 69 | 421 of 16,650 (421 of 16,581) | 0.32% | SIGNOFF PASS, signoff-20 |
-| `vxp_bank` | C4 | +16.5 ps | +13.5 ps | 14.35 mW (14.35) | 37 | 34 of 7,098 (34 of 7,061) | 0.37% | SIGNOFF PASS, signoff-21 |
-| `kopje_vxp` | C4 | +20.7 ps | +8.8 ps | 64.24 mW (64.21) | 69 | 432 of 16,650 (432 of 16,581) | 0.34% | SIGNOFF PASS, signoff-22 |
+| `vxp_bank` | A4 | +13.8 ps | +13.4 ps | 14.03 mW (14.03) | 37 | 14 of 7,098 (14 of 7,061) | 0.33% | SIGNOFF PASS, release-6 |
+| `kopje_vxp` | A4 | +28.6 ps | +8.8 ps | 62.38 mW (62.35) | 69 | 411 of 16,650 (411 of 16,581) | 0.31% | SIGNOFF PASS, release-6 |
+| `vxp_bank` | B4 | +11.1 ps | +13.4 ps | 14.16 mW (14.15) | 37 | 20 of 7,098 (20 of 7,061) | 0.35% | SIGNOFF PASS, release-6 |
+| `kopje_vxp` | B4 | +23.8 ps | +8.8 ps | 63.10 mW (63.07) | 69 | 421 of 16,650 (421 of 16,581) | 0.32% | SIGNOFF PASS, release-6 |
+| `vxp_bank` | C4 | +16.5 ps | +13.5 ps | 14.35 mW (14.35) | 37 | 34 of 7,098 (34 of 7,061) | 0.37% | SIGNOFF PASS, release-6 |
+| `kopje_vxp` | C4 | +20.7 ps | +8.8 ps | 64.24 mW (64.21) | 69 | 432 of 16,650 (432 of 16,581) | 0.34% | SIGNOFF PASS, release-6 |
 | `vxp_keysort` | A3, B3, C3 | +28.1, +23.5, +15.7 ps | +9.0, +9.0, +9.5 ps | 2.92, 3.03, 3.22 mW | none | unchanged | 0.38 to 0.43% | SIGNOFF PASS, signoff-14 to signoff-16 |
 
 The top's power is the block's, with the partitions' runs. Timing, drop, power and verdicts are the
@@ -48,7 +52,7 @@ gives every level and revision).
 
 | Target of the overflow mark | Goal | A4 | B4 | C4 | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level with the release bars | PASS without the release bars | PASS | PASS | runs signoff-17 to signoff-22; release 1.5 not run |
+| Sign-off | SIGNOFF PASS at every level with the release bars | PASS with the release bars | PASS | PASS | run release-6 (make exit 2 from the power split) |
 | Setup at SS, hold at SS and FF, both modes | non-negative, new paths stated | every figure non-negative; new paths at least +153.9 ps setup and +15.0 ps hold | +138.9 and +15.0 ps | +119.3 and +15.0 ps | sign-off; `make eco-paths-a4` and the like |
 | Flat timing across the hierarchy | non-negative in both modes | +7.2 ps setup at SS, +9.0 ps hold at FF (func); +699.2, +9.0 ps (shift) | +7.4, +9.0; +682.4, +9.0 ps | +10.0, +9.0; +646.1, +9.0 ps | `make checks-a4` and the like |
 | Scan flush | every chain at its new length | 16 chains pass | the same | the same | `make flush-final-a4` and the like |
@@ -72,7 +76,7 @@ Open items and known weaknesses, one line each:
 - The partitions do not keep their port buffers from repair as the top does; holding them changes every layout (run portbuf-1, [runs/layout_rev2.rst](runs/layout_rev2.rst)).
 - The SRAM has no layout and a typical view only: its figures are estimates and it is a black box in DRC and LVS ([doc/specification.rst](doc/specification.rst)).
 - The reset bounds through the clear arcs stand in their own constraint files, which the exception check and the hand-off SDC read, because the sign-off times no clear arc ([runs/exceptions.rst](runs/exceptions.rst)).
-- Release 1.5 over A4, B4 and C4 has not been run; A4, B4 and C4 are signed off on the working build only ([runs/eco_overflow.rst](runs/eco_overflow.rst)).
+- Release 1.5 is not made: run release-6 of commit 2825af6 signed off every level but exited with status 2 at the power split, since fixed; `make signoff` must run again ([runs/release.rst](runs/release.rst)).
 - A3, B3 and C3 carry no overflow mark; only A4, B4 and C4 do ([doc/interface.rst](doc/interface.rst)).
 - The rev-4 bench misses a flag kept across a swap in two of twelve runs, and no mutant of the mark alone fails a core reset ([eco/overflow/tests.rst](eco/overflow/tests.rst)).
 - A bank's `drn_overflow` can show a voxel cut off by a reset, like `drn_data` (review finding V6, [doc/design_review.rst](doc/design_review.rst)).
