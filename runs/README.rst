@@ -930,3 +930,23 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - own sums equal the sign-off's at every level, exit 0; ``release.rst``
+   * - release-7
+     - 4ef4181
+     - all three, A4, B4, C4
+     - ``make signoff`` with the release bars, fresh clone and empty build folder
+     - +13.8/+28.1/+28.6, +11.1/+23.5/+23.8, +16.5/+15.7/+20.7 (sign-off)
+     - 0
+     - +13.4 to +8.8 (sign-off)
+     - 0
+     - 0
+     - release 1.5: SIGNOFF PASS at all nine levels with the release bars, own checks, flushes, split and pins pass, make exit 0, layouts equal to release-6's; ``release.rst``
+   * - handoff-8
+     - 4ef4181
+     - all three, A4, B4, C4
+     - ``make handoff`` on release-7's build
+     -
+     -
+     -
+     -
+     -
+     - SDC equal in 216 figures, models within 0.74 ps after clock arrival, die shapes inside at all nine levels, views byte-identical to handoff-7's; ``handoff.rst``

@@ -247,3 +247,16 @@ read them back, exit status 0. It passed:
   bank's ``slot_overflow`` to a merge level one ``stored_overflow`` (+38.0 ps flat in A4). In A3
   the views read +43.6 ps on the old paths.
 - The die-shape check passed on the GDS and LEF of all nine levels.
+
+Release 1.5's build (run handoff-8)
+-----------------------------------
+
+Run handoff-8 is ``make handoff THREADS=4`` on the build of run release-7 (``release.rst``), a fresh
+clone of commit 4ef4181, after its ``make signoff``. It wrote the top's LEF and models of A4, B4 and
+C4 again (they are not part of ``make signoff``), wrote every view and read them back; make ended
+without an error. The standalone SDC gave the same worst slack as the project's constraints in all
+216 figures (difference 0.0 ps), the top's models differ from flat timing by the clock arrival of
+each port group and by at most 0.74 ps besides, each top LEF read back as a block of 362.880 x
+192.510 um with 442 pins, and the die-shape check passed on the GDS and LEF of all nine levels.
+Each of the 234 view and report text files (LEF, Liberty, SDC, netlist, SPEF, DEF and the model
+tables) is byte-identical to that of handoff-7; the logs differ in paths and times.

@@ -1,3 +1,81 @@
+Release 1.5
+===========
+
+Release 1.5 is commit 4ef4181. It delivers A4, B4 and C4: A3, B3 and C3 of release 1.4 with the
+overflow mark on ``vx_tdata[245]`` added by a functional ECO on their routed layouts
+(``eco_overflow.rst``). Their key-and-sort partition is that of A3, B3 and C3. It is release-6's commit
+2825af6 with the mutants' record (3f74dd6), the power split's fix (c90d6d8) and release-6's record
+(4ef4181) added. Run release-7 built it from a fresh clone of
+that commit with an empty build folder and ran::
+
+    make signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release
+
+The target did what it did in release-6 (below): every level of A2, B2 and C2, A3, B3 and C3 on
+them, the bank and the top resynthesized with the mark, A4, B4 and C4 on A3, B3 and C3, the scan
+flushes of A4, B4 and C4, the whole sign-off with the release bars (sign-off command 1.6d, eight
+jobs, one run at a time) of the key-and-sort partitions of A3, B3 and C3 and of the banks and tops
+of A4, B4 and C4, the sign-off's power check alone on the banks and tops of A3, B3 and C3, the
+power split of all six, the project's own checks on A4, B4 and C4 and the pin check. It took
+2 hours 19 minutes (20:27:56 to 22:46:49 UTC on 2026-12-24). The most memory in use at once,
+sampled every 20 s, was 10,231 MiB. ``make`` exited with status 0.
+
+The final DEF and netlist of every level of A3, B3, C3, A4, B4 and C4 are byte-identical to
+release-6's. Their GDS files differ only in the date fields of the library and structure records
+(compared with those fields set to zero).
+
+Verdicts
+--------
+
+Every level of A4, B4 and C4 passes the release bars with nothing open::
+
+    SIGNOFF PASS vxp_keysort-a3: 28 passed; not applicable: macros, antenna, rebuilt, levels, goals, faults
+    SIGNOFF PASS vxp_keysort-b3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_keysort-c3: 29 passed; not applicable: macros, antenna, rebuilt, levels, faults
+    SIGNOFF PASS vxp_bank-a4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kopje_vxp-a4: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vxp_bank-b4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kopje_vxp-b4: 31 passed; not applicable: antenna, rebuilt, faults
+    SIGNOFF PASS vxp_bank-c4: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS kopje_vxp-c4: 31 passed; not applicable: antenna, rebuilt, faults
+
+The frozen check judged each bank and top against its A3, B3 or C3 start and passed: 37 cells added
+at each bank and 69 at each top, none removed, resized or moved (68, 70 and 69 nets routed again at
+the banks, 171, 171 and 169 at the tops). ``record`` passed in all nine runs against
+``runs/signoff.csv``. The power recovery's two rows of the project's own in ``signoff/pending``
+left every verdict at PASS, and the run printed nothing about them.
+
+The power split's own sums equal the sign-off's power at all six levels of A3, B3 and C3 and all
+six of A4, B4 and C4 (tops of A3, B3 and C3 62.354, 63.075 and 64.208 mW, with the key-and-sort
+partitions counted once, by the sign-off's power check).
+
+Figures
+-------
+
+Every sign-off figure equals release-6's (table below in the first run's section): setup at SS
+bank/top +13.8/+28.6 ps (A4), +11.1/+23.8 ps (B4), +16.5/+20.7 ps (C4), key-and-sort +28.1,
++23.5, +15.7 ps; hold at FF +13.4/+8.8, +13.4/+8.8, +13.5/+8.8 ps; static drop at most 0.37%;
+power of the banks and tops 14.03/62.38, 14.16/63.10, 14.35/64.24 mW against 14.03/62.35,
+14.15/63.07, 14.35/64.21 mW for A3, B3 and C3; bench_tile_cycles 2,050 at every level.
+
+In the same run, the scan flush passed every chain of A4, B4 and C4 at its new length, and the own
+checks passed on each: flat setup at SS +7.2, +7.4 and +10.0 ps and hold at FF +9.0 ps (func), and
++699.2, +682.4 and +646.1 ps and +9.0 ps (shift); the level checks, 10 of 10; the reset check from unknown
+states (``RESET X PASS``) and the exception check in all four mode and corner pairs. ``make
+check-pins`` passed at all 21 levels of A2, A3, B3, C3, A4, B4 and C4.
+
+Hand-off views
+--------------
+
+Run handoff-8 is ``make handoff THREADS=4`` on release-7's build, after the release run
+(``handoff.rst``). It wrote the views of A4, B4 and C4 (GDS, every level's LEF and SS and FF
+models, netlist, SPEF and standalone SDC) and read them back, and make ended without an error (its
+exit status was not captured apart from that). The standalone SDC gave the same worst slack as the
+project's constraints in all 216 figures, the top's models differ from flat timing by the clock
+arrival of each port group and by at most 0.74 ps besides, each top LEF read back as a block of
+362.880 x 192.510 um with 442 pins, and the die-shape check passed at all nine levels. Each of the
+234 view and report text files (LEF, Liberty, SDC, netlist, SPEF, DEF, model tables) is
+byte-identical to that of run handoff-7 on the working build.
+
 Release 1.5, first run
 ======================
 

@@ -6,45 +6,38 @@ sorts batches of 16 points by key, fills four SRAM bank partitions by read-modif
 them as a dense 16 x 16 x 8 voxel tile on a 256-bit AXI4-Stream, one voxel per cycle. It is built in
 ASAP7 as four bank partitions (four 256x128 SRAMs each), one key-and-sort partition and a top, for
 1.02 GHz (revision A) and then 1.0625 GHz and 1.125 GHz by timing ECO (revisions B and C). The
-delivered layouts of release 1.4 are A3, B3 and C3: the layouts A2, B2 and C2 of release 1.3 with
-their power recovered in place, a change of implants and cell sizes on the same placement and
-routing. A4, B4 and C4 add an overflow mark to the voxel stream by a functional ECO on those.
+delivered layouts of release 1.5 are A4, B4 and C4: A3, B3 and C3 of release 1.4 (the layouts A2,
+B2 and C2 of release 1.3 with their power recovered in place) with an overflow mark added to the
+voxel stream by a functional ECO.
 
 ![Routed top level of A2: the band of top logic above banks 0 and 1, the key-and-sort partition and banks 2 and 3](runs/img/kopje_vxp_routed.png)
 
 ## Status
 
-Release 1.4 is commit 7df4b16. It delivers A3, B3 and C3. Run release-5 built it from a clean
-checkout with an empty build folder: `make signoff THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3
-SIGNOFF_FLAGS=--release` exited with status 0 after 2 h 21 min, with SIGNOFF PASS under the release
-bars at every level of A3, B3 and C3 (sign-off command 1.6d, [runs/release.rst](runs/release.rst),
-targets in [runs/power.rst](runs/power.rst)). Earlier releases are built at their own commits: 1.0
-at 359a7ac, 1.1 at 39d42c8, 1.2 at f15e453 and 1.3 at f650001.
-
-A4, B4 and C4 are A3, B3 and C3 with the overflow mark on `vx_tdata[245]`, added as a functional ECO
-on their routed layouts: 37 cells in each bank and 69 in the top, no start cell moved, and the bank's
-new output `drn_overflow` on a free track of its drain edge
-([runs/eco_overflow.rst](runs/eco_overflow.rst), the change, review and tests in
+Release 1.5 is commit 4ef4181. It delivers A4, B4 and C4: A3, B3 and C3 with the overflow mark on
+`vx_tdata[245]`, added as a functional ECO on their routed layouts: 37 cells in each bank and 69 in
+the top, no start cell moved, and the bank's new output `drn_overflow` on a free track of its drain
+edge ([runs/eco_overflow.rst](runs/eco_overflow.rst), the change, review and tests in
 [eco/overflow/](eco/overflow/README.rst)). Their key-and-sort partition is that of A3, B3 and C3.
-Run release-6 built commit 2825af6 from a clean checkout with an empty build folder (`make signoff
-THREADS=4 SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release`, 2 h 24 min): SIGNOFF PASS under
-the release bars at every level of A4, B4 and C4, and every scan flush, own check and pin check
-passed, but `make` exited with status 2, because the project's power split counted the key-and-sort
-partition twice in the tops of A3, B3 and C3. The split is fixed (run split-1 on the same build
-passes), and release 1.5 is not yet made: `make signoff` must run again from the fixed commit
-([runs/release.rst](runs/release.rst)). The figures below are release-6's, equal to those of runs
-signoff-17 to signoff-22 on the working build, and those of A3, B3 and C3 come from runs
-signoff-14 to signoff-16, whose layouts equal release-5's.
+Run release-7 built it from a clean checkout with an empty build folder: `make signoff THREADS=4
+SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release` exited with status 0 after 2 h 19 min, with
+SIGNOFF PASS under the release bars at every level of A4, B4 and C4, and every scan flush, own
+check, power split and pin check passing (sign-off command 1.6d,
+[runs/release.rst](runs/release.rst)). Run handoff-8 read the hand-off views back on the same build
+([runs/handoff.rst](runs/handoff.rst)). Earlier releases are built at their own commits: 1.0 at
+359a7ac, 1.1 at 39d42c8, 1.2 at f15e453, 1.3 at f650001 and 1.4 (A3, B3 and C3) at 7df4b16. The
+figures below are release-7's; those of A3, B3 and C3's key-and-sort partitions are the same run's,
+equal to release 1.4's.
 
 | Level | Layout | Setup slack (SS) | Hold slack (FF) | Power (start) | Cells added | SLVT share (start) | Static IR drop | Verdict, run |
 |---|---|---|---|---|---|---|---|---|
-| `vxp_bank` | A4 | +13.8 ps | +13.4 ps | 14.03 mW (14.03) | 37 | 14 of 7,098 (14 of 7,061) | 0.33% | SIGNOFF PASS, release-6 |
-| `kopje_vxp` | A4 | +28.6 ps | +8.8 ps | 62.38 mW (62.35) | 69 | 411 of 16,650 (411 of 16,581) | 0.31% | SIGNOFF PASS, release-6 |
-| `vxp_bank` | B4 | +11.1 ps | +13.4 ps | 14.16 mW (14.15) | 37 | 20 of 7,098 (20 of 7,061) | 0.35% | SIGNOFF PASS, release-6 |
-| `kopje_vxp` | B4 | +23.8 ps | +8.8 ps | 63.10 mW (63.07) | 69 | 421 of 16,650 (421 of 16,581) | 0.32% | SIGNOFF PASS, release-6 |
-| `vxp_bank` | C4 | +16.5 ps | +13.5 ps | 14.35 mW (14.35) | 37 | 34 of 7,098 (34 of 7,061) | 0.37% | SIGNOFF PASS, release-6 |
-| `kopje_vxp` | C4 | +20.7 ps | +8.8 ps | 64.24 mW (64.21) | 69 | 432 of 16,650 (432 of 16,581) | 0.34% | SIGNOFF PASS, release-6 |
-| `vxp_keysort` | A3, B3, C3 | +28.1, +23.5, +15.7 ps | +9.0, +9.0, +9.5 ps | 2.92, 3.03, 3.22 mW | none | unchanged | 0.38 to 0.43% | SIGNOFF PASS, signoff-14 to signoff-16 |
+| `vxp_bank` | A4 | +13.8 ps | +13.4 ps | 14.03 mW (14.03) | 37 | 14 of 7,098 (14 of 7,061) | 0.33% | SIGNOFF PASS, release-7 |
+| `kopje_vxp` | A4 | +28.6 ps | +8.8 ps | 62.38 mW (62.35) | 69 | 411 of 16,650 (411 of 16,581) | 0.31% | SIGNOFF PASS, release-7 |
+| `vxp_bank` | B4 | +11.1 ps | +13.4 ps | 14.16 mW (14.15) | 37 | 20 of 7,098 (20 of 7,061) | 0.35% | SIGNOFF PASS, release-7 |
+| `kopje_vxp` | B4 | +23.8 ps | +8.8 ps | 63.10 mW (63.07) | 69 | 421 of 16,650 (421 of 16,581) | 0.32% | SIGNOFF PASS, release-7 |
+| `vxp_bank` | C4 | +16.5 ps | +13.5 ps | 14.35 mW (14.35) | 37 | 34 of 7,098 (34 of 7,061) | 0.37% | SIGNOFF PASS, release-7 |
+| `kopje_vxp` | C4 | +20.7 ps | +8.8 ps | 64.24 mW (64.21) | 69 | 432 of 16,650 (432 of 16,581) | 0.34% | SIGNOFF PASS, release-7 |
+| `vxp_keysort` | A3, B3, C3 | +28.1, +23.5, +15.7 ps | +9.0, +9.0, +9.5 ps | 2.92, 3.03, 3.22 mW | none | unchanged | 0.38 to 0.43% | SIGNOFF PASS, release-7 |
 
 The top's power is the block's, with the partitions' runs. Timing, drop, power and verdicts are the
 sign-off's own. The new cells are LVT, so no SLVT cell is added ([runs/eco_overflow.rst](runs/eco_overflow.rst)
@@ -52,7 +45,7 @@ gives every level and revision).
 
 | Target of the overflow mark | Goal | A4 | B4 | C4 | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level with the release bars | PASS with the release bars | PASS | PASS | run release-6 (make exit 2 from the power split) |
+| Sign-off | SIGNOFF PASS at every level with the release bars | PASS with the release bars | PASS | PASS | run release-7, make exit 0 |
 | Setup at SS, hold at SS and FF, both modes | non-negative, new paths stated | every figure non-negative; new paths at least +153.9 ps setup and +15.0 ps hold | +138.9 and +15.0 ps | +119.3 and +15.0 ps | sign-off; `make eco-paths-a4` and the like |
 | Flat timing across the hierarchy | non-negative in both modes | +7.2 ps setup at SS, +9.0 ps hold at FF (func); +699.2, +9.0 ps (shift) | +7.4, +9.0; +682.4, +9.0 ps | +10.0, +9.0; +646.1, +9.0 ps | `make checks-a4` and the like |
 | Scan flush | every chain at its new length | 16 chains pass | the same | the same | `make flush-final-a4` and the like |
@@ -60,7 +53,7 @@ gives every level and revision).
 | Static IR drop | at most 1.5% | 0.33% at most | 0.35% | 0.37% | sign-off |
 | bench_tile_cycles | at most 2,068 and unchanged | 2,050 | 2,050 | 2,050 | workload run |
 | Signal pins | revision A's, and the bank's new pin | equal to revision 4's lists | the same | the same | `make check-pins` |
-| Hand-off views | read back, die shapes inside | pass | pass | pass | `make handoff`, run handoff-7 |
+| Hand-off views | read back, die shapes inside | pass | pass | pass | `make handoff`, run handoff-8 |
 
 RTL freeze: commit 0a61763; A4, B4 and C4 add the patch in `eco/overflow`. The die outline is
 fixed at 362.88 x 192.51 um (ratio 1.88, long side north). The main figures are kept in
@@ -76,7 +69,6 @@ Open items and known weaknesses, one line each:
 - The partitions do not keep their port buffers from repair as the top does; holding them changes every layout (run portbuf-1, [runs/layout_rev2.rst](runs/layout_rev2.rst)).
 - The SRAM has no layout and a typical view only: its figures are estimates and it is a black box in DRC and LVS ([doc/specification.rst](doc/specification.rst)).
 - The reset bounds through the clear arcs stand in their own constraint files, which the exception check and the hand-off SDC read, because the sign-off times no clear arc ([runs/exceptions.rst](runs/exceptions.rst)).
-- Release 1.5 is not made: run release-6 of commit 2825af6 signed off every level but exited with status 2 at the power split, since fixed; `make signoff` must run again ([runs/release.rst](runs/release.rst)).
 - A3, B3 and C3 carry no overflow mark; only A4, B4 and C4 do ([doc/interface.rst](doc/interface.rst)).
 - The rev-4 bench misses a flag kept across a swap in two of twelve runs, and no mutant of the mark alone fails a core reset ([eco/overflow/tests.rst](eco/overflow/tests.rst)).
 - A bank's `drn_overflow` can show a voxel cut off by a reset, like `drn_data` (review finding V6, [doc/design_review.rst](doc/design_review.rst)).
