@@ -64,3 +64,14 @@ OVERFLOW_SIM_FILES = build/overflow/source/rtl/vxp_pkg.sv \
 sim-overflow: build/overflow/source/patched
 	$(MAKE) --no-print-directory sim-all SIM_DIR=build/sim-overflow SIM_DESIGN=designs/a4/kopje_vxp.json \
 		SIM_FILES="$(OVERFLOW_SIM_FILES)"
+
+# every run of the design description on the RTL and bench with the overflow mark and the commit and
+# reset mends (A5, B5 and C5)
+COMMIT_RESET_SIM_FILES = build/commit_reset/source/rtl/vxp_pkg.sv \
+	$(filter-out %/vxp_pkg.sv,$(patsubst rtl/%,build/commit_reset/source/rtl/%,$(sort $(wildcard rtl/*.sv)))) \
+	rtl/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv build/commit_reset/source/tb/kopje_vxp_tb.sv
+
+.PHONY: sim-commit-reset
+sim-commit-reset: build/commit_reset/source/patched
+	$(MAKE) --no-print-directory sim-all SIM_DIR=build/sim-commit-reset SIM_DESIGN=designs/a5/kopje_vxp.json \
+		SIM_FILES="$(COMMIT_RESET_SIM_FILES)"

@@ -91,3 +91,12 @@ build/overflow/kopje_vxp/synth/netlist.v: tools/synth.tcl constraints/kopje_vxp.
 
 .PHONY: synth-overflow
 synth-overflow: build/overflow/vxp_bank/synth/netlist.v build/overflow/kopje_vxp/synth/netlist.v
+
+# Resynthesis of the top from the RTL with the overflow mark and the commit and reset mends, the
+# reference of A5, B5 and C5, whose banks take the mark's netlist. flow/overflow.mk makes the
+# patched copy.
+build/commit_reset/kopje_vxp/synth/netlist.v: tools/synth.tcl constraints/a5/kopje_vxp.func.sdc build/commit_reset/rtl/patched
+	RTL_DIR=build/commit_reset/rtl SDC_DIR=constraints/a5 THREADS=$(SYNTH_THREADS) $(SYNTH) tools/synth.tcl kopje_vxp $(@D)
+
+.PHONY: synth-commit-reset
+synth-commit-reset: build/commit_reset/kopje_vxp/synth/netlist.v
