@@ -7,6 +7,9 @@ SEED ?= 1
 
 SIM_DIR := build/sim
 SIM_DESIGN := designs/kopje_vxp.json
+SIM_TOP := kopje_vxp_tb
+# a file of runs, one plusargs line each, in place of the design description's list
+SIM_RUNS :=
 SIM_FILES := rtl/vxp_pkg.sv $(filter-out rtl/vxp_pkg.sv,$(sort $(wildcard rtl/*.sv))) \
 	rtl/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv tb/kopje_vxp_tb.sv
 
@@ -16,7 +19,7 @@ define SIM_ONE
 sim_one() { \
 	name=$$(echo "$$1" | sed -e 's/^ *+//' -e 's/ *$$//' -e 's/ +/,/g'); \
 	start=$$(date +%s); \
-	$(SIM) sim -f $(SIM_DIR)/files.f --top kopje_vxp_tb --timescale 1ns/1ps \
+	$(SIM) sim -f $(SIM_DIR)/files.f --top $(SIM_TOP) --timescale 1ns/1ps \
 		--threads $(SIM_THREADS) --build-threads $(SIM_BUILD_THREADS) --cache $(SIM_DIR)/cache \
 		--seed $(SEED) +seed=$(SEED) $$1 > $(SIM_DIR)/$$name.log 2>&1; \
 	status=$$?; \
@@ -45,8 +48,9 @@ sim: sim-files
 
 # every run of the design description, named as the sign-off names them
 sim-all: sim-files
-	@python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
-		$(SIM_DESIGN) > $(SIM_DIR)/runs.txt
+	@$(if $(SIM_RUNS),cp $(SIM_RUNS) $(SIM_DIR)/runs.txt,\
+		python3 -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["bench"]["plusargs"]))' \
+		$(SIM_DESIGN) > $(SIM_DIR)/runs.txt)
 	@$(SIM_ONE); failed=0; total=0; \
 	while read -r args; do \
 		total=$$((total + 1)); \
@@ -66,7 +70,8 @@ sim-overflow: build/overflow/source/patched
 		SIM_FILES="$(OVERFLOW_SIM_FILES)"
 
 # every run of the design description on the RTL and bench with the overflow mark and the commit and
-# reset mends (A5, B5 and C5)
+# reset mends (A5, B5 and C5), then the runs of the two mends, which the sign-off's bench cannot hold
+# (eco/commit_reset/tests.rst): the commit at the notice, and the register reset skew in its wrapper
 COMMIT_RESET_SIM_FILES = build/commit_reset/source/rtl/vxp_pkg.sv \
 	$(filter-out %/vxp_pkg.sv,$(patsubst rtl/%,build/commit_reset/source/rtl/%,$(sort $(wildcard rtl/*.sv)))) \
 	rtl/models/fakeram_256x128.sv tb/models/ICGx1_ASAP7_75t_L.sv build/commit_reset/source/tb/kopje_vxp_tb.sv
@@ -75,3 +80,7 @@ COMMIT_RESET_SIM_FILES = build/commit_reset/source/rtl/vxp_pkg.sv \
 sim-commit-reset: build/commit_reset/source/patched
 	$(MAKE) --no-print-directory sim-all SIM_DIR=build/sim-commit-reset SIM_DESIGN=designs/a5/kopje_vxp.json \
 		SIM_FILES="$(COMMIT_RESET_SIM_FILES)"
+	$(MAKE) --no-print-directory sim-all SIM_DIR=build/sim-commit-reset-notice SIM_RUNS=eco/commit_reset/notice_runs.txt \
+		SIM_FILES="$(COMMIT_RESET_SIM_FILES)"
+	$(MAKE) --no-print-directory sim-all SIM_DIR=build/sim-commit-reset-skew SIM_RUNS=eco/commit_reset/skew_runs.txt \
+		SIM_TOP=kopje_vxp_skew_tb SIM_FILES="$(COMMIT_RESET_SIM_FILES) build/commit_reset/source/tb/kopje_vxp_skew_tb.sv"
