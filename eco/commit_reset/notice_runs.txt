@@ -1,0 +1,2 @@
++test=commit_at_notice
++test=commit_at_notice +period_ns=0.94

@@ -1,0 +1,1 @@
++test=reg_reset_skew
