@@ -172,7 +172,8 @@ FORCE:
 # A3, B3 and C3, power recovery in place on A2, B2 and C2
 -include flow/power.mk
 
-# A4, B4 and C4, the overflow mark on A3, B3 and C3
+# A4, B4 and C4, the overflow mark on A3, B3 and C3, and A5, B5 and C5, the mark and the commit and
+# reset mends on A3, B2 and C2
 -include flow/overflow.mk
 
 # hand-off views
@@ -183,28 +184,24 @@ FORCE:
 ci:
 	bash scripts/ci.sh
 
-# Whole sign-off of every level of the delivered layouts, A4, B4 and C4, one at a time because a
-# run needs up to 36 GB, then the project's own checks on each. The top's run reads the
-# partitions' verdicts, so they go first. The key-and-sort partition is delivered as A3's, B3's and
-# C3's and is signed off under their configurations. The banks and tops of A3, B3 and C3 get the
-# sign-off's power check alone, for the power split against their successors. Releases 1.0 to 1.4
-# are built and signed off at their own commits (README).
+# Whole sign-off of every level of the delivered layouts, A5, B5 and C5, one at a time because a run
+# needs up to 36 GB, then the project's own checks on each. The top's run reads the partitions'
+# verdicts, so they go first. The key-and-sort partition is delivered as A3's, and as C2's in B5
+# and C5, and is signed off under A3's, B5's and C2's configurations. Releases 1.0 to 1.5 are built and signed off at their own
+# commits (README).
 SIGNOFF_JOBS ?= 4
 # --record renews runs/signoff.csv after a change that moves the figures
 SIGNOFF_FLAGS ?=
-DELIVERED := a4 b4 c4
-DELIVERED_STARTS := a3 b3 c3
+DELIVERED := a5 b5 c5
+DELIVERED_KEYSORT := a3 b5 revc
 .PHONY: signoff
-signoff: all revb revc $(DELIVERED_STARTS) $(DELIVERED) $(addprefix flush-final-,$(DELIVERED))
+signoff: all revb revc a3 $(DELIVERED) $(addprefix flush-final-,$(DELIVERED))
 	status=0; \
-	for revision in $(DELIVERED_STARTS); do $(MAKE) signoff-$$revision-vxp_keysort || status=1; done; \
+	for revision in $(DELIVERED_KEYSORT); do $(MAKE) signoff-$$revision-vxp_keysort || status=1; done; \
 	for revision in $(DELIVERED); do \
 	  for level in $(OVERFLOW_LEVELS); do $(MAKE) signoff-$$revision-$$level || status=1; done; \
 	done; \
-	for revision in $(DELIVERED_STARTS); do \
-	  for level in $(OVERFLOW_LEVELS); do $(MAKE) power-$$revision-start-$$level || status=1; done; \
-	done; \
-	$(MAKE) power-split POWER_SPLIT_LAYOUTS="$(DELIVERED_STARTS) $(DELIVERED)" || status=1; \
+	$(MAKE) power-split POWER_SPLIT_LAYOUTS="$(DELIVERED)" || status=1; \
 	for revision in $(DELIVERED); do $(MAKE) -k checks-$$revision || status=1; done; \
 	$(MAKE) check-pins || status=1; \
 	exit $$status

@@ -23,15 +23,15 @@ checks-a2: all check-pins
 	$(MAKE) -k checks
 
 # Every signal pin of each level's final layout with the direction, layer, place and box of the
-# level's pin list, which holds revision A's as released: A2's and the delivered layouts'. A4, B4
-# and C4 take the lists in flow/pins/overflow where a level has one, revision A's with the bank's
-# new pin.
-PIN_BUILDS ?= build build/a3 build/b3 build/c3 build/a4 build/b4 build/c4
+# level's pin list, which holds revision A's as released: A2's and the delivered layouts'. The
+# layouts with the overflow mark take the lists in flow/pins/overflow where a level has one,
+# revision A's with the bank's new pin.
+PIN_BUILDS ?= build build/a3 build/revb build/revc build/a5 build/b5 build/c5
 check-pins: all $(filter-out build,$(notdir $(PIN_BUILDS)))
 	status=0; \
 	for root in $(PIN_BUILDS); do for level in $(LEVELS); do \
 	  list=flow/pins/$$level.pins; \
-	  case $$root in */[abc]4) if [ -f flow/pins/overflow/$$level.pins ]; then list=flow/pins/overflow/$$level.pins; fi;; esac; \
+	  case $$root in */[abc][45]) if [ -f flow/pins/overflow/$$level.pins ]; then list=flow/pins/overflow/$$level.pins; fi;; esac; \
 	  python3 scripts/pin_list.py compare $$list $$root/$$level/final.def || status=1; \
 	done; done; \
 	exit $$status

@@ -4,18 +4,18 @@ HANDOFF := build/handoff
 HANDOFF_MODES := func shift
 HANDOFF_CORNERS := ss ff
 HANDOFF_PROGRESS := { grep --line-buffered -E '^(abstract|handoff|lef|model|Error):' || true; }
-# The delivered layouts: A4, B4 and C4, the overflow mark added to A3, B3 and C3, which are the
-# power recovery of A2 and of the timing ECOs B2 and C2 on it. HANDOFF_REVISIONS=C4 limits the
-# views and their checks to one revision, and A3 B3 C3 gives those of release 1.4's layouts.
-HANDOFF_REVISIONS ?= A4 B4 C4
+# The delivered layouts: A5, B5 and C5, the overflow mark and the commit and reset mends added to
+# A3, the power recovery of A2, and to the timing ECOs B2 and C2 on A2. HANDOFF_REVISIONS=C5 limits
+# the views and their checks to one revision, and A4 B4 C4 gives those of release 1.5's layouts.
+HANDOFF_REVISIONS ?= A5 B5 C5
 
 # build folder, settings and constraints of each revision
 revision_tag = $(call lowercase,$(1))
 lowercase = $(subst A,a,$(subst B,b,$(subst C,c,$(1))))
 revision_build = $(if $(filter B2,$(1)),$(REVB),$(if $(filter C2,$(1)),$(REVC),$(if $(filter A2,$(1)),build,build/$(call revision_tag,$(1)))))
 revision_env = $(if $(filter B2,$(1)),$(REVB_ENV),$(if $(filter C2,$(1)),$(REVC_ENV),$(if $(filter A2,$(1)),,\
-	$(if $(filter A4 B4 C4,$(1)),$(call overflow_env,$(call revision_tag,$(1)),),$(call power_env,$(call revision_tag,$(1)))))))
-revision_constraints = $(if $(filter A4 B4 C4,$(1)),constraints/$(call revision_tag,$(1)),\
+	$(if $(filter A4 B4 C4 A5 B5 C5,$(1)),$(call overflow_env,$(call revision_tag,$(1)),),$(call power_env,$(call revision_tag,$(1)))))))
+revision_constraints = $(if $(filter A4 B4 C4 A5 B5 C5,$(1)),constraints/$(call revision_tag,$(1)),\
 	$(if $(filter B2 B3,$(1)),constraints/revb,$(if $(filter C2 C3,$(1)),constraints/revc,constraints)))
 revision_views = $(foreach level,$(LEVELS),$(call revision_build,$(1))/$(level)/abstract/views.sha)
 

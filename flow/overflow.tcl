@@ -27,6 +27,7 @@ if {$level eq "kopje_vxp"} {
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 puts "eco: $level from $start_dir, patch $patch_file"
+set eco_reconnects {}
 source $patch_file
 
 # Record the start's cells
@@ -141,6 +142,10 @@ proc patch_net {key} {
 # Return the smallest allowed drive of a cell's function in the ECO's threshold
 proc eco_master {master} {
   global eco_threshold
+  # A master given with = is taken as it is
+  if {[string index $master 0] eq "="} {
+    return [string range $master 1 end]
+  }
   if {![regexp {^(.*?)x([0-9p]+)(f?)_ASAP7_75t_(R|L|SL)$} $master -> function size suffix tag]} {
     return $master
   }
@@ -247,6 +252,18 @@ foreach port $eco_ports {
     dict incr added_class port_buffer
     puts "eco: new port $name on $layer_name at x $x, beside [lindex $::env(ECO_PIN) 3], buffer $eco_port_buffer"
   }
+}
+
+# Give the start pins that the patch names their new nets
+foreach reconnect $eco_reconnects {
+  lassign $reconnect inst_name pin key
+  set iterm [[find_inst $inst_name] findITerm $pin]
+  set old [$iterm getNet]
+  set net [patch_net $key]
+  $iterm disconnect
+  $iterm connect $net
+  dict set touched_nets [$old getName] $old
+  puts "eco: $inst_name $pin now from [$net getName], was [$old getName]"
 }
 
 # Place each new cell at the mean of the pins it connects, a few rounds over the new cells

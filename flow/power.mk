@@ -119,10 +119,10 @@ power-split:
 	status=0; \
 	for layout in $(POWER_SPLIT_LAYOUTS); do \
 	  case $$layout in a2) root=build;; *) root=build/$$layout;; esac; \
-	  case $$layout in revb|b3) sdc=constraints/revb;; revc|c3) sdc=constraints/revc;; [abc]4) sdc=constraints/$$layout;; \
+	  case $$layout in revb|b3) sdc=constraints/revb;; revc|c3) sdc=constraints/revc;; [abc][45]) sdc=constraints/$$layout;; \
 	    *) sdc=constraints;; esac; \
-	  name=$$(echo $$layout | sed 's/^a2$$/A2/; s/^revb$$/B2/; s/^revc$$/C2/; s/^\([abc][34]\)$$/\U\1/'); \
-	  keysort=$$(echo $$layout | sed 's/4$$/3/'); \
+	  name=$$(echo $$layout | sed 's/^a2$$/A2/; s/^revb$$/B2/; s/^revc$$/C2/; s/^\([abc][345]\)$$/\U\1/'); \
+	  keysort=$$(echo $$layout | sed 's/4$$/3/; s/^a5$$/a3/; s/^c5$$/revc/'); \
 	  for level in $(LEVELS); do \
 	    if [ $$keysort != $$layout ] && [ $$level = vxp_keysort ]; then \
 	      echo "power: $$level $$name is that of its start"; \

@@ -41,8 +41,8 @@ for level in kopje_vxp vxp_bank vxp_keysort; do
   check "function-$level" signoff_check "signoff/$level.toml" "$out/$level.function" --only lock,design,bench,coverage,mutants
 done
 
-# the testbench of A4, B4 and C4 on the RTL with the overflow mark, in the simulator
-check overflow-bench make sim-overflow
+# the testbench of A5, B5 and C5 on the RTL with the overflow mark and the commit and reset mends
+check commit-reset-bench make sim-commit-reset
 
 # synthesis, and the partitions through global placement with their chains stitched
 check synthesis make synth

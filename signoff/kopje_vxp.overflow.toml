@@ -1,4 +1,4 @@
-# Kopje-VXP top level: settings of A4, B4 and C4, which carry the overflow mark
+# Kopje-VXP top level: settings of the layouts with the overflow mark, A4, B4, C4, A5, B5 and C5
 # They are those of the earlier revisions, but vx_tdata[245], the mark, is no longer constant.
 
 # The SRAM is inside the banks and needs its entry here too.

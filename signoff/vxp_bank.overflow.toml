@@ -1,4 +1,4 @@
-# Kopje-VXP bank partition: settings of A4, B4 and C4, which carry the overflow mark
+# Kopje-VXP bank partition: settings of the layouts with the overflow mark, A4, B4, C4, A5, B5 and C5
 # They are those of the earlier revisions, with the drain's new port among the link ports and the
 # bank's own bench as patched for the mark.
 

@@ -1,0 +1,1 @@
+../a4/vxp_bank.func.sdc

@@ -1,0 +1,1 @@
+../vxp_keysort.shift.sdc

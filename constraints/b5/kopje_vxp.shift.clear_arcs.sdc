@@ -1,0 +1,1 @@
+../revb/kopje_vxp.shift.clear_arcs.sdc

@@ -1,0 +1,1 @@
+../revb/vxp_keysort.func.sdc

@@ -1,0 +1,1 @@
+../revc/kopje_vxp.func.clear_arcs.sdc

@@ -1,0 +1,1 @@
+../revc/kopje_vxp.shift.clear_arcs.sdc

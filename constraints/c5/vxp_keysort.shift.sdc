@@ -1,0 +1,1 @@
+../revc/vxp_keysort.shift.sdc
