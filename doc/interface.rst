@@ -67,10 +67,13 @@ from one upwards. Beats whose point falls outside the tile are dropped and count
 that carries ``pt_tlast`` still ends the tile.
 
 ``pt_tready`` can be low for many cycles. It is low while the core is in reset, while the SRAMs are
-cleared after the core leaves reset, until the register side has acknowledged the core reset, and at
-the first beat of a tile while no configuration is available (see Configuration). It is never high
-in a cycle in which the synchronized core reset is asserted, so no beat is accepted on the edge at
-which ``rst_n`` falls.
+cleared after the core leaves reset, until the register side has acknowledged the core reset, and
+while a tile waits for its configuration (see Configuration). It is never high in a cycle in which
+the synchronized core reset is asserted, so no beat is accepted on the edge at which ``rst_n``
+falls.
+
+When a tile has no configuration available, its first beat and the beat after it can still be
+accepted. They wait inside the block, and ``pt_tready`` stays low until a commit arrives.
 
 After ``rst_n`` rises, ``pt_tready`` stays low through the 262nd rising ``clk`` edge, counting the
 first edge after the rise as edge 1, and can first be high after the 263rd. The synchronizer releases
@@ -136,8 +139,8 @@ Each slot has the following format. An empty slot is all zero and its mask bit i
    * - [52:45]
      - z offset from the voxel mean
    * - [53]
-     - Overflow mark, in slot 3 of revisions A4, B4 and C4 (see below). Zero in slots 0 to 2 and
-       in every slot of earlier revisions.
+     - Overflow mark, in slot 3 of revisions A4, B4, C4, A5, B5 and C5 (see below). Zero in slots
+       0 to 2 and in every slot of earlier revisions.
    * - [63:54]
      - Zero
 
@@ -145,7 +148,7 @@ The points of a voxel fill its slots in arrival order, from slot 0 upwards. A vo
 at most, and the mask is therefore one of 0000, 0001, 0011, 0111 and 1111. A fifth or later point to
 a voxel is dropped and counted in that bank's overflow count.
 
-In revisions A4, B4 and C4, ``vx_tdata[245]`` (bit 53 of slot 3) is the overflow mark. It is set on
+In revisions A4, B4, C4, A5, B5 and C5, ``vx_tdata[245]`` (bit 53 of slot 3) is the overflow mark. It is set on
 the beat of a voxel from which at least one point of the same tile was dropped because the voxel was
 full. Such a voxel holds four points, so its mask is 1111 whenever the mark is set. The mark belongs
 to its tile alone and never carries into another tile, across a buffer swap or a core reset. The
@@ -180,7 +183,8 @@ raises ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` stable. The b
 with ``reg_rdata`` valid on a read, at least one cycle later. The host then drops ``reg_req``, and the
 block drops ``reg_ack`` in the next cycle. The host must hold its outputs stable while ``reg_req`` is
 high and must not raise ``reg_req`` again until ``reg_ack`` is low. ``reg_rdata`` is zero while
-``reg_ack`` is low and on every write.
+``reg_ack`` is low and on every write. An access that waits for nothing is acknowledged at the second
+``reg_clk`` edge that samples ``reg_req`` high.
 
 .. list-table::
    :header-rows: 1
@@ -260,13 +264,14 @@ Registers
      - WO
      - 0
      - A write with bit 0 set sends the configuration (origins, shifts and mode) to the core.
-       Reads return zero.
+       A write with bit 0 clear sends nothing and is acknowledged without waiting. Reads return
+       zero.
    * - 0x07
      - ``STATUS``
      - RO, bit 8 W1C
      - 0
-     - [2:0] configuration queue level, [3] commit crossing, [4] core reset in progress,
-       [5] snapshot valid, [8] core reset seen.
+     - [2:0] configuration queue level, 0 while [5] is clear, [3] commit crossing, [4] core reset
+       in progress, [5] snapshot valid, [8] core reset seen.
    * - 0x08
      - ``TILES``
      - RO
@@ -291,15 +296,16 @@ Counter snapshots
 ~~~~~~~~~~~~~~~~~
 
 The core sends a snapshot of its counters and its queue level to the register side continuously, a
-new one about every 100 ns. ``TILES``, ``DROPS``, ``OVERFLOW0`` to ``OVERFLOW3`` and ``STATUS[2:0]``
+new one at least every 80 ns while no reset is under way. ``TILES``, ``DROPS``, ``OVERFLOW0`` to ``OVERFLOW3`` and ``STATUS[2:0]``
 return the latest snapshot, so a read of a counter while it counts returns a value that is at most
 one snapshot old. The counters of one snapshot are taken in the same ``clk`` cycle. A read of
 ``TILES``, ``DROPS`` or an overflow count waits (``reg_ack`` stays low) until the register side holds
 a valid snapshot, which it loses at every reset of either domain. ``STATUS`` never waits.
 
 ``STATUS[3]`` is set from the write to ``COMMIT`` until the configuration has entered the core's queue.
-``STATUS[4]`` is set while the register side is realigning after a core reset. ``STATUS[8]`` is set when
-the register side sees a core reset, so it reads 1 after power-up, and is cleared by writing 1 to it.
+``STATUS[4]`` is set while the register side is realigning after a core reset. ``STATUS[8]`` is set
+once for each core reset, when the register side sees it, so a write of 1 clears it even while that
+reset lasts. It reads 1 after power-up.
 
 Configuration
 -------------
@@ -309,15 +315,22 @@ of the write into a queue of four entries on the core side. Writes to these regi
 do not change it. The write to ``COMMIT`` is acknowledged when its values are taken for crossing. If a
 previous commit is still crossing, the acknowledge waits until that one has entered the queue. The
 core does not take a commit from the crossing while its queue is full, so a commit to a full queue
-waits, with ``STATUS[3]`` set, until the next tile takes an entry. No commit is ever lost except at a
-reset (below).
+waits, with ``STATUS[3]`` set, until the next tile takes an entry. When the queue has room and no
+reset is under way, a commit enters the queue and ``STATUS[3]`` clears within 5 ``reg_clk`` cycles of
+its acknowledge. No commit is ever lost except at a reset (below).
 
 At the first beat of every tile the core takes the oldest queued entry, which then applies to that
 whole tile. If the queue is empty, a tile uses the configuration of the previous tile when that
-configuration was committed in static mode (``MODE[0]`` set), and otherwise the first beat waits with
-``pt_tready`` low until a commit arrives. So in per-tile mode the n-th commit applies to the n-th tile,
+configuration was committed in static mode (``MODE[0]`` set), and otherwise the first beat waits inside
+the block until a commit arrives. So in per-tile mode the n-th commit applies to the n-th tile,
 and in static mode a configuration stays in force until the next commit. The mode travels with each
 commit and is not read from ``MODE`` at any other time.
+
+A tile starts, takes its queue entry and counts in ``TILES`` when its first beat leaves the block's
+input register. While the pipeline is stalled or the tile waits for a configuration, that can be long
+after ``pt_tready`` accepted the beat. In static mode a commit applies to the first tile that starts
+after it has entered the queue. For a tile whose first beat arrives at about the same time, the order
+is free.
 
 Each tile's configuration is kept with its points inside the block, so later commits never change a
 tile that has started.
@@ -326,7 +339,10 @@ Resets
 ------
 
 The first beat accepted after a core reset starts a new tile. If the core was reset in the middle of
-a tile, the source must drop the rest of that tile before it sends again.
+a tile, the source must drop the rest of that tile before it sends again. The table gives the
+outcomes of revisions A5, B5 and C5. In earlier revisions a write to ``COMMIT`` at the edge at which
+the register side sees a core reset can take the place of the static resend, and a register reset
+alone can put the last commit into the queue a second time.
 
 .. list-table::
    :header-rows: 1
@@ -343,8 +359,11 @@ a tile, the source must drop the rest of that tile before it sends again.
    * - ``reg_rst_n`` alone
      - The register file returns to its reset values, a commit that is still crossing is lost unless
        the core has already queued it, and the snapshot is invalidated. The core keeps its queue, its
-       current configuration and its counters, and both streams go on. ``reg_ack`` is low during
-       the reset. A ``reg_req`` that is high when the reset ends starts a new access.
+       current configuration and its counters, and both streams go on. ``reg_ack`` and
+       ``reg_rdata`` are low from the fall of ``reg_rst_n`` until the register side has been reset,
+       one ``reg_clk`` edge after its synchronizer releases. A ``reg_req`` that is high then starts
+       a new access. The register side also forgets the last commit, so a later core reset sends no
+       configuration again until the next commit.
    * - both
      - Both of the above.
    * - commit meets ``rst_n``
@@ -353,15 +372,23 @@ a tile, the source must drop the rest of that tile before it sends again.
      - The commit is kept if the core had taken it into the queue, and lost otherwise. Read
        ``STATUS[2:0]`` to see which.
    * - commit during a core reset
-     - A commit written while the core is in reset or while the register side realigns waits in
-       the crossing, with ``STATUS[3]`` set, and enters the queue once the realignment has ended.
+     - A commit acknowledged before the ``reg_clk`` edge at which the register side sees the core
+       reset (the edge at which ``STATUS[4]`` rises) is still crossing then, so it is dropped, or
+       sent again when static. A write to ``COMMIT`` that would be acknowledged at that edge waits,
+       so it follows the static resend. A commit written after that edge, while the register side
+       realigns, waits in the crossing, with ``STATUS[3]`` set, and enters the queue once the
+       realignment has ended.
    * - ``reg_req`` held across ``reg_rst_n``
      - The request is served again after the reset, with the register values after reset, so the
        host must drop ``reg_req`` when it resets the register side.
 
 Between its reset and the register side's acknowledge, the core holds both crossings idle, so that
 neither side acts on a stale request. This holds for a core reset of any length, including one
-shorter than a ``reg_clk`` cycle.
+shorter than a ``reg_clk`` cycle. ``STATUS[4]`` clears within 7 ``reg_clk`` cycles after both resets
+have ended.
+
+A core reset that begins while ``STATUS[4]`` is set may join that realignment. It then sets
+``STATUS[8]`` no second time and drops nothing more.
 
 Scan
 ----
