@@ -196,12 +196,14 @@ Found in the closure of revision A
        synchronizers and into 35 outputs (``pt_tready``, ``vx_tvalid``, ``reg_ack`` and
        ``reg_rdata``), 186 endpoints in all.
      - minor
-     - Each exception's comment now states what it covers. The assertion is asynchronous by design
-       and no clock samples it, so the exceptions stay as they are. The release, launched by the
-       synchronizers' clocks, keeps its setup and hold checks in both modes at SS and FF. With the
-       clear arcs timed, the bound is not met at the 33 register port outputs, because their 10 ns
-       output budget counts against the 980.4 ps bound. This stays a listed weakness (see the
-       sign-off record).
+     - Each exception's comment now states what it covers. The assertion is asynchronous by design.
+       In A5, B5 and C5 it reaches the outputs that reset forces low and the first reset register
+       of each unit (the core's release register, the partitions' reset registers and the register
+       side's reset register, R2 below), each the only register of its units that samples it, so
+       the exceptions stay as they are. The release, launched by the synchronizers' clocks, keeps
+       its setup and hold checks in both modes at SS and FF. With the clear arcs timed, the bound
+       is not met at the 33 register port outputs, because their 10 ns output budget counts against
+       the 980.4 ps bound. This stays a listed weakness (see the sign-off record).
      - ``make check-exceptions`` (counts by exception, release paths timed)
    * - C2
      - A register reset that covers exactly one ``reg_clk`` edge was never applied, so a register
@@ -291,3 +293,48 @@ rev-4 testbench (``eco/overflow``) or the checks that cover each finding.
      - The reset table of the bank's ports says so. The top ignores the bank's outputs while
        ``drn_valid`` is low.
      - None. The bank testbench does not compare ``drn_overflow`` outside a beat.
+
+
+Found after release 1.5
+-----------------------
+
+The last column names the runs of the rev-5 testbench (``eco/commit_reset``) or the checks that
+cover each finding. Revisions A5, B5 and C5 carry the fixes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A write of 1 to ``COMMIT`` that completes at the ``reg_clk`` edge at which the register side
+       first sees a core reset takes the place of the static commit that the reset sends again.
+       The new per-tile configuration enters the queue, the static one is never resent, and the
+       second tile after the reset waits for another commit.
+     - major
+     - The write also waits while the register side sees the core reset, as it waits while a
+       commit is crossing, so it follows the static resend.
+     - ``commit_at_notice`` (fails on the RTL of A4, B4 and C4)
+   * - R2
+     - The register side's registers took the asynchronous assertion of ``reg_rst_n`` straight from
+       its synchronizer, each through its own path. When a ``reg_clk`` edge fell between its
+       arrival at the commit request toggle and at the register notice, the toggle cleared one edge
+       before the notice rose, and the core pushed the last commit into its queue a second time.
+     - major
+     - The register side takes its reset from one register, ``reg_rst_q``, at one edge.
+       ``reg_ack`` and ``reg_rdata`` are gated by the synchronizer's output and that register, so
+       they still fall at once.
+     - ``reg_reset_skew`` (fails on the RTL of A4, B4 and C4); the sign-off's crossings and rtl
+       checks on the final netlists
+   * - R3
+     - B4 and C4 were B2 and C2 with their power recovered, about two thirds of each level's cells
+       resized, and no configuration measured them against revision A's layout with the 4% limit
+       on changed instances of a timing ECO.
+     - major
+     - B5 and C5 start from B2 and C2 without the power recovery, take C2's key-and-sort partition,
+       and carry the changed-cell goal against A2 at every level.
+     - The sign-off's frozen check and changed-cell goal in each level's run of B5 and C5

@@ -58,7 +58,7 @@ Internal formats
      - 39
      - [28:0] record, [37:29] bank address, [38] end of tile
    * - drain beat
-     - 212 + 4, and 1 for the overflow flag in revisions A4, B4 and C4
+     - 212 + 4, and 1 for the overflow flag in revisions A4 to C5
      - four 53-bit slots (the low 53 bits of the output slot) and the slot mask
 
 The drain beat leaves out the 11 zero bits of each output slot, and the top adds them at the voxel
@@ -160,7 +160,7 @@ A point to a voxel that already holds four points is dropped. ``vxp_rmw`` then s
 only a record in the SRAM word. The drop decision reads the count, and the drain writes the word
 back as zero. Up to revisions A3, B3 and C3 the drain reads bits 118 to 0 alone, so the flag reaches
 no port and no register, and the per-bank overflow counts are the only place where you can see an
-overflow. Revisions A4, B4 and C4 send it with the voxel as the overflow mark (see Overflow mark).
+overflow. Revisions A4, B4, C4, A5, B5 and C5 send it with the voxel as the overflow mark (see Overflow mark).
 
 ``vxp_drain`` reads addresses 0 to 511 of the drain buffer, computes the offsets, pads, writes zero
 back and pushes each voxel into a four-beat output queue. It sends a beat while it holds a credit from
@@ -198,7 +198,7 @@ for each one-cycle pulse on the ready port, which the receiver sends when it fre
      - 7
    * - each bank to merge level one
      - ``drn_valid``, ``drn_data[211:0]``, ``drn_mask[3:0]``, ``drn_ready``, and ``drn_overflow``
-       in revisions A4, B4 and C4
+       in revisions A4 to C5
      - 2 per bank
      - 6
 
@@ -261,7 +261,7 @@ sent from cycle r + 3. The drain sends the voxels in address order, at most one 
 cycle in which it holds a credit or a credit returns (``drn_ready`` sampled high at the edge that
 starts the cycle), and ``drn_valid`` is high in the cycle after the send. ``drn_data`` and
 ``drn_mask`` change only with a beat and hold it until the next one, and so does ``drn_overflow``
-in revisions A4, B4 and C4, which is the voxel's overflow flag. Beat k of a drain carries
+in revisions A4, B4, C4, A5, B5 and C5, which is the voxel's overflow flag. Beat k of a drain carries
 bank address k in the drain beat format, with the slots, means and offsets that the Kopje-VXP
 interface gives for the voxel stream and the empty slots zero.
 
@@ -300,7 +300,7 @@ edge after the last reset edge. The fill opens at the same edge.
 Overflow mark
 -------------
 
-Revisions A4, B4 and C4 carry the overflow flag of each voxel word to the voxel stream as
+Revisions A4, B4, C4, A5, B5 and C5 carry the overflow flag of each voxel word to the voxel stream as
 ``vx_tdata[245]``. They add it to A3, B3 and C3 as a functional ECO on the routed layouts. The fill
 engine, the SRAM words, the clear and the counts are as before.
 
@@ -362,6 +362,15 @@ ORed into its enable.
 The output of the core reset synchronizer is ANDed into ``pt_tready`` and ``vx_tvalid``, and that of
 the register reset synchronizer into ``reg_ack``, so no transfer completes on the edge at which a
 reset asserts.
+
+Only one register of each unit samples a synchronizer's asynchronous assertion, and every other
+register takes the reset from it at a clock edge. On the core side these are ``core_release``, in
+front of the top's unit reset registers, and the reset register in front of each partition. In A5,
+B5 and C5 the register side takes its reset from ``reg_rst_q``, which samples the register reset
+synchronizer, so the commit request toggle and the register notice are reset at the same edge.
+``reg_ack`` and ``reg_rdata`` are gated by both the synchronizer and ``reg_rst_q``, so they fall at
+once and stay low until the register side has been reset. In earlier revisions every register of
+the register side took the assertion from the synchronizer through its own path.
 
 A reset's assertion reaches these outputs and ``reg_rdata`` through the synchronizer's clear arc,
 without a clock. It must settle within one period of the clock that samples the output, less the
@@ -478,7 +487,8 @@ A request that the register side launches just after it leaves the hold is seen 
 core leaves its hold, because the core only compares toggles and never clears its request
 synchronizer. When the register side first acknowledges a core notice, it drops a commit that is
 still crossing and, if its last committed payload was static, loads that payload again, which makes
-the static resend.
+the static resend. In A5, B5 and C5 a write to ``COMMIT`` waits at that edge, as it waits while a
+commit is crossing, so it never takes the place of the resend.
 
 Floorplan
 ---------
@@ -622,6 +632,21 @@ Revision A's layout misses revision C only in the key-and-sort partition, on the
 cross-stage paths, by 17 ps in flat timing. The ECO changes that partition alone, and the banks and
 the top keep revision A's layout. The run record of revision C gives the paths, the changes and the
 cause of the gap between the sign-off and flat timing.
+
+Delivered layouts (A5, B5 and C5)
+---------------------------------
+
+The delivered layouts carry the overflow mark and the commit and reset mends, added by one
+functional ECO on each level's routed database (``eco/commit_reset``, ``eco/overflow``). The ECO
+adds cells and reconnects pins, and moves, resizes or removes no start cell.
+
+A5 is A3 with that ECO, so revision A keeps its power recovery. B5 and C5 are B2 and C2 with it.
+Revision B allows at most 4% of a level's instances to be changed against the signed-off revision A
+layout, and the power recovery of B3 and C3 resized about two thirds of each level's logic cells, so
+the delivered revisions B and C carry no power recovery. Each level of B5 and C5 is judged against
+A2 with that limit. B5 takes C2's key-and-sort partition, the revision C timing ECO on A2's, which
+meets revision B's clock as well. B2's own partition is A2's unchanged, which the sign-off's frozen
+check cannot judge.
 
 Power recovery (A3, B3 and C3)
 ------------------------------
