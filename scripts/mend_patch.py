@@ -96,6 +96,8 @@ def main():
         kinds = {kind for kind, _, _ in reached}
         if kinds == {"port"} and all(OUTPUT_PORTS.match(end) for _, end, _ in reached):
             port_leaves.append((name, pin, high))
+        elif any(pin == "SI" for _, _, pin in reached):
+            sys.exit(f"mend_patch: {name}.{pin} on the reset tree reaches a scan input")
         elif kinds == {"register"}:
             register_leaves.append((name, pin, high))
             neighbours |= {end for _, end, _ in reached
@@ -177,11 +179,22 @@ def main():
     cell("OR2x2_ASAP7_75t_L", [("A", f"pin {{{request}}} QN"), ("B", f"net {PREFIX}commit_hold"),
                                ("Y", f"net {PREFIX}request_low")], "complete")
 
-    # The request register feeds the completion alone, so its every load but the chain takes the held request
-    for name, master, pin in sinks[request_low]:
-        if pin == "SI":
-            continue
-        reconnects.append((name, pin, f"net {PREFIX}request_low"))
+    # The request register feeds the completion alone, so every functional load takes the held
+    # request. The scan path, through hold buffers too, keeps the register's own output.
+    def feeds_scan(name):
+        return any(pin == "SI" or (TREE_CELL.match(master) and feeds_scan(sink))
+                   for sink, master, pin in sinks[output_net(name)])
+
+    def move_loads(net):
+        for name, master, pin in sinks[net]:
+            if pin == "SI":
+                continue
+            if TREE_CELL.match(master) and feeds_scan(name):
+                move_loads(output_net(name))
+                continue
+            reconnects.append((name, pin, f"net {PREFIX}request_low"))
+
+    move_loads(request_low)
     print(f"mend_patch: {request} QN net {request_low}, "
           f"{sum(1 for r in reconnects if r[2].endswith('request_low'))} loads held at a core reset notice")
 
