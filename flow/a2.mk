@@ -38,7 +38,7 @@ check-pins: all $(filter-out build,$(notdir $(PIN_BUILDS)))
 
 # Every shape of each level's GDS and LEF within its die: make check-die-shapes for the delivered
 # layouts, DIE_SHAPES_BUILD=build for A2's alone
-DIE_SHAPES_BUILD ?= build/a3 build/b3 build/c3
+DIE_SHAPES_BUILD ?= build/a5 build/b5 build/c5
 .PHONY: check-die-shapes
 check-die-shapes:
 	status=0; \

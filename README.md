@@ -85,7 +85,9 @@ The test command, which CI runs, is:
     make ci
 
 It runs the sign-off command's lock, design, bench and mutant checks at every level, the bench of
-A4, B4 and C4 on the RTL with the overflow mark in the project's simulator, synthesizes every level, takes the bank partition through global placement (which stops on an unconstrained
+A5, B5 and C5 on the RTL with the overflow mark and the commit and reset mends in the project's
+simulator, with the two runs of the mends, synthesizes every level, takes the bank partition through
+global placement (which stops on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an unconnected supply), proves the
 placed bank equal to its RTL, runs the early sign-off checks on every level and holds the placed
 bank to its floorplan and scan targets.
@@ -96,23 +98,25 @@ bank to its floorplan and scan targets.
 | `make all` | A2: every level through floorplan, scan, grid, placement, clock tree, routing, fill and GDS |
 | `make revb` | B2: the timing ECO of revision B on each level's A2 database, its views and its GDS, in `build/revb/` |
 | `make revc` | C2: the same at 0.8888 ns, in `build/revc/` |
-| `make a3`, `make b3`, `make c3` | A3, B3 and C3: the power recovery stage on each level of A2, B2 and C2, its views and its GDS, in `build/a3/` and the like |
+| `make a3` | A3: the power recovery stage on each level of A2, its views and its GDS, in `build/a3/` |
 | `make synth-overflow` | the bank and the top resynthesized from the RTL with the overflow mark, in `build/overflow/` |
-| `make a4`, `make b4`, `make c4` | A4, B4 and C4: the overflow mark's ECO stage on the bank and the top of A3, B3 and C3, their views, chains and GDS, in `build/a4/` and the like |
-| `make signoff` | A4, B4 and C4: a whole sign-off run of the bank and the top of each and of the key-and-sort partitions of A3, B3 and C3, the sign-off's power check on the banks and tops of A3, B3 and C3, the power split, the scan flush of the final netlists, the project's own checks on each and `make check-pins`; `SIGNOFF_FLAGS=--release` applies the release bars |
-| `make signoff-a2-LEVEL` | a whole sign-off run of one level of A2 (`signoff-revb-`, `-revc-`, `-a3-`, `-b3-`, `-c3-`, and `-a4-`, `-b4-`, `-c4-` for the bank and the top) |
+| `make synth-commit-reset` | the top resynthesized from the RTL with the overflow mark and the commit and reset mends, in `build/commit_reset/` |
+| `make a5`, `make b5`, `make c5` | A5, B5 and C5: the ECO stage of the overflow mark, and at the top of the commit and reset mends, on the bank and the top of A3, B2 and C2, their views, chains and GDS, in `build/a5/` and the like |
+| `make signoff` | A5, B5 and C5: a whole sign-off run of the bank and the top of each and of the key-and-sort partitions of A3, B5 (C2's) and C2, the power split, the scan flush of the final netlists, the project's own checks on each and `make check-pins`; `SIGNOFF_FLAGS=--release` applies the release bars |
+| `make signoff-a2-LEVEL` | a whole sign-off run of one level of A2 (`signoff-revb-`, `-revc-`, `-a3-`, `-a5-`, `-b5-` and `-c5-`, the last three for the bank and the top, and `signoff-b5-vxp_keysort`) |
+| `make b3`, `make c3`, `make a4`, `make b4`, `make c4` | release 1.5's power recovery of B2 and C2 and its overflow mark on A3, B3 and C3, which `make signoff` no longer builds; they run as at commit 4ef4181 |
 | `make power-split` | each level's power by class, kind and threshold, from its last sign-off run, in `build/power_split/` |
 | `make checks` | flat timing across the hierarchy, the level targets, the exception coverage and the four-state reset check, on A2 |
-| `make checks-a4` | the same on A4 (`-b4`, `-c4`, and `checks-a3` and the like for the earlier layouts) |
-| `make eco-paths-a4` | the worst slack through the new cells of A4 in each mode and corner (`-b4`, `-c4`) |
-| `make handoff` | the hand-off views of A4, B4 and C4 in `build/handoff/`: the LEF and SS and FF models of every level, standalone SDC files by mode and corner, and the checks that read them back (`make handoff-check`), the die-shape check last; `HANDOFF_REVISIONS="A3 B3 C3"` for release 1.4's |
-| `make check-die-shapes` | every shape of each level's GDS and LEF against its die, on A3, B3 and C3 (`DIE_SHAPES_BUILD=build` on A2 alone) |
-| `make check-pins` | every level's final signal pins, in A2, A3, B3, C3, A4, B4 and C4, against its list in `flow/pins/`, which holds the released revision A's, and for A4, B4 and C4 in `flow/pins/overflow/`, revision A's with the bank's new pin |
+| `make checks-a5` | the same on A5 (`-b5`, `-c5`, and `checks-a3` and the like for the earlier layouts) |
+| `make eco-paths-a5` | the worst slack through the new cells of A5 in each mode and corner (`-b5`, `-c5`) |
+| `make handoff` | the hand-off views of A5, B5 and C5 in `build/handoff/`: the LEF and SS and FF models of every level, standalone SDC files by mode and corner, and the checks that read them back (`make handoff-check`), the die-shape check last; `HANDOFF_REVISIONS="A4 B4 C4"` for release 1.5's |
+| `make check-die-shapes` | every shape of each level's GDS and LEF against its die, on A5, B5 and C5 (`DIE_SHAPES_BUILD=build` on A2 alone) |
+| `make check-pins` | every level's final signal pins, in A2, A3, B2, C2, A5, B5 and C5, against its list in `flow/pins/`, which holds the released revision A's, and for the layouts with the overflow mark in `flow/pins/overflow/`, revision A's with the bank's new pin |
 | `make overflow-picture` | the picture of A4's new cells, `runs/img/eco_overflow_a4.png` |
 | `make threshold-picture` | the picture of A3's partitions by threshold, `runs/img/threshold_a3.png` |
-| `make flush` | the scan shift simulation through every chain (`make flush-final`, `-revb`, `-revc`, `-a3` to `-c3` and `-a4` to `-c4` on the final netlists) |
+| `make flush` | the scan shift simulation through every chain (`make flush-final`, `-revb`, `-revc`, `-a3` and `-a5` to `-c5` on the final netlists) |
 | `make -o FILE equiv-chain-kopje_vxp EQUIV_NETLIST=FILE` | the top's final netlist proved equal to the RTL in two links through the synthesized netlist |
-| `make sim-all` | every testbench run in the project's simulator (`make sim-overflow` for the bench of A4, B4 and C4) |
+| `make sim-all` | every testbench run in the project's simulator (`make sim-commit-reset` for the bench of A5, B5 and C5 with the two runs of the mends, `make sim-overflow` for that of A4, B4 and C4) |
 | `python3 model/gen_cases.py` | the test cases in `tests/cases/` from the reference model |
 
 A stage is redone only when the content of its inputs, script or settings changes. Point `build/`
