@@ -43,11 +43,11 @@ points were all dropped still produces 2,048 empty beats.
 Overflow mark
 -------------
 
-Revisions A4, B4 and C4 set ``vx_tdata[245]`` on the beat of each voxel that lost a point of its
+Revisions A4, B4, C4, A5, B5 and C5 set ``vx_tdata[245]`` on the beat of each voxel that lost a point of its
 tile because it was full, with the mask 1111. A consumer can use it to tell which voxels lost points,
 where earlier revisions give only the per-bank overflow counts, which are unchanged. Sample the bit
 with the beat, as the rest of ``vx_tdata``: it is unknown after power-up until the first beat. The
-pins, outline and pin order are those of the other revisions, so A4, B4 and C4 fit the same slot.
+pins, outline and pin order are those of the other revisions, so these revisions fit the same slot.
 Earlier revisions drive the bit low, and logic that reads it sees no mark there.
 
 Scan
@@ -59,22 +59,24 @@ while ``scan_en`` is high.
 Hand-off views
 --------------
 
-``make handoff`` builds the views of the delivered layouts under ``build/handoff/revA4/``,
-``build/handoff/revB4/`` and ``build/handoff/revC4/``, one folder per level, and then runs ``make
-handoff-check``, which reads them back (``HANDOFF_REVISIONS=C4`` limits both to one revision,
-``HANDOFF_REVISIONS="A3 B3 C3"`` gives release 1.4's and ``"A2 B2 C2"`` release 1.3's). A4, B4 and
-C4 are A3, B3 and C3 with the overflow mark added by a functional ECO on their routed layouts
-(``runs/eco_overflow.rst``): the banks have the new output ``drn_overflow`` and the top drives
-``vx_tdata[245]``, and their key-and-sort partition is that of A3, B3 and C3. A3, B3 and C3 are A2, B2 and C2 with their
-power recovered in place: thresholds swapped and cells downsized on the same placement and routing
-(``runs/power.rst``). A2 is layout revision 2 of revision A, a new layout of all layers from the
-frozen netlist with every shape inside the die (``runs/layout_rev2.rst``), and B2 and C2 are the
-timing ECOs of revisions B and C made on it. A3 and A4 run ``clk`` at 0.9804 ns, B3 and B4 at
-0.9412 ns and C3 and C4 at 0.8888 ns. All of them have the same top pins and outline as the
-released revision A, so any of them can be placed in the same slot, and the function of revision A,
-to which A4, B4 and C4 add the overflow mark. Their GDS holds RVT cells, so the RVT layouts of the
-cell library must be merged with it. Releases 1.0 to 1.3 (revisions A, B and C, then A1, B1 and
-C1, then A2, B2 and C2) are built at their own commits, named in the README.
+``make handoff`` builds the views of the delivered layouts under ``build/handoff/revA5/``,
+``build/handoff/revB5/`` and ``build/handoff/revC5/``, one folder per level, and then runs ``make
+handoff-check``, which reads them back (``HANDOFF_REVISIONS=C5`` limits both to one revision,
+``HANDOFF_REVISIONS="A4 B4 C4"`` gives release 1.5's, ``"A3 B3 C3"`` release 1.4's and ``"A2 B2
+C2"`` release 1.3's). A5, B5 and C5 carry the overflow mark and the commit and reset mends, added
+by one functional ECO on the routed layouts of A3, B2 and C2 (``runs/eco_commit_reset.rst``): the
+banks have the output ``drn_overflow``, the top drives ``vx_tdata[245]`` and takes the register
+side's reset from a register of its own. The key-and-sort partition of A5 is A3's, and that of B5
+and C5 is C2's. A3 is A2 with its power recovered in place (``runs/power.rst``). B2 and C2 are the
+timing ECOs of revisions B and C on A2, and B5 and C5 keep their limit of 4% changed instances
+against A2, so they carry no power recovery. A2 is layout revision 2 of revision A, a new layout
+of all layers from the frozen netlist with every shape inside the die (``runs/layout_rev2.rst``).
+A5 runs ``clk`` at 0.9804 ns, B5 at 0.9412 ns and C5 at 0.8888 ns. All of them have the same top
+pins and outline as the released revision A, so any of them can be placed in the same slot, and the
+function of revision A with the overflow mark and the mends. A5's GDS holds RVT cells from A3's
+power recovery, so the RVT layouts of the cell library must be merged with it. Releases 1.0 to 1.5 (revisions A, B and C, then
+A1, B1 and C1, A2, B2 and C2, A3, B3 and C3, and A4, B4 and C4) are built at their own commits,
+named in the README.
 
 .. list-table::
    :header-rows: 1

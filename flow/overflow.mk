@@ -230,6 +230,17 @@ runs/img/eco_overflow_a4.png: build/a4/vxp_bank/final.def build/a4/kopje_vxp/fin
 		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(POWER_LAYOUT_LEFS))) \
 		--lef build/a4/vxp_bank/abstract/vxp_bank.lef --lef build/a4/vxp_keysort/abstract/vxp_keysort.lef --out $@
 
+# Picture of the new cells of B5 on the B2 bank and top: the overflow mark and the commit and reset
+# mends
+.PHONY: commit-reset-picture
+commit-reset-picture: runs/img/eco_commit_reset_b5.png
+runs/img/eco_commit_reset_b5.png: build/b5/vxp_bank/final.def build/b5/kopje_vxp/final.def scripts/eco_picture.py scripts/vt_picture.py
+	$(KLAYOUT_PYTHON) scripts/eco_picture.py \
+		--level "bank B5=build/revb/vxp_bank/final.def:build/b5/vxp_bank/final.def" \
+		--level "top B5=build/revb/kopje_vxp/final.def:build/b5/kopje_vxp/final.def" \
+		$(addprefix --lef ,$(filter-out %tech_1x_201209.lef,$(POWER_LAYOUT_LEFS))) \
+		--lef build/b5/vxp_bank/abstract/vxp_bank.lef --lef build/b5/vxp_keysort/abstract/vxp_keysort.lef --out $@
+
 # Before-and-after tables of the record, from the sign-off runs and own checks of the build
 .PHONY: overflow-table
 overflow-table:

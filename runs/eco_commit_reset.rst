@@ -29,6 +29,21 @@ Faults
   which resized 4,662 cells of the bank, 10,723 of the key-and-sort partition and 10,464 of the top
   in B3 (4,604, 10,419 and 10,449 in C3). No configuration measured them against A2.
 
+Other registers that sample a reset's assertion
+-----------------------------------------------
+
+The same cause was looked for at every register that takes a synchronizer's output on its data or
+synchronous reset input. On the core side these are ``core_release`` (four flops, of which bit 3
+alone feeds the top's unit reset registers and the port gates), ``keysort_rst_n`` and
+``bank_rst_n[3:0]``, one for each partition. Each is the only register of its units that samples
+the assertion, and every register behind it takes the reset from it at one ``clk`` edge, so the
+core side's crossing logic (reset from ``rst_cdc``) is reset at one edge. Partitions can enter reset
+one edge apart, but the core side is then reset whole and released at a timed edge, so nothing of
+that edge survives. The register side was the only place where one side of a crossing took the
+assertion at several edges while the other side stayed out of reset. The frozen constraint files of
+A2, B2 and C2 keep their comment, which says that no clock samples the assertion; those of A5, B5
+and C5 say which registers do.
+
 The stage
 ---------
 
@@ -101,7 +116,7 @@ the release run. ``make eco-paths-a5`` and the like give the worst slack through
    * - top C5
      - +167.0 ps
      - +10.4 ps
-     - the same cells as B5
+     - +280.6 ps, +16.1 ps
    * - bank A5
      - as A4
      - as A4

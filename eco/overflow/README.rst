@@ -2,7 +2,7 @@ Overflow mark on the voxel stream
 =================================
 
 This folder holds a late functional change of Kopje-VXP, the overflow mark, as patches and
-generated files on the frozen RTL, testbench, model and cases. Revisions A4, B4 and C4 carry it;
+generated files on the frozen RTL, testbench, model and cases. Revisions A4, B4, C4, A5, B5 and C5 carry it;
 A3, B3 and C3 and every earlier revision do not, and their sources stay unchanged.
 
 The change
