@@ -55,6 +55,20 @@ kopje_vxp-a4,setup_slack_ns,0.028636
 kopje_vxp-a4,synth_cells,9555
 kopje_vxp-a4,timed_endpoints,21120
 kopje_vxp-a4,wire_length_um,161080
+kopje_vxp-a5,bench_tile_cycles,2050
+kopje_vxp-a5,cell_area_um2,2802.74
+kopje_vxp-a5,core_area_um2,8230.12
+kopje_vxp-a5,die_area_um2,69858
+kopje_vxp-a5,excepted_endpoints,1868
+kopje_vxp-a5,exceptions,18
+kopje_vxp-a5,hold_slack_ns,0.008764
+kopje_vxp-a5,max_delays_ns,5.9804
+kopje_vxp-a5,period_ns,0.9804
+kopje_vxp-a5,power_mw,62.3771
+kopje_vxp-a5,setup_slack_ns,0.028674
+kopje_vxp-a5,synth_cells,9561
+kopje_vxp-a5,timed_endpoints,21124
+kopje_vxp-a5,wire_length_um,161510
 kopje_vxp-b3,bench_tile_cycles,2050
 kopje_vxp-b3,cell_area_um2,2791.06
 kopje_vxp-b3,core_area_um2,8230.12
@@ -83,6 +97,21 @@ kopje_vxp-b4,setup_slack_ns,0.023776
 kopje_vxp-b4,synth_cells,9555
 kopje_vxp-b4,timed_endpoints,21120
 kopje_vxp-b4,wire_length_um,161155
+kopje_vxp-b5,bench_tile_cycles,2050
+kopje_vxp-b5,cell_area_um2,2867.04
+kopje_vxp-b5,changed_cells_pct,0.987366
+kopje_vxp-b5,core_area_um2,8230.12
+kopje_vxp-b5,die_area_um2,69858
+kopje_vxp-b5,excepted_endpoints,1868
+kopje_vxp-b5,exceptions,18
+kopje_vxp-b5,hold_slack_ns,0.010414
+kopje_vxp-b5,max_delays_ns,5.9412
+kopje_vxp-b5,period_ns,0.9412
+kopje_vxp-b5,power_mw,63.8647
+kopje_vxp-b5,setup_slack_ns,0.218627
+kopje_vxp-b5,synth_cells,9561
+kopje_vxp-b5,timed_endpoints,21124
+kopje_vxp-b5,wire_length_um,161061
 kopje_vxp-c3,bench_tile_cycles,2050
 kopje_vxp-c3,cell_area_um2,2792.16
 kopje_vxp-c3,core_area_um2,8230.12
@@ -111,6 +140,21 @@ kopje_vxp-c4,setup_slack_ns,0.020691
 kopje_vxp-c4,synth_cells,9555
 kopje_vxp-c4,timed_endpoints,21120
 kopje_vxp-c4,wire_length_um,161204
+kopje_vxp-c5,bench_tile_cycles,2050
+kopje_vxp-c5,cell_area_um2,2867.04
+kopje_vxp-c5,changed_cells_pct,0.987366
+kopje_vxp-c5,core_area_um2,8230.12
+kopje_vxp-c5,die_area_um2,69858
+kopje_vxp-c5,excepted_endpoints,1868
+kopje_vxp-c5,exceptions,18
+kopje_vxp-c5,hold_slack_ns,0.010414
+kopje_vxp-c5,max_delays_ns,5.8888
+kopje_vxp-c5,period_ns,0.8888
+kopje_vxp-c5,power_mw,64.968
+kopje_vxp-c5,setup_slack_ns,0.167024
+kopje_vxp-c5,synth_cells,9561
+kopje_vxp-c5,timed_endpoints,21124
+kopje_vxp-c5,wire_length_um,161061
 kopje_vxp-revb,bench_tile_cycles,2050
 kopje_vxp-revb,cell_area_um2,2855.13
 kopje_vxp-revb,core_area_um2,8230.12
@@ -195,6 +239,20 @@ vxp_bank-a4,setup_slack_ns,0.013819
 vxp_bank-a4,synth_cells,4900
 vxp_bank-a4,timed_endpoints,8426
 vxp_bank-a4,wire_length_um,89441.1
+vxp_bank-a5,bench_tile_cycles,2050
+vxp_bank-a5,cell_area_um2,1182.77
+vxp_bank-a5,core_area_um2,6221.17
+vxp_bank-a5,die_area_um2,12227.6
+vxp_bank-a5,excepted_endpoints,8
+vxp_bank-a5,exceptions,6
+vxp_bank-a5,hold_slack_ns,0.013447
+vxp_bank-a5,max_delays_ns,5
+vxp_bank-a5,period_ns,0.9804
+vxp_bank-a5,power_mw,14.0299
+vxp_bank-a5,setup_slack_ns,0.013819
+vxp_bank-a5,synth_cells,4900
+vxp_bank-a5,timed_endpoints,8426
+vxp_bank-a5,wire_length_um,89441.1
 vxp_bank-b3,bench_tile_cycles,2050
 vxp_bank-b3,cell_area_um2,1179.11
 vxp_bank-b3,core_area_um2,6221.17
@@ -223,6 +281,21 @@ vxp_bank-b4,setup_slack_ns,0.011145
 vxp_bank-b4,synth_cells,4900
 vxp_bank-b4,timed_endpoints,8426
 vxp_bank-b4,wire_length_um,89479.6
+vxp_bank-b5,bench_tile_cycles,2050
+vxp_bank-b5,cell_area_um2,1200.74
+vxp_bank-b5,changed_cells_pct,0.761317
+vxp_bank-b5,core_area_um2,6221.17
+vxp_bank-b5,die_area_um2,12227.6
+vxp_bank-b5,excepted_endpoints,8
+vxp_bank-b5,exceptions,6
+vxp_bank-b5,hold_slack_ns,0.014372
+vxp_bank-b5,max_delays_ns,5
+vxp_bank-b5,period_ns,0.9412
+vxp_bank-b5,power_mw,14.2322
+vxp_bank-b5,setup_slack_ns,0.152464
+vxp_bank-b5,synth_cells,4900
+vxp_bank-b5,timed_endpoints,8426
+vxp_bank-b5,wire_length_um,89332.4
 vxp_bank-c3,bench_tile_cycles,2050
 vxp_bank-c3,cell_area_um2,1180.21
 vxp_bank-c3,core_area_um2,6221.17
@@ -251,6 +324,21 @@ vxp_bank-c4,setup_slack_ns,0.016496
 vxp_bank-c4,synth_cells,4900
 vxp_bank-c4,timed_endpoints,8426
 vxp_bank-c4,wire_length_um,89438.9
+vxp_bank-c5,bench_tile_cycles,2050
+vxp_bank-c5,cell_area_um2,1200.74
+vxp_bank-c5,changed_cells_pct,0.761317
+vxp_bank-c5,core_area_um2,6221.17
+vxp_bank-c5,die_area_um2,12227.6
+vxp_bank-c5,excepted_endpoints,8
+vxp_bank-c5,exceptions,6
+vxp_bank-c5,hold_slack_ns,0.014372
+vxp_bank-c5,max_delays_ns,5
+vxp_bank-c5,period_ns,0.8888
+vxp_bank-c5,power_mw,14.4235
+vxp_bank-c5,setup_slack_ns,0.100064
+vxp_bank-c5,synth_cells,4900
+vxp_bank-c5,timed_endpoints,8426
+vxp_bank-c5,wire_length_um,89332.4
 vxp_bank-revb,bench_tile_cycles,2050
 vxp_bank-revb,cell_area_um2,1196.27
 vxp_bank-revb,core_area_um2,6221.17
@@ -335,6 +423,21 @@ vxp_keysort-b3,setup_slack_ns,0.023451
 vxp_keysort-b3,synth_cells,12772
 vxp_keysort-b3,timed_endpoints,17978
 vxp_keysort-b3,wire_length_um,76800.5
+vxp_keysort-b5,bench_tile_cycles,2050
+vxp_keysort-b5,cell_area_um2,2885.54
+vxp_keysort-b5,changed_cells_pct,0.109658
+vxp_keysort-b5,core_area_um2,4353
+vxp_keysort-b5,die_area_um2,4367
+vxp_keysort-b5,excepted_endpoints,16
+vxp_keysort-b5,exceptions,6
+vxp_keysort-b5,hold_slack_ns,0.009636
+vxp_keysort-b5,max_delays_ns,5
+vxp_keysort-b5,period_ns,0.9412
+vxp_keysort-b5,power_mw,3.19905
+vxp_keysort-b5,setup_slack_ns,0.070243
+vxp_keysort-b5,synth_cells,12772
+vxp_keysort-b5,timed_endpoints,17978
+vxp_keysort-b5,wire_length_um,76656.7
 vxp_keysort-c3,bench_tile_cycles,2050
 vxp_keysort-c3,cell_area_um2,2885.54
 vxp_keysort-c3,core_area_um2,4353
