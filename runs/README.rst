@@ -950,3 +950,63 @@ beside this file give the paths, the causes and the fixes.
      -
      -
      - SDC equal in 216 figures, models within 0.74 ps after clock arrival, die shapes inside at all nine levels, views byte-identical to handoff-7's; ``handoff.rst``
+   * - mend-1
+     - e736b22
+     - bank, top; A5, B5, C5
+     - overflow mark and commit and reset mends, one ECO stage
+     - +28.6/+218.6/+167.0 at the tops (sign-off slack)
+     - 0
+     - +8.8/+10.4/+10.4 (sign-off)
+     - 
+     - 0
+     - 93 cells per top, 37 per bank, none moved or resized; sign-off equiv, rtl, frozen, crossings, slack pass; scan flush fails chain 15 (hold buffers on the chain moved onto the commit hold); ``eco_commit_reset.rst``
+   * - mend-2
+     - 2b1388c
+     - top; A5, B5, C5
+     - mend patch keeps the scan path on the request register's own output
+     - +28.7/+218.6/+167.0 (sign-off)
+     - 0
+     - +8.8/+10.4/+10.4 (sign-off)
+     - 
+     - 0
+     - all 16 chains flush at every top; new paths at least +116.6 setup, +15.0 hold; ``eco_commit_reset.rst``
+   * - record-1
+     - 22e5837
+     - all three, A5, B5, C5
+     - whole sign-off runs with ``--record`` on the working build
+     - +13.8/+28.1/+28.7, +152.5/+70.2/+218.6, +100.1/+17.8/+167.0 (sign-off)
+     - 0
+     - +13.4 to +8.8 (sign-off)
+     - 
+     - 0
+     - SIGNOFF PASS at all nine levels (record not applicable); figures of the seven new configurations written to ``signoff.csv``; ``release.rst``
+   * - release-8
+     - 4e967d9
+     - all three, A5, B5, C5
+     - ``make signoff`` with ``--release --record``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - stopped: a release cannot record; ``release.rst``
+   * - release-9
+     - 7d44529
+     - all three, A5, B5, C5
+     - ``make signoff`` with the release bars, fresh clone and empty build folder
+     - +13.8/+28.1/+28.7, +152.5/+70.2/+218.6, +100.1/+17.8/+167.0 (sign-off)
+     - 0
+     - +14.4 to +8.8 (sign-off)
+     - 
+     - 0
+     - release 1.6: SIGNOFF PASS at all nine levels with the release bars, changed cells of B5 and C5 at most 0.99% against A2, own checks, flushes, split and pins pass, make exit 0; ``release.rst``
+   * - handoff-9
+     - 7d44529
+     - all three, A5, B5, C5
+     - ``make handoff`` on release-9's build
+     - 
+     - 
+     - 
+     - 
+     - 
+     - make exit 0, SDC equal in 216 figures, models within 0.70 ps after clock arrival, die shapes inside at all nine levels; ``handoff.rst``

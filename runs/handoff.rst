@@ -260,3 +260,15 @@ each port group and by at most 0.74 ps besides, each top LEF read back as a bloc
 192.510 um with 442 pins, and the die-shape check passed on the GDS and LEF of all nine levels.
 Each of the 234 view and report text files (LEF, Liberty, SDC, netlist, SPEF, DEF and the model
 tables) is byte-identical to that of handoff-7; the logs differ in paths and times.
+
+Release 1.6's build (run handoff-9)
+-----------------------------------
+
+Run handoff-9 is ``make handoff THREADS=4 CHECK_THREADS=3`` on the build of run release-9
+(``release.rst``), a fresh clone of commit 7d44529, after its ``make signoff``, and make exited with
+status 0. It wrote the views of A5, B5 and C5 (GDS, every level's LEF and SS and FF models,
+netlist, SPEF and standalone SDC) and read them back. The standalone SDC gave the same worst slack
+as the project's constraints in all 216 figures (difference 0.00 ps), the top's models differ from
+flat timing by the clock arrival of each port group and by at most 0.70 ps besides, each top LEF
+read back with 442 pins (330 on the north edge, 110 on the west), and the die-shape check passed on
+the GDS and LEF of all nine levels.

@@ -6,70 +6,79 @@ sorts batches of 16 points by key, fills four SRAM bank partitions by read-modif
 them as a dense 16 x 16 x 8 voxel tile on a 256-bit AXI4-Stream, one voxel per cycle. It is built in
 ASAP7 as four bank partitions (four 256x128 SRAMs each), one key-and-sort partition and a top, for
 1.02 GHz (revision A) and then 1.0625 GHz and 1.125 GHz by timing ECO (revisions B and C). The
-delivered layouts of release 1.5 are A4, B4 and C4: A3, B3 and C3 of release 1.4 (the layouts A2,
-B2 and C2 of release 1.3 with their power recovered in place) with an overflow mark added to the
-voxel stream by a functional ECO.
+delivered layouts of release 1.6 are A5, B5 and C5: A3 (A2 with its power recovered in place) and
+the timing ECOs B2 and C2 on A2, each with the overflow mark on the voxel stream and the commit and
+reset mends of the register side added by one functional ECO.
 
 ![Routed top level of A2: the band of top logic above banks 0 and 1, the key-and-sort partition and banks 2 and 3](runs/img/kopje_vxp_routed.png)
 
 ## Status
 
-Release 1.5 is commit 4ef4181. It delivers A4, B4 and C4: A3, B3 and C3 with the overflow mark on
-`vx_tdata[245]`, added as a functional ECO on their routed layouts: 37 cells in each bank and 69 in
-the top, no start cell moved, and the bank's new output `drn_overflow` on a free track of its drain
-edge ([runs/eco_overflow.rst](runs/eco_overflow.rst), the change, review and tests in
-[eco/overflow/](eco/overflow/README.rst)). Their key-and-sort partition is that of A3, B3 and C3.
-Run release-7 built it from a clean checkout with an empty build folder: `make signoff THREADS=4
-SIGNOFF_JOBS=8 CHECK_THREADS=3 SIGNOFF_FLAGS=--release` exited with status 0 after 2 h 19 min, with
-SIGNOFF PASS under the release bars at every level of A4, B4 and C4, and every scan flush, own
-check, power split and pin check passing (sign-off command 1.6d,
-[runs/release.rst](runs/release.rst)). Run handoff-8 read the hand-off views back on the same build
-([runs/handoff.rst](runs/handoff.rst)). Earlier releases are built at their own commits: 1.0 at
-359a7ac, 1.1 at 39d42c8, 1.2 at f15e453, 1.3 at f650001 and 1.4 (A3, B3 and C3) at 7df4b16. The
-figures below are release-7's; those of A3, B3 and C3's key-and-sort partitions are the same run's,
-equal to release 1.4's.
+Release 1.6 is commit 7d44529 and delivers A5, B5 and C5. A write to `COMMIT` at the edge at
+which the register side sees a core reset now waits for the static resend, and the register side
+takes its reset from one register, `reg_rst_q`, so a register reset alone can no longer queue the
+last commit twice ([eco/commit_reset/](eco/commit_reset/README.rst), record in
+[runs/eco_commit_reset.rst](runs/eco_commit_reset.rst)). Each top adds 93 cells and each bank 37,
+and no start cell moves, is resized or goes. B5 and C5 start from B2 and C2, not from the
+power-recovered B3 and C3, so that every level keeps the 4% limit on changed instances against A2.
+B5 takes C2's key-and-sort partition, which meets revision B's clock too. Run release-9 built
+release 1.6 from a clean checkout with an empty build folder with `make signoff THREADS=4
+SIGNOFF_JOBS=12 CHECK_THREADS=3 SIGNOFF_FLAGS=--release` (sign-off command 1.6d,
+[runs/release.rst](runs/release.rst)). It exited with status 0 after 1 h 10 min, with SIGNOFF PASS under the release bars at every level
+of A5, B5 and C5, and every scan flush, own check, power split and pin check passing. Run handoff-9
+read the hand-off views back on the same build ([runs/handoff.rst](runs/handoff.rst)). Earlier releases are built at their own
+commits: 1.0 at 359a7ac, 1.1 at 39d42c8, 1.2 at f15e453, 1.3 at f650001, 1.4 (A3, B3 and C3) at
+7df4b16 and 1.5 (A4, B4 and C4) at 4ef4181. The figures below are release-9's.
 
-| Level | Layout | Setup slack (SS) | Hold slack (FF) | Power (start) | Cells added | SLVT share (start) | Static IR drop | Verdict, run |
+| Level | Layout | Setup slack (SS) | Hold slack (FF) | Power | Cells added, resized | Changed cells against A2 | Static IR drop | Verdict, run |
 |---|---|---|---|---|---|---|---|---|
-| `vxp_bank` | A4 | +13.8 ps | +13.4 ps | 14.03 mW (14.03) | 37 | 14 of 7,098 (14 of 7,061) | 0.33% | SIGNOFF PASS, release-7 |
-| `kopje_vxp` | A4 | +28.6 ps | +8.8 ps | 62.38 mW (62.35) | 69 | 411 of 16,650 (411 of 16,581) | 0.31% | SIGNOFF PASS, release-7 |
-| `vxp_bank` | B4 | +11.1 ps | +13.4 ps | 14.16 mW (14.15) | 37 | 20 of 7,098 (20 of 7,061) | 0.35% | SIGNOFF PASS, release-7 |
-| `kopje_vxp` | B4 | +23.8 ps | +8.8 ps | 63.10 mW (63.07) | 69 | 421 of 16,650 (421 of 16,581) | 0.32% | SIGNOFF PASS, release-7 |
-| `vxp_bank` | C4 | +16.5 ps | +13.5 ps | 14.35 mW (14.35) | 37 | 34 of 7,098 (34 of 7,061) | 0.37% | SIGNOFF PASS, release-7 |
-| `kopje_vxp` | C4 | +20.7 ps | +8.8 ps | 64.24 mW (64.21) | 69 | 432 of 16,650 (432 of 16,581) | 0.34% | SIGNOFF PASS, release-7 |
-| `vxp_keysort` | A3, B3, C3 | +28.1, +23.5, +15.7 ps | +9.0, +9.0, +9.5 ps | 2.92, 3.03, 3.22 mW | none | unchanged | 0.38 to 0.43% | SIGNOFF PASS, release-7 |
+| `vxp_bank` | A5 | +13.8 ps | +13.4 ps | 14.03 mW | 37, 0 (against A3) | no limit in revision A | 0.33% | SIGNOFF PASS, release-9 |
+| `vxp_keysort` | A5 (A3's) | +28.1 ps | +9.0 ps | 2.92 mW | none | no limit in revision A | 0.38% | SIGNOFF PASS, release-9 |
+| `kopje_vxp` | A5 | +28.7 ps | +8.8 ps | 62.38 mW | 93, 0 (against A3) | no limit in revision A | 0.31% | SIGNOFF PASS, release-9 |
+| `vxp_bank` | B5 | +152.5 ps | +14.4 ps | 14.23 mW | 37, 0 | 0.76% (at most 4%) | 0.35% | SIGNOFF PASS, release-9 |
+| `vxp_keysort` | B5 (C2's) | +70.2 ps | +9.6 ps | 3.20 mW | 0, 14 | 0.11% | 0.42% | SIGNOFF PASS, release-9 |
+| `kopje_vxp` | B5 | +218.6 ps | +10.4 ps | 63.86 mW | 93, 0 | 0.99% | 0.36% | SIGNOFF PASS, release-9 |
+| `vxp_bank` | C5 | +100.1 ps | +14.4 ps | 14.42 mW | 37, 0 | 0.76% | 0.37% | SIGNOFF PASS, release-9 |
+| `vxp_keysort` | C5 (C2's) | +17.8 ps | +9.6 ps | 3.36 mW | 0, 14 | 0.11% | 0.45% | SIGNOFF PASS, release-9 |
+| `kopje_vxp` | C5 | +167.0 ps | +10.4 ps | 64.97 mW | 93, 0 | 0.99% | 0.37% | SIGNOFF PASS, release-9 |
 
-The top's power is the block's, with the partitions' runs. Timing, drop, power and verdicts are the
-sign-off's own. The new cells are LVT, so no SLVT cell is added ([runs/eco_overflow.rst](runs/eco_overflow.rst)
-gives every level and revision).
+The top's power is the block's, with the partitions' runs. Timing, drop, power, changed cells and
+verdicts are the sign-off's own. The changed-cell share is the sign-off's frozen check against A2
+at every level of B5 and C5, with the requirements' limit as a goal.
 
-| Target of the overflow mark | Goal | A4 | B4 | C4 | Source |
+| Target | Goal | A5 | B5 | C5 | Source |
 |---|---|---|---|---|---|
-| Sign-off | SIGNOFF PASS at every level with the release bars | PASS with the release bars | PASS | PASS | run release-7, make exit 0 |
-| Setup at SS, hold at SS and FF, both modes | non-negative, new paths stated | every figure non-negative; new paths at least +153.9 ps setup and +15.0 ps hold | +138.9 and +15.0 ps | +119.3 and +15.0 ps | sign-off; `make eco-paths-a4` and the like |
-| Flat timing across the hierarchy | non-negative in both modes | +7.2 ps setup at SS, +9.0 ps hold at FF (func); +699.2, +9.0 ps (shift) | +7.4, +9.0; +682.4, +9.0 ps | +10.0, +9.0; +646.1, +9.0 ps | `make checks-a4` and the like |
-| Scan flush | every chain at its new length | 16 chains pass | the same | the same | `make flush-final-a4` and the like |
-| SLVT share | no higher than the start's | block 1.155% (A3 1.159%) | 1.287% (B3 1.292%) | 1.447% (C3 1.452%) | `make checks-a4` and the like |
-| Static IR drop | at most 1.5% | 0.33% at most | 0.35% | 0.37% | sign-off |
+| Sign-off | SIGNOFF PASS at every level with the release bars | PASS at its three levels | PASS | PASS | run release-9, make exit 0 |
+| Changed instances against A2 | at most 4% at each level | no limit | 0.76%, 0.11%, 0.99% | the same | sign-off frozen check and goal |
+| COMMIT at the core reset notice | the outcome fits one order of the two events | pass | pass | pass | `commit_at_notice`, fails on A4's RTL |
+| Register reset skew | no extra queue entry | pass | pass | pass | `reg_reset_skew`, fails on A4's RTL |
+| Setup and hold, both modes | non-negative, new paths stated | new paths at least +153.9 ps setup, +15.0 ps hold | +136.6, +16.1 ps | +116.6, +16.1 ps | sign-off; `make eco-paths-a5` and the like |
+| Flat timing across the hierarchy | non-negative in both modes | +7.2 ps setup at SS, +9.0 ps hold at FF (func); +698.5, +9.0 ps (shift) | +62.5, +10.1; +717.5, +10.1 ps | +10.1, +10.1; +665.1, +10.1 ps | `make checks-a5` and the like |
+| Scan flush | every chain, `reg_rst_q` in chain 15 | 16 chains pass | the same | the same | `make flush-final-a5` and the like |
+| Static IR drop | at most 1.5% | 0.38% at most | 0.42% | 0.45% | sign-off |
 | bench_tile_cycles | at most 2,068 and unchanged | 2,050 | 2,050 | 2,050 | workload run |
-| Signal pins | revision A's, and the bank's new pin | equal to revision 4's lists | the same | the same | `make check-pins` |
-| Hand-off views | read back, die shapes inside | pass | pass | pass | `make handoff`, run handoff-8 |
+| Signal pins | revision A's, and the bank's new pin | pass | pass | pass | `make check-pins`, 21 levels of A2, A3, B2, C2, A5, B5 and C5 |
+| Hand-off views | read back, die shapes inside | pass | pass | pass | `make handoff`, run handoff-9 |
 
-RTL freeze: commit 0a61763; A4, B4 and C4 add the patch in `eco/overflow`. The die outline is
-fixed at 362.88 x 192.51 um (ratio 1.88, long side north). The main figures are kept in
-[runs/signoff.csv](runs/signoff.csv).
+RTL freeze: commit 0a61763; A5, B5 and C5 add the patches in `eco/overflow` and
+`eco/commit_reset`. The die outline is fixed at 362.88 x 192.51 um (ratio 1.88, long side north).
+The main figures are kept in [runs/signoff.csv](runs/signoff.csv). The picture
+[runs/img/eco_commit_reset_b5.png](runs/img/eco_commit_reset_b5.png) shows the cells that B5 adds
+to B2.
 
 Open items and known weaknesses, one line each:
 
-- The logic's leakage of A3, B3 and C3 falls by 31 to 33%, not by half: registers, clock cells and port buffers, which the power stage may not change, keep 57% of it ([runs/power.rst](runs/power.rst)).
-- C3's logic power falls by 2.95%, 0.014 mW short of the 3% target, after three attempts (power-8 to power-10): its key-and-sort partition starts inside the working margin, so it cannot be downsized ([runs/power.rst](runs/power.rst)). Both power misses stand in `signoff/pending` under keys of the project's own.
-- The levels of release 1.3's B2 and C2 that the ECOs left unchanged still fail the frozen check (the 'tool:' rows in `signoff/pending`); B3 and C3, which differ from them, are judged by it; tried again with sign-off 1.6d in run frozen-retry-1 ([runs/release.rst](runs/release.rst)).
+- B5 and C5 carry no power recovery, because it changed about two thirds of each level's cells against the 4% limit of a timing ECO; their tops draw 63.86 and 64.97 mW against 63.10 and 64.24 mW for B4 and C4 (`signoff/pending`).
+- The logic's leakage of A3, which A5 carries, falls by 33%, not by half: registers, clock cells and port buffers, which the power stage may not change, keep 57% of it ([runs/power.rst](runs/power.rst)).
+- The two runs of the commit and reset mends are outside the sign-off's bench, which holds twelve runs and reaches nothing inside the design; `make sim-commit-reset` and CI run them ([eco/commit_reset/tests.rst](eco/commit_reset/tests.rst)).
+- `reg_reset_skew` emulates a late notice only, inside a 1 ns window; no reset arrival time was extracted from the layouts and no timed simulation was run.
+- B2's key-and-sort partition, A2's unchanged, still stops the sign-off's frozen check, as do the unchanged levels of B2 and C2 (the 'tool:' rows in `signoff/pending`, tried again with sign-off 1.6d); B5 therefore takes C2's partition, which the check judges.
+- The frozen constraint files of A2, B2 and C2 keep the comment that no clock samples a reset's assertion; those of A5, B5 and C5 name the registers that do ([runs/eco_commit_reset.rst](runs/eco_commit_reset.rst)).
 - The frozen RTL's FIFO assertions fire from some random power-up states; the sign-off reads a patched copy ([runs/eco_revc.rst](runs/eco_revc.rst)).
-- The layout's own timer read setup 0 to 22 ps worse than the sign-off on A2, but up to 9.3 ps better on the power-recovered bank, so the power stage works to 20 ps where it routes wires again; B3's bank keeps +11.2 ps at the sign-off, 1.2 ps above the stage's margin ([runs/power.rst](runs/power.rst)).
+- The layout's own timer read setup 0 to 22 ps worse than the sign-off on A2, but up to 9.3 ps better on the power-recovered bank ([runs/power.rst](runs/power.rst)).
 - The partitions do not keep their port buffers from repair as the top does; holding them changes every layout (run portbuf-1, [runs/layout_rev2.rst](runs/layout_rev2.rst)).
 - The SRAM has no layout and a typical view only: its figures are estimates and it is a black box in DRC and LVS ([doc/specification.rst](doc/specification.rst)).
 - The reset bounds through the clear arcs stand in their own constraint files, which the exception check and the hand-off SDC read, because the sign-off times no clear arc ([runs/exceptions.rst](runs/exceptions.rst)).
-- A3, B3 and C3 carry no overflow mark; only A4, B4 and C4 do ([doc/interface.rst](doc/interface.rst)).
 - The rev-4 bench misses a flag kept across a swap in two of twelve runs, and no mutant of the mark alone fails a core reset ([eco/overflow/tests.rst](eco/overflow/tests.rst)).
 - A bank's `drn_overflow` can show a voxel cut off by a reset, like `drn_data` (review finding V6, [doc/design_review.rst](doc/design_review.rst)).
 - The top's equivalence in two links assumes clock gate copies power up like their original ([runs/equivalence.rst](runs/equivalence.rst)).
